@@ -1,0 +1,445 @@
+fcib_tx plan
+============
+
+fcib_tx is the transmit data engine of a Fibre Channel to InfiniBand SRP
+gateway. The storage-fabric router carries four of them, each mapping eight
+32GFC ports onto one 4x HDR InfiniBand port, and a sister block takes the
+return path. FC-2 frames arrive on a 512-bit interface at clk_h, their
+payload is stored in 32 KB of staging pages, and RDMA WRITE, RDMA READ
+request and SEND packets leave on a 256-bit interface at clk_f. The ports and
+registers are specified in ``interface.rst``. This page is the specification
+of the implementation: units, clocks, memories, timing budgets, test and
+floorplan.
+
+The block is built in ASAP7 and laid out flat as one level, ``fcib_tx``, with
+about 48,000 placed cells and 22 SRAM macros on an L-shaped outline.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 8 64
+
+   * - instance
+     - module
+     - clock
+     - function
+   * - u_clkrst
+     - fcib_clkrst
+     - clk_f
+     - divider, test bypass, reset synchronisers and reset sequencer
+   * - u_ing
+     - fcib_ingress
+     - clk_h
+     - FC port registers, FC-2 header parse, frame checks, header records
+   * - u_stg
+     - fcib_staging
+     - clk_f
+     - rotator 1, four staging banks of 16 macros, free list, page links
+   * - u_xqe
+     - fcib_xqe
+     - clk_q
+     - exchange and QP engine, descriptor ports, six macros
+   * - u_pkt
+     - fcib_pktbld
+     - clk_f
+     - packet cutting, headers, rotator 2, ICRC
+   * - u_egr
+     - fcib_egress
+     - clk_f
+     - head buffer, credit count, IB port registers
+   * - u_ring
+     - fcib_ring
+     - clk_ring
+     - ring node, configuration copy, counters and their snapshots
+
+A frame enters u_ing, which parses its header and sends the beats of a frame
+to be stored to u_stg. u_stg strips the header through rotator 1 and writes
+the payload into pages. At the frame's end u_ing sends a header record and
+u_stg a frame record to u_xqe, which checks the exchange, queues a message on
+the QP and later dispatches it as a packet job. u_pkt reads the job's pages
+back through u_stg, builds the packets and hands their beats to u_egr, which
+sends them under the link layer's credits. Status frames go the same way as
+COPY jobs, whose words u_pkt returns to u_xqe for dsc_out.
+
+Clocks and reset
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - setup / hold uncertainty
+   * - clk_f
+     - port clk_f
+     - 941.176 ps
+     - 30 / 8 ps
+   * - clk_h
+     - clk_f divided by 2 in u_clkrst
+     - 1,882.353 ps
+     - 55 / 8 ps
+   * - clk_q
+     - clk_f divided by 4 in u_clkrst
+     - 3,764.706 ps
+     - 110 / 8 ps
+   * - clk_ring
+     - port clk_ring, asynchronous
+     - 10,000 ps
+     - 300 / 8 ps
+
+The divider flops h and q are clocked by clk_f: h toggles in every cycle and
+q toggles when h is 1, so every clk_q rising edge is also a clk_h rising edge.
+A bypass mux after each flop selects the clk_f pin when test_mode is 1, and
+the generated clocks clk_h and clk_q are defined on the mux outputs. fc_clk
+and dsc_clk forward clk_h and clk_q (clocks ``clk_h_fwd`` and ``clk_q_fwd``),
+tapped from their trees at the depth of the port registers.
+
+rst_n passes a three-stage synchroniser in clk_f, for assertion and release.
+A sequencer in clk_f then drives the domain resets rst_f, rst_h and rst_q
+(active high, synchronous) and the divider reset, as the reset table of
+``interface.rst`` describes: the domain resets assert at once while the
+divided clocks run for 16 more clk_f cycles, the divider is released first,
+and the domain resets release 16 clk_f cycles later on a clk_q edge. Every
+functional flop resets synchronously, since no ASAP7 scan flop has an
+asynchronous reset. rst_ring_n passes a two-stage synchroniser in clk_ring
+(derived below). test_mode bypasses both synchronisers.
+
+Besides the clocks and resets, u_clkrst gives the phase of the divided
+clocks: ``q_phase[1:0]`` in clk_f is 0 in the clk_f cycle that begins at a
+clk_q rising edge and counts to 3, ``h_phase`` in clk_f is 0 in the cycle that
+begins at a clk_h rising edge, and ``hq_phase`` in clk_h is 1 in the clk_h
+cycle that ends at a clk_q rising edge. They come from flops of their own, not
+from the divider flops.
+
+Transfers between the synchronous clocks
+----------------------------------------
+
+clk_f, clk_h and clk_q form one synchronous family. Every transfer between
+them is register to register and is timed single cycle at the faster clock,
+with no multicycle path. A valid/ready interface between two of them is run
+as an interface of the slower clock:
+
+* the faster side changes its outputs (valid, data or ready) only at the fast
+  edge that is also an edge of the slower clock, that is, at the end of a
+  clk_f cycle with q_phase = 3 toward clk_q, with h_phase = 1 toward clk_h,
+  and at the end of a clk_h cycle with hq_phase = 1 toward clk_q;
+* both sides take a transfer at that same edge, when valid and ready are both
+  1 there.
+
+The slow side's registers hold for a whole slow period, so the fast side may
+read them in any of its cycles. STA then times each crossing from the
+launching edge to the nearest capturing edge, one clk_f period (or one clk_h
+period between clk_h and clk_q), which is the budget the plan allows.
+
+Internal interfaces
+-------------------
+
+.. list-table:: u_ing to u_stg (clk_h, taken by clk_f at clk_h edges)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - ing_valid
+     - a beat of a frame to be stored; one a clk_h cycle at most, no ready
+   * - ing_data[511:0]
+     - the beat as received
+   * - ing_sof, ing_eof
+     - first and last beat
+   * - ing_bytes[6:0]
+     - valid bytes of the beat, 1 to 64
+   * - ing_strip[7:0]
+     - with ing_sof: bytes before the payload (24 plus optional headers, up
+       to 136), which may span three beats
+   * - ing_abort
+     - with ing_eof: drop the frame and free its pages (fc_err or oversize;
+       the beat carries no data)
+   * - stg_room (back, clk_f)
+     - at least 27 ingress pages are free; u_ing starts a frame only when it
+       is 1
+
+.. list-table:: u_ing to u_xqe, header record (clk_h to clk_q, valid/ready)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - field
+     - meaning
+   * - kind[1:0]
+     - 0 FCP_DATA, 1 FCP_XFER_RDY, 2 other frame
+   * - err[3:0]
+     - 0, or the ERROR code FC_ERR, OVERSIZE or UNSUPPORTED
+   * - stored
+     - u_stg will give a frame record for this frame (payload stored and not
+       aborted)
+   * - port[2:0], r_ctl, type, f_ctl, seq_id, seq_cnt, ox_id, rx_id, param
+     - FC-2 header fields
+   * - xfer_ro[31:0], xfer_len[31:0]
+     - payload bytes 0 to 3 and 4 to 7, big-endian
+   * - bytes[11:0]
+     - payload bytes
+
+u_ing sends the record after the frame's last beat and keeps up to four
+records; fc_ready falls at a frame boundary when they are all in use.
+
+.. list-table:: u_stg to u_xqe, frame record (clk_f to clk_q, valid/ready)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - field
+     - meaning
+   * - page[6:0]
+     - head page of the stored payload
+   * - bytes[11:0]
+     - payload bytes
+
+.. list-table:: u_xqe to u_stg, SEND payload (clk_q to clk_f, valid/ready)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - field
+     - meaning
+   * - page[6:0]
+     - a SEND page, 120 to 127 (credit *i* owns page 120 + *i*)
+   * - beat[2:0]
+     - 32-byte beat of the page
+   * - data[255:0]
+     - two dsc_in words, the first in bits 127:0
+
+.. list-table:: u_xqe to u_pkt, packet job (clk_q to clk_f, valid/ready)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - field
+     - meaning
+   * - kind[2:0]
+     - 0 WRITE, 1 READ, 2 SEND, 3 COPY (status frame to dsc_out), 4 DROP
+       (free the pages only)
+   * - page[6:0], bytes[11:0]
+     - head page and payload bytes (not for READ)
+   * - psn[23:0], count[11:0]
+     - first PSN and packet count
+   * - mtu[2:0], dlid[15:0], dqpn[23:0], sl[3:0]
+     - fixed when the PSNs were reserved
+   * - va[63:0], rkey[31:0], dma_len[31:0]
+     - RETH fields of the message
+   * - qp[6:0]
+     - for SEND_DONE
+   * - word[127:0]
+     - COPY: the FRAME_OUT first word; SEND: the SEND_DONE word
+
+.. list-table:: u_pkt and u_stg, page read (clk_f)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - rq_valid, rq_ready, rq_page, rq_bytes, rq_drop
+     - a read of a page chain; with rq_drop the pages are freed unread
+   * - rd_valid, rd_ready, rd_data[255:0], rd_last
+     - payload beats in order, 32 bytes each, the last one partly valid
+
+u_stg frees each ingress page when its last beat has been read. SEND pages
+return to no list; their credit comes back by SEND_DONE.
+
+.. list-table:: u_pkt to u_xqe, descriptor words (clk_f to clk_q, valid/ready)
+   :header-rows: 1
+   :widths: 30 70
+
+   * - signal
+     - meaning
+   * - data[127:0], last
+     - FRAME_OUT and SEND_DONE words, each descriptor ending with last
+
+.. list-table:: events and settings
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - signal
+     - clock
+     - meaning
+   * - ev_frame_in
+     - clk_h
+     - u_ing took a frame's last beat
+   * - ev_packet_out
+     - clk_f
+     - u_egr sent a packet's last beat
+   * - ev_drop, ev_error
+     - clk_q
+     - u_xqe dropped a frame; sent an ERROR descriptor
+   * - cfg_enable, cfg_slid, cfg_pkey
+     - clk_q
+     - configuration, written by u_ring's handshake
+   * - core_up
+     - clk_q
+     - the engine is out of reset
+
+Staging
+-------
+
+The payload memory is 128 pages of 256 bytes, 32 KB in four banks. Each bank
+is a 256-bit row of four fakeram_256x64, so there are 16 macros. Beats 2k and
+2k+1 of page p (k from 0 to 3) form one 512-bit word, held in row 2p + (k >> 1)
+of bank pair 0-1 when k is even and of bank pair 2-3 when k is odd, with beat
+2k in the lower bank of the pair. The writer owns one pair and the reader the other in each clk_f
+cycle, and they swap every cycle, so they never clash, and each side has a
+512-bit access per cycle, twice the line rate.
+
+Pages 0 to 119 serve ingress through a free list, and pages 120 to 127 are
+kept for SENDs. A page-link table of 128 entries of 7 bits chains a frame's
+pages. Up to nine pages hold one frame (2,112 bytes).
+
+Exchange and QP engine
+----------------------
+
+.. list-table:: u_xqe state
+   :header-rows: 1
+
+   * - state
+     - where
+     - size
+   * - exchange context
+     - four fakeram_256x64 (g_ctx), one 256-bit row an exchange
+     - 256 x 256
+   * - exchange valid bits
+     - flops, cleared by reset
+     - 256
+   * - next PSN and open READs
+     - fakeregfile_64x64 (u_qps_ram), two QPs a word
+     - 128 x 32
+   * - message slots
+     - fakeram7_256x34 (u_ord_ram), linked per QP
+     - 256 x 34
+   * - QP valid, attributes, pending set-up, head, tail, count
+     - flops
+     - NUM_QP
+   * - frame table (relative offset, bytes) by head page
+     - flops
+     - 128 x 44
+   * - SEND credits and pages
+     - flops
+     - 8
+
+The context row holds QP (7), direction (1), R_Key (32), remaining length
+(32), expected SEQ_CNT (16), base relative offset (32), remote VA (64), the
+latest FCP_XFER_RDY's DATA_RO (32) and BURST_LEN (32), and a READ-queued flag.
+A message slot holds the next slot (8), the kind (2: WRITE, READ, SEND,
+SETUP), the head page (7) and the exchange (8). Memory fields are read only
+behind a set valid bit, so nothing in a memory needs a reset.
+
+A sequencer runs one operation at a time, each a fixed sequence of a few
+clk_q cycles that reads the tables, decides and writes them back: a frame
+(header record with its frame record), a descriptor, or a dispatch of the
+next QP in round-robin order whose head message can leave. Since no two
+operations overlap, the plan has no bypass. At 16.5 clk_q cycles per 2,048
+byte frame, a frame and its dispatch take well under half of that.
+
+Register ring node
+------------------
+
+All ring crossings land in clk_q. The configuration copy is a four-phase
+request and acknowledge between clk_ring and clk_q: the ring node loads a
+holding register only while its request is low and its synchronised
+acknowledge is low, so the data is stable from before the request rises until
+the engine has dropped its acknowledge, a ring reset included. The counter
+snapshot is a second handshake of the same kind in the other direction: the
+clk_q side orders the clk_h and clk_f counters to copy themselves by a
+synchronous command, and the ring node reads the copies only after the
+acknowledge. core_up crosses through its own synchroniser. Each of these is
+a single-bit synchroniser; multi-bit values cross only as held data.
+
+Synchroniser depth
+------------------
+
+The settling-time analysis of "Synchronization, Metastability and
+Arbitration" (section Failure Probabilities vs Delay) gives the failure rate
+as exp(-t/tau) of the settling time t, falling tenfold for each 2.2 ns at its
+assumed time constant. "Synchronizers and Asynchronous Inputs" (section A
+Period to Settle) gives the scale for current flops: one period of settling
+is thousands of years at 500 MHz and only seconds at 1 GHz. From these two
+figures, 1 ns more settling gains a factor of about 10^11 (3,000 years against
+a few seconds, at half the sampling rate), so tau is about 1 ns / ln(10^11),
+or 40 ps, and each extra 100 ps of settling gains a factor of about 12.
+
+A two-stage synchroniser gives the first stage one receiving period less the
+clock-to-output and setup of the flops (about 105 ps at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - receiving clock
+     - period
+     - settling, two stages
+     - against the 1 GHz figure
+     - stages
+   * - clk_f
+     - 941 ps
+     - 836 ps
+     - seconds: too short
+     - 3 (a second period adds 941 ps, a factor of 10^10)
+   * - clk_q
+     - 3,765 ps
+     - 3,660 ps
+     - 2.8 ns longer: a factor of 10^30
+     - 2
+   * - clk_ring
+     - 10,000 ps
+     - 9,895 ps
+     - far beyond
+     - 2
+
+All ring crossings land in clk_q, so two stages serve in both directions, and
+the reset synchroniser of rst_n in clk_f has three.
+
+Timing
+------
+
+Flops are LVT (SDFH clock-to-QN about 70 ps and setup about 35 ps at SS), so a
+clk_f stage has about 700 ps for logic and wire after uncertainty and the 5%
+derate. Rotators, the ICRC tree, the bank read mux and the credit compare are
+pipelined to that. Memory outputs go straight to a flop (218 ps clock-to-Q
+plus the 10% derate of a typical-only view), and memory inputs come from
+flops beside the macro. The clock path uses SLVT cells from the tree
+builder's buffer list and M5 wires, which keeps insertion within 300 ps on
+clk_f and leaves the divider and mux about 80 ps, within the 350 and 420 ps
+targets. Trees are balanced to 80 ps at the crossing registers.
+
+Each clk_ring crossing has set_max_delay -ignore_clock_latency of one
+receiving period and set_false_path -hold, and a [[crossing]] entry in the
+sign-off configuration. There is no multicycle path and no clock group.
+
+Test
+----
+
+Every functional flop is a scan flop (SDFH). The reset synchronisers, the
+divider, the reset sequencer and the first stages of the ring synchronisers
+are not scanned. There are 16 chains balanced within 5%, stitched by
+placement within each clock tree, with a lockup latch (DLLx1) where a chain
+passes from one tree to another. Clock gates are ICGs with SE on scan_en.
+
+Floorplan
+---------
+
+The die is an L: the IB link layer fills the northeast notch, 45% of the
+width by 40% of the height. The first outline is 245 by 240 um, an L of
+47,900 um2, holding 14,650 um2 of macros and about 10,700 um2 of routed
+cells at 53%. Signals use M1 to M7, and supply straps on M8 and M9 feed from
+the parent.
+
+* Payload banks 0 and 1 (8 macros) stand on the north edge of the west leg and
+  banks 2 and 3 on its south edge, each group as two mirrored column pairs,
+  two macros high, whose pins face a shared 10 um channel.
+* Ingress lies along the west edge. Rotator 1 and the write staging sit in
+  the middle of the west leg, about equally far from both payload groups.
+* The packet builder sits between the middle of the west leg and the inner
+  corner of the L. The egress registers are within 15 um of the ib_ pins on
+  both notch edges.
+* The engine is in the southeast, with its six macros on the east and south
+  edges and the dsc_ pins on the south edge beside it.
+* The clk_f pin and u_clkrst are on the south edge below the centre of the L.
+  The ring, test and reset pins are on the south edge between the south
+  payload group and the engine.
+* Macros are flush with the core edge, because short rows beside a macro get
+  no tap, and soft blockages cover the mouths of the macro channels.
