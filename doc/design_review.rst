@@ -154,9 +154,11 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - A queued message does not fit its 34-bit slot, and its relative offset
        was stored nowhere.
      - high
-     - Slot of next slot, kind, head page and exchange (25 bits); a 128-entry
-       frame table by head page for offset and bytes, counted in the cell
-       budget; READ offset and length kept in the context.
+     - A stored frame is queued in the slot of its head page, which holds
+       kind, exchange, bytes and the next link (31 bits); offsets are
+       contiguous per exchange, so the context keeps the next offset, and a
+       READ's offset and length stay in the context. A flop table would have
+       cost about 17,000 cells.
      - mtu, xfer (remote address and length of every packet compared)
    * - R2-6
      - After rst_n alone the core's configuration was cleared while the ring

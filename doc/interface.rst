@@ -18,7 +18,10 @@ bits ``8i+7:8i``. Fields of Fibre Channel and InfiniBand headers are
 transmitted most significant byte first, as the standards define them.
 Multi-bit descriptor fields are little-endian bit ranges of the 128-bit word.
 Every output is driven by a register, and every input is captured by a
-register beside its pin. A valid/ready port transfers a word on each rising
+register beside its pin, except dsc_out_ready. That input loads the
+dsc_out registers directly, since a sender that sees ready only one cycle
+late cannot tell whether the word at its pins was taken, and its path is
+timed against the dsc_ budget. A valid/ready port transfers a word on each rising
 edge of its clock at which both are 1. Once valid is 1 it stays 1, with its
 data unchanged, until the transfer.
 
@@ -142,7 +145,7 @@ Ports
      - clk_f
      - scan chain ends; scan_out is 0 in the RTL, the chains are stitched in layout
 
-The top has one parameter, ``NUM_QP``, the number of queue pairs (32 to 128,
+The top has one parameter, ``NUM_QP``, the number of queue pairs (32 to 64,
 default 64). QP numbers at or above NUM_QP are refused as invalid.
 
 Timing at the ports
@@ -401,7 +404,8 @@ Descriptors out (dsc_out)
      - an XFER_RDY while the exchange's previous READ request is still queued
    * - 7
      - SETUP_BUSY
-     - a QP_SETUP while the QP already has a set-up waiting in its queue
+     - a QP_SETUP while the QP already has a set-up waiting in its queue, or
+       while four QPs have one waiting
    * - 8
      - NO_CREDIT
      - a SEND while the command processor holds no SEND credit
@@ -414,8 +418,11 @@ Descriptors out (dsc_out)
    * - 11
      - QP_INVALID
      - an EXCH_SETUP or SEND for a QP that has not been set up
+   * - 12
+     - BAD_OFFSET
+     - a data frame whose relative offset is not the exchange's next offset
 
-The ERROR fields are those of the frame for codes 1 to 5 and 10, and the
+The ERROR fields are those of the frame for codes 1 to 5, 10 and 12, and the
 descriptor's exchange and qp for the others, with unused fields 0. A dropped
 frame's pages are freed. FRAME_OUT words of one descriptor are sent without
 another descriptor between them. Descriptors of one kind leave in the order
@@ -431,8 +438,8 @@ valid QP takes a place at the tail of that QP's message queue, like a
 message. When it reaches the head its attributes take effect and SETUP_DONE
 is sent; the start PSN of such a set-up is ignored. Messages queued before it
 use the old attributes and every message after it uses the new ones. A QP
-holds at most one set-up in its queue, and a further QP_SETUP for it is
-refused with SETUP_BUSY.
+holds at most one set-up in its queue, at most four QPs hold one at a time,
+and a further QP_SETUP is refused with SETUP_BUSY.
 
 Each message of a QP (a WRITE from a data frame, a READ request from an
 XFER_RDY, a SEND, or a set-up) is queued in arrival order, whichever port
@@ -450,25 +457,32 @@ The command processor holds 8 SEND credits after reset. Each SEND takes one,
 and SEND_DONE returns it. Eight staging pages and eight message slots are
 kept for SENDs alone, so a SEND never waits for the ingress traffic.
 
-There are 256 message slots, 8 of them for SENDs. A frame that needs a slot
-when the other 248 are taken waits in the frame queue, and fc_ready falls when
-that queue is full.
+A stored frame or a SEND is queued in the message slot of its head page, so
+it never waits for a slot. READ requests take one of 128 further slots. An
+FCP_XFER_RDY that finds them all taken waits in the frame queue, and fc_ready
+falls when that queue is full.
 
 Exchanges
 ---------
 
 EXCH_SETUP makes an exchange valid with its QP, direction, length, base
-relative offset, R_Key and remote virtual address, and an expected SEQ_CNT of
-0. EXCH_CLOSE makes it invalid. A set-up of a valid exchange replaces it; a
-frame of the old set-up that is already queued keeps its values.
+relative offset, R_Key and remote virtual address, an expected SEQ_CNT of 0
+and a next offset equal to the base relative offset. EXCH_CLOSE makes it
+invalid. The command processor sets up or closes an exchange only when none
+of its messages is queued: the values of the exchange are read when a message
+leaves its queue, so a queued message would take the new ones.
 
 An FCP_DATA frame of a valid data-from-FC exchange whose SEQ_CNT equals the
-expected count and whose payload fits the remaining length becomes an RDMA
-WRITE message of its payload to remote address VA + parameter - base
-relative offset (modulo 2^64), with the exchange's R_Key. The expected count
-then rises by one and the remaining length falls by the payload. Otherwise
-the frame is dropped with the error in the table above, and the exchange is
-unchanged.
+expected count, whose relative offset (the parameter field) equals the next
+offset, and whose payload fits the remaining length (base relative offset +
+length - next offset) becomes an RDMA WRITE message of its payload to remote
+address VA + parameter - base relative offset (modulo 2^64), with the
+exchange's R_Key. The expected count then rises by one and the next offset by
+the payload. Otherwise the frame is dropped with the error in the table
+above, checked in the order UNKNOWN_EXCH, BAD_SEQ_CNT, BAD_OFFSET, LENGTH,
+and the exchange is unchanged. Data frames of an exchange therefore arrive
+with continuously increasing relative offset, which FCP lets an initiator ask
+of a target.
 
 An FCP_XFER_RDY of a valid data-to-FC exchange becomes an RDMA READ request
 of FCP_BURST_LEN bytes at VA + FCP_DATA_RO - base relative offset, unless a

@@ -306,28 +306,39 @@ Exchange and QP engine
    * - exchange valid bits
      - flops, cleared by reset
      - 256
-   * - next PSN and open READs
-     - fakeregfile_64x64 (u_qps_ram), two QPs a word
-     - 128 x 32
+   * - next PSN, open READs and attributes of each QP
+     - fakeregfile_64x64 (u_qps_ram), one word a QP
+     - 64 x 64
    * - message slots
      - fakeram7_256x34 (u_ord_ram), linked per QP
      - 256 x 34
-   * - QP valid, attributes, pending set-up, head, tail, count
+   * - QP valid, DLID, head, tail, queue state
      - flops
      - NUM_QP
-   * - frame table (relative offset, bytes) by head page
+   * - waiting set-ups (QP and attributes)
      - flops
-     - 128 x 44
-   * - SEND credits and pages
+     - 4
+   * - SEND credits
      - flops
      - 8
 
-The context row holds QP (7), direction (1), R_Key (32), remaining length
-(32), expected SEQ_CNT (16), base relative offset (32), remote VA (64), the
-latest FCP_XFER_RDY's DATA_RO (32) and BURST_LEN (32), and a READ-queued flag.
-A message slot holds the next slot (8), the kind (2: WRITE, READ, SEND,
-SETUP), the head page (7) and the exchange (8). Memory fields are read only
-behind a set valid bit, so nothing in a memory needs a reset.
+A per-QP word holds the next PSN (24 bits), the open READ count (4), dest QPN
+(24), path MTU code (3), READ depth less one (3) and SL (4). The DLID stays in
+flops, since the word has no room for it. The context row holds QP (7),
+direction (1), R_Key (32), length (32), expected SEQ_CNT (16), base relative
+offset (32) and remote VA (64), and 64 bits whose use follows the direction:
+the next offset of ingest and the offset of the next message to leave for a
+data-from-FC exchange, the latest FCP_XFER_RDY's DATA_RO and BURST_LEN for a
+data-to-FC one. A stored frame or SEND is queued in the slot of its head page
+(slots 0 to 127), and READ requests take slots 128 to 255 from a free list. A
+slot holds the next slot (8), the kind (2), the exchange (8), the payload
+bytes (12) and a flag that a set-up waits after this message. Memory fields
+are read only behind a set valid bit, so nothing in a memory needs a reset.
+
+Keeping the attributes, the payload byte count and the offsets in memories
+rather than in flops holds the engine near 12,000 cells. The first trial
+synthesis, with per-QP attributes and a per-frame offset table in flops,
+gave 65,000 cells in this unit alone at NUM_QP = 64 (``runs/``).
 
 A sequencer runs one operation at a time, each a fixed sequence of a few
 clk_q cycles that reads the tables, decides and writes them back: a frame
