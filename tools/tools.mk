@@ -1,0 +1,17 @@
+# How each step's tool is called. Every step runs from the project's root.
+
+FLOW_THREADS ?= 6
+export FLOW_THREADS
+
+# synthesis: gatesyn, on the Tcl script beside this file
+SYNTH_TOOL = gatesyn
+SYNTH = SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl
+
+# floorplan, placement and repair: laypnr, on the flow's OpenROAD scripts
+PNR_TOOL = laypnr
+PNR = $(PNR_TOOL) -exit
+
+# pictures: OpenROAD's own viewer, since laypnr draws none
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; poppy --version; eqcheck --version
