@@ -1,0 +1,78 @@
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+BUILD ?= build/fcib_tx
+export FLOW_BUILD := $(BUILD)
+# the design's sources as design.json lists them, without the memory models
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))')
+# the flow's SDC and the files it sources; func.sdc and shift.sdc are for sign-off
+SDC_FILES := $(filter-out constraints/func.sdc constraints/shift.sdc,$(sort $(wildcard constraints/*.sdc)))
+FLOW_COMMON := flow/settings.tcl flow/common.tcl
+
+.DEFAULT_GOAL := flow
+.PHONY: synth floorplan macros taps pdn scan place stitch repair detail flow check-floorplan picture tool-versions clean-flow
+
+# A stage runs again only when the content of its inputs changes: its .sum
+# file keeps the hash of the inputs of its last good run.
+# $(call stage,NAME,INPUTS,OUTPUT,COMMAND)
+define stage
+	@mkdir -p $(BUILD)
+	@sum=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(3) ] && [ -f $(BUILD)/$(1).sum ] && [ "$$sum" = "$$(cat $(BUILD)/$(1).sum)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(BUILD)/$(1).sum; \
+	  echo "$(1): running, log in $(BUILD)/$(1).log"; \
+	  start=$$(date +%s); \
+	  if ! $(4) > $(BUILD)/$(1).log 2>&1; then tail -20 $(BUILD)/$(1).log; exit 1; fi; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	  echo $$sum > $(BUILD)/$(1).sum; \
+	fi
+endef
+
+synth:
+	$(call stage,1_synth,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES),$(BUILD)/1_synth.v,\
+	  SYNTH_NETLIST=$(BUILD)/1_synth.v SYNTH_RTL="$(RTL_FILES)" $(SYNTH))
+
+floorplan: synth
+	$(call stage,2_1_floorplan,$(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/2_1_floorplan.odb,$(PNR) flow/floorplan.tcl)
+
+macros: floorplan
+	$(call stage,2_2_macros,$(BUILD)/2_1_floorplan.odb flow/macros.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/2_2_macros.odb,$(PNR) flow/macros.tcl)
+
+taps: macros
+	$(call stage,2_3_taps,$(BUILD)/2_2_macros.odb flow/taps.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/2_3_taps.odb,$(PNR) flow/taps.tcl)
+
+pdn: taps
+	$(call stage,2_4_pdn,$(BUILD)/2_3_taps.odb flow/pdn.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/2_4_pdn.odb,$(PNR) flow/pdn.tcl)
+
+scan: pdn
+	$(call stage,2_5_scan,$(BUILD)/2_4_pdn.odb flow/scan.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/2_5_scan.odb,$(PNR) flow/scan.tcl)
+
+place: scan
+	$(call stage,3_1_place,$(BUILD)/2_5_scan.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/3_1_place.odb,$(PNR) flow/place.tcl)
+
+stitch: place
+	$(call stage,3_2_stitch,$(BUILD)/3_1_place.odb flow/stitch.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/3_2_stitch.odb,$(PNR) flow/stitch.tcl)
+
+repair: stitch
+	$(call stage,3_3_repair,$(BUILD)/3_2_stitch.odb flow/repair.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/3_3_repair.odb,$(PNR) flow/repair.tcl)
+
+detail: repair
+	$(call stage,3_4_detail,$(BUILD)/3_3_repair.odb flow/detail.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/3_4_detail.odb,$(PNR) flow/detail.tcl)
+
+flow: detail
+
+check-floorplan: detail
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_4_detail.def --settings flow/settings.tcl
+
+picture: detail
+	PICTURE_DEF=$(BUILD)/3_4_detail.def PICTURE_PNG=$(BUILD)/3_4_detail.png $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+tool-versions:
+	@$(TOOL_VERSIONS)
+
+clean-flow:
+	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def

@@ -1,0 +1,107 @@
+source flow/settings.tcl
+
+proc flavour_tag {flavour} {
+  return [dict get {L LVT SL SLVT R RVT} $flavour]
+}
+
+proc read_libraries {} {
+  global platform_dir corners macro_masters
+  set lib_dir $platform_dir/lib/NLDM
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set kit_corner [set ::corner_$corner]
+    set files {}
+    foreach use {logic clock port_driver} {
+      set flavour [flavour_tag [set ::${use}_flavour]]
+      foreach group [set ::${use}_lib_groups] {
+        lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_*.lib*]] 0]
+      }
+    }
+    foreach master $macro_masters {
+      lappend files $lib_dir/$master.lib
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
+}
+
+proc read_physical {} {
+  global platform_dir tech_lef cell_lefs macro_masters
+  read_lef $platform_dir/lef/$tech_lef
+  foreach lef $cell_lefs {
+    read_lef $platform_dir/lef/$lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform_dir/lef/$master.lef
+  }
+}
+
+proc snap {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
+
+# Outline, notch and macro columns in microns. The core margin is a
+# multiple of both the row height and the M4 pitch, so that macros flush
+# with the core edge keep their pins on M4 tracks.
+proc floorplan_geometry {} {
+  global die_width die_height notch_width_share notch_height_share core_margin
+  global payload_left macro_channel
+  set site_width 0.054
+  set row_height 0.27
+  set grid 2.16
+  set width [snap $die_width $site_width]
+  set height [snap $die_height $grid]
+  set notch_x [expr {$width - [snap [expr {$width * $notch_width_share}] $site_width]}]
+  set notch_y [expr {$height - [snap [expr {$height * $notch_height_share}] $row_height]}]
+  set m $core_margin
+  set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
+  set core [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$notch_y - $m}] \
+    [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$height - $m}] $m [expr {$height - $m}]]
+  set ram_width 16.72
+  set ram_height 42.0
+  set payload_width [expr {4 * $ram_width + 2 * $macro_channel}]
+  set engine_x [expr {$width - $m - $ram_width}]
+  set engine_channel_x [expr {$engine_x - $macro_channel}]
+  return [dict create width $width height $height notch_x $notch_x notch_y $notch_y die $die core $core \
+    margin $m ram_width $ram_width ram_height $ram_height \
+    payload_left $payload_left payload_right [expr {$payload_left + $payload_width}] \
+    engine_x $engine_x engine_channel_x $engine_channel_x \
+    engine_left [expr {$engine_channel_x - $ram_width}]]
+}
+
+# A constraint that names nothing stops the flow.
+proc read_constraints {} {
+  global design_sdc
+  with_output_to_variable messages {read_sdc $design_sdc}
+  puts -nonewline $messages
+  set unmatched [regexp -all -inline -line {^.*STA-\d+\].* not found.*$} $messages]
+  if {[llength $unmatched]} {
+    error "constraints that match nothing:\n[join $unmatched \n]"
+  }
+}
+
+proc open_stage {stage} {
+  global build_dir platform_dir
+  set_thread_count $::env(FLOW_THREADS)
+  read_libraries
+  read_db $build_dir/$stage.odb
+  read_constraints
+  set_dont_use $::flow_dont_use
+  source $platform_dir/setRC.tcl
+  # clock wires are estimated on M5, where the tree is routed
+  set_wire_rc -clock -layer M5
+}
+
+proc save_stage {stage} {
+  global build_dir
+  global_connect
+  write_db $build_dir/$stage.odb
+  write_def $build_dir/$stage.def
+}

@@ -1,0 +1,63 @@
+source flow/common.tcl
+
+open_stage 2_5_scan
+set block [ord::get_db_block]
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_routing_layer_min-$routing_layer_max
+
+global_placement -timing_driven -density $place_density
+
+# The checks that hold every landing: no unconstrained endpoint, no
+# illegal macro and no unconnected supply pin. A forwarded clock port is
+# no endpoint, since its clock is defined on it.
+set faults {}
+
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+with_output_to_variable report {check_setup -verbose -unconstrained_endpoints}
+foreach line [split $report \n] {
+  set name [string trim $line]
+  if {[string match "  *" $line] && [lsearch -exact $clock_ports $name] < 0} {
+    lappend faults "unconstrained endpoint $name"
+  }
+}
+
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "macro [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      lappend faults "macro [$inst getName] lies outside the die"
+    }
+    foreach other $macros {
+      set near [$other getBBox]
+      if {[$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+        lappend faults "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+    lappend macros $inst
+  }
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND}} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend faults "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+      }
+    }
+  }
+}
+
+if {[llength $faults]} {
+  puts [join [lrange $faults 0 19] \n]
+  error "[llength $faults] faults after global placement"
+}
+
+save_stage 3_1_place

@@ -1,0 +1,88 @@
+# design
+set design_top fcib_tx
+set design_sdc constraints/fcib_tx.sdc
+set build_dir build/fcib_tx
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build_dir $::env(FLOW_BUILD)
+}
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+set tech_lef asap7_tech_1x_201209.lef
+set cell_lefs {asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef}
+set macro_masters {fakeram_256x64 fakeram7_256x34 fakeregfile_64x64}
+
+# libraries
+set logic_flavour L
+set logic_lib_groups {AO INVBUF OA SIMPLE SEQ}
+set clock_flavour SL
+set clock_lib_groups {AO INVBUF SEQ}
+set port_driver_flavour R
+set port_driver_lib_groups {INVBUF}
+set corners {slow fast}
+set corner_slow SS
+set corner_fast FF
+
+# synthesis
+# Flops are mapped to DFFHQN, which has a scan twin, and only the LVT
+# flavour is used for logic. The SLVT clock cells are those that the RTL
+# names, and RVT is read only for the ports' driving cell.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_SL *_ASAP7_75t_R}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHL* *_ASAP7_75t_SL *_ASAP7_75t_R}
+
+# floorplan
+set die_width 245.0
+set die_height 240.0
+set notch_width_share 0.45
+set notch_height_share 0.40
+set core_margin 2.16
+set utilisation_target 0.53
+set utilisation_tolerance 0.05
+set pin_layers_vertical_edge {M4 M6}
+set pin_layers_horizontal_edge {M5 M7}
+
+# macro placement
+set payload_left 22.0
+set macro_channel 10.0
+set macro_row_halo 2.0
+set macro_grid_halo 1.0
+set channel_mouth_depth 6.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_pitch 10.8
+set m6_strap_width 0.288
+set m6_strap_pitch 10.8
+set m7_strap_width 0.544
+set top_strap_width 1.6
+set top_strap_pitch 43.2
+set macro_strap_pitch 5.4
+
+# scan
+set scan_chain_count 16
+set scan_band_height 10.0
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set clock_path_flops {u_clkrst.h_n$* u_clkrst.q_n$*}
+
+# not scanned: the reset synchronisers, the first stage of every other
+# synchroniser, and the divider and reset sequencer of u_clkrst
+set scan_skip {
+  *u_rst*_sync.* {*_sync.stage\[0\]*}
+  u_clkrst.h_n$* u_clkrst.q_n$* u_clkrst.resetting$* u_clkrst.stopped$* u_clkrst.waking$*
+  u_clkrst.hold_line* u_clkrst.wake_line* u_clkrst.rst_?$*
+}
+
+# placement
+set place_density 0.62
+set routing_layer_min M2
+set routing_layer_max M7
+set clock_routing_layer_min M4
+
+# timing repair
+set setup_margin 0
