@@ -198,19 +198,22 @@ own clock.
 A rst_n pulse that is shorter than the minimum may be missed. One that is
 long enough always runs the whole sequence below, however short it is:
 
-1. Three clk_f cycles after rst_n falls, the synchronised reset asserts. On
-   the next edge of its own clock each port handshake falls: fc_ready,
-   dsc_in_ready, dsc_out_valid, ib_valid and ib_up. A packet that was being
-   sent is cut without ib_eop, and a descriptor or frame in transfer is lost.
-2. The divided clocks keep running for 16 more clk_f cycles (4 clk_q cycles),
-   so every register of the three domains is reset, and then stop low.
-3. Three clk_f cycles after rst_n rises, the divider restarts: fc_clk and
-   dsc_clk rise together on one clk_f edge.
-4. 16 clk_f cycles later the three domains leave reset together, on a rising
-   edge of dsc_clk. fc_ready and dsc_in_ready may rise on the first edge of
-   their clocks after that, and ib_up rises on the next clk_f edge.
+Counting clk_f edges from the first edge S1 that sees rst_n change:
 
-From rst_n rising to ib_up is 20 to 24 clk_f cycles. The FC MAC cluster and
+1. At S4 the domain resets assert. On the next edge of its own clock each port
+   handshake falls: fc_ready, dsc_in_ready, dsc_out_valid, ib_valid and
+   ib_up. A packet that was being sent is cut without ib_eop, and a
+   descriptor or frame in transfer is lost.
+2. The divided clocks keep running up to S20, 16 more clk_f cycles (4 clk_q
+   cycles), so every register of the three domains is reset, and stop low at
+   S21.
+3. When rst_n rises, the divider is released at S4 and fc_clk and dsc_clk
+   rise together at S5.
+4. At S21, a rising edge of dsc_clk, the three domains leave reset together.
+   fc_ready and dsc_in_ready may rise on an edge of their clocks after that,
+   and ib_up rises at S22.
+
+From rst_n rising to ib_up is 21 to 22 clk_f cycles. The FC MAC cluster and
 the command processor see only their forwarded clock stop and start, and
 their handshakes stay low throughout. The link layer sees ib_up. When ib_up
 falls it discards any partial packet, and when ib_up rises it returns
@@ -301,7 +304,10 @@ bit 6 is set, when the optional headers are longer than the data field, or
 when an FCP_DATA frame has no payload. The checks of an exchange are in
 Exchanges.
 
-fc_ready is 0 during reset, while the ring register CONTROL.enable is 0, and
+fc_ready is a register, whose next value reads the fc_valid, fc_sof and
+fc_eof pins as well as their capture registers, so that it can fall right
+after a last beat and never inside a frame. It is 0 during reset, while the
+ring register CONTROL.enable is 0, and
 at a frame boundary when fewer than 27 of the 120 ingress pages are free or
 the frame queue toward the engine is full. Once the first beat of a frame is
 taken, fc_ready stays 1 until its last beat unless reset asserts. The 27
@@ -585,7 +591,8 @@ clk_f cycles while frames arrive at the full FC ingress rate.
 Register ring
 -------------
 
-Ring words move from ring_in to ring_out with one clk_ring cycle of delay.
+Ring words move from ring_in to ring_out with one clk_ring cycle of delay,
+through one register that serves as the port register of both pin groups.
 A request is two words on consecutive cycles: a command word, then a data
 word.
 
@@ -641,9 +648,9 @@ unknown address (which returns 0), still set done.
    * - 0x04
      - STATUS
      - read
-     - 0
-     - bit 0 a configuration copy is open, bit 1 a counter snapshot is open,
-       bit 2 the engine is out of reset
+     - 
+     - bit 0 a configuration copy is open or owed, bit 1 a counter snapshot
+       is open, bit 2 the engine is out of reset
    * - 0x05
      - SNAPSHOT
      - write
@@ -674,7 +681,8 @@ Counters are 32 bits and wrap. Each counts in the domain of its event and
 loses none. A snapshot copies all four into the ring node under a handshake;
 STATUS bit 1 is 1 until the copy is complete, and reads in that time return
 the previous snapshot. A snapshot request while the engine is in reset
-completes once the engine leaves reset.
+completes once the engine leaves reset. A ring reset cancels an open
+snapshot and clears the snapshot values to 0.
 
 A write to CONTROL, SLID or PKEY starts a copy of all three into the engine
 under a request and acknowledge handshake. The values are held stable until

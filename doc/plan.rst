@@ -90,8 +90,11 @@ Clocks and reset
      - 10,000 ps
      - 300 / 8 ps
 
-The divider flops h and q are clocked by clk_f: h toggles in every cycle and
-q toggles when h is 1, so every clk_q rising edge is also a clk_h rising edge.
+The divider flops are clocked by clk_f: h toggles in every cycle and q
+toggles on the edges where h rises, so both rise on the first edge after
+release and every clk_q rising edge is also a clk_h rising edge. Each flop
+holds the complement, so its output drives the bypass mux with no gate
+between.
 A bypass mux after each flop selects the clk_f pin when test_mode is 1, and
 the generated clocks clk_h and clk_q are defined on the mux outputs. fc_clk
 and dsc_clk forward clk_h and clk_q (clocks ``clk_h_fwd`` and ``clk_q_fwd``),
@@ -105,7 +108,9 @@ divided clocks run for 16 more clk_f cycles, the divider is released first,
 and the domain resets release 16 clk_f cycles later on a clk_q edge. Every
 functional flop resets synchronously, since no ASAP7 scan flop has an
 asynchronous reset. rst_ring_n passes a two-stage synchroniser in clk_ring
-(derived below). test_mode bypasses both synchronisers.
+(derived below). test_mode bypasses both synchronisers, and a third bypass
+mux at the top feeds clk_ring from the clk_f pin, so that in shift mode every
+register is clocked from one pin.
 
 Besides the clocks and resets, u_clkrst gives the phase of the divided
 clocks: ``q_phase[1:0]`` in clk_f is 0 in the clk_f cycle that begins at a
