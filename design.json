@@ -2,9 +2,6 @@
   "top": "fcib_tx",
   "files": [
     "rtl/fcib_pkg.sv",
-    "models/fakeram_256x64.sv",
-    "models/fakeram7_256x34.sv",
-    "models/fakeregfile_64x64.sv",
     "rtl/fcib_sync.sv",
     "rtl/fcib_ckmux.sv",
     "rtl/fcib_icg.sv",

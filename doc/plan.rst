@@ -127,15 +127,23 @@ them is register to register and is timed single cycle at the faster clock,
 with no multicycle path. A valid/ready interface between two of them is run
 as an interface of the slower clock:
 
-* the faster side changes its outputs (valid, data or ready) only at the fast
-  edge that is also an edge of the slower clock, that is, at the end of a
-  clk_f cycle with q_phase = 3 toward clk_q, with h_phase = 1 toward clk_h,
-  and at the end of a clk_h cycle with hq_phase = 1 toward clk_q;
-* both sides take a transfer at that same edge, when valid and ready are both
-  1 there.
+* a transfer happens at an edge of the slower clock at which valid and ready
+  are both 1, and both sides take it there;
+* a clk_f register read by clk_h or clk_q logic changes only at a clk_f edge
+  that is no edge of the reading clock: at the end of a clk_f cycle with
+  q_phase = 0 toward clk_q (one cycle after the clk_q edge) and with
+  h_phase = 0 toward clk_h;
+* a clk_h register read by clk_q logic changes at clk_h edges as usual, since
+  clk_h and clk_q come from the same divider stage in the same way.
 
-The slow side's registers hold for a whole slow period, so the fast side may
-read them in any of its cycles. STA then times each crossing from the
+The second rule is what keeps simulation true to the cells. clk_h and clk_q
+come from flops clocked by clk_f, so in a simulation their edges follow the
+clk_f edge by a delta cycle, and a divided-clock register would take the new
+value of a clk_f register that changes on that edge, where the cells take
+the old one. The slow side's registers hold for a whole slow period, so the
+fast side may read them in any of its cycles, and reads them at the slow edge
+(the end of a cycle with q_phase = 3 or h_phase = 1) to take a transfer. The
+RTL asserts the rule at each such interface. STA then times each crossing from the
 launching edge to the nearest capturing edge, one clk_f period (or one clk_h
 period between clk_h and clk_q), which is the budget the plan allows.
 

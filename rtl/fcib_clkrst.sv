@@ -15,7 +15,8 @@ module fcib_clkrst (
   output logic       hq_phase
 );
 
-  localparam int HOLD_CYCLES = 15;
+  localparam int HOLD_CYCLES = 19;
+  localparam int LINE_CYCLES = HOLD_CYCLES + 4;
   localparam int WAKE_CYCLES = 16;
 
   logic                   request_sync;
@@ -25,10 +26,13 @@ module fcib_clkrst (
   logic                   stopped;
   logic                   waking;
   logic                   release_now;
-  logic [HOLD_CYCLES-1:0] hold_line;
+  logic [LINE_CYCLES-1:0] hold_line;
   logic [WAKE_CYCLES-1:0] wake_line;
   logic                   h_n;
   logic                   q_n;
+  logic                   domain_edge;
+  logic                   stop_edge;
+  logic                   hq_next;
 
   // reset request
   fcib_sync #(
@@ -44,6 +48,13 @@ module fcib_clkrst (
   assign request = test_mode ? ~rst_n : request_sync;
 
   // sequencer
+  // The divider stops at a clk_q edge, where both divided clocks are low and
+  // would rise, so that no clock pulse is cut short: stopped is set one
+  // cycle before. The four cycles more of
+  // the hold line stop it regardless, which only an unknown phase at power-up
+  // can need.
+  assign stop_edge = (q_phase == 2'd2) & hold_line[HOLD_CYCLES-1] | hold_line[LINE_CYCLES-1];
+
   // The counts are shift lines that fill with ones rather than binary
   // counters, because the sequencer has no reset of its own and must come
   // out of an unknown state while the request is held.
@@ -56,14 +67,14 @@ module fcib_clkrst (
 
   always_ff @(posedge clk_f) begin
     if (resetting & ~waking) begin
-      hold_line <= {hold_line[HOLD_CYCLES-2:0], 1'b1};
+      hold_line <= {hold_line[LINE_CYCLES-2:0], 1'b1};
     end else begin
       hold_line <= '0;
     end
   end
 
   always_ff @(posedge clk_f) begin
-    stopped <= ~waking & hold_line[HOLD_CYCLES-1] & (request | ~stopped);
+    stopped <= ~waking & hold_line[HOLD_CYCLES-1] & (request | ~stopped) & (stopped | stop_edge);
   end
 
   always_ff @(posedge clk_f) begin
@@ -79,16 +90,25 @@ module fcib_clkrst (
   end
 
   // domain resets
+  // The resets change only at the clk_f edge one cycle before a clk_q edge,
+  // which is no clk_h or clk_q edge, so all three domains enter and leave
+  // reset on the same clk_q edge. A divided-clock register that sampled
+  // them as they change would take the new value in simulation and the old
+  // one in the cells. While the divider is stopped they may change at any
+  // edge. The hold line counts 19 cycles so that the divided clocks run 16
+  // clk_f cycles after the resets have asserted.
   // in shift the resets stay off, so the reset trees do not follow rst_n
+  assign domain_edge = (q_phase == 2'd2);
+
   always_ff @(posedge clk_f) begin
     if (test_mode) begin
       rst_f <= ~rst_n & ~scan_en;
       rst_h <= ~rst_n & ~scan_en;
       rst_q <= ~rst_n & ~scan_en;
-    end else begin
-      rst_f <= reset_next;
-      rst_h <= reset_next;
-      rst_q <= reset_next;
+    end else if (domain_edge | stopped) begin
+      rst_f <= resetting;
+      rst_h <= resetting;
+      rst_q <= resetting;
     end
   end
 
@@ -117,8 +137,18 @@ module fcib_clkrst (
   end
 
   // clk_h cycle that ends at a clk_q rising edge
+  // hq_next changes only between clk_h edges, for the same reason as the
+  // domain resets
+  always_ff @(posedge clk_f) begin
+    if (stopped) begin
+      hq_next <= 1'b0;
+    end else if (h_phase == 1'b0) begin
+      hq_next <= (q_phase == 2'd0);
+    end
+  end
+
   always_ff @(posedge clk_h) begin
-    hq_phase <= (q_phase == 2'd1);
+    hq_phase <= hq_next;
   end
 
   // test bypass

@@ -43,6 +43,7 @@ package fcib_pkg;
   localparam logic [3:0] ERR_BAD_DESC = 4'd9;
   localparam logic [3:0] ERR_UNSUPPORTED = 4'd10;
   localparam logic [3:0] ERR_QP_INVALID = 4'd11;
+  localparam logic [3:0] ERR_BAD_OFFSET = 4'd12;
 
   // IB opcodes, reliable connection
   localparam logic [7:0] OP_SEND_ONLY = 8'h04;

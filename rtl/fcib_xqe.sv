@@ -80,8 +80,6 @@ module fcib_xqe
   localparam logic [1:0] OP_DESCRIPTOR = 2'd1;
   localparam logic [1:0] OP_DISPATCH = 2'd2;
 
-  localparam logic [3:0] ERR_BAD_OFFSET = 4'd12;
-
   localparam int QP_INDEX = $clog2(NUM_QP);
   localparam int POOL = 4;
 
@@ -113,11 +111,11 @@ module fcib_xqe
 
   // exchanges and READ slots
   logic [255:0] exchange_valid;
-  logic [127:0] read_free;
+  logic [7:0]   read_fresh;
+  logic [6:0]   read_list;
+  logic [7:0]   read_listed;
   logic [6:0]   read_slot;
   logic         read_room;
-  logic [7:0]   read_groups;
-  logic [2:0]   read_group;
 
   // memory ports
   logic [3:0]   ctx_ce;
@@ -125,12 +123,11 @@ module fcib_xqe
   logic [7:0]   ctx_addr;
   logic [63:0]  ctx_rdata [4];
   logic [63:0]  row1;
-  logic [63:0]  row2;
+  logic [56:0]  row2;
   logic [63:0]  row3;
   logic         ord_ce;
   logic         ord_we;
   logic [7:0]   ord_addr;
-  logic [30:0]  ord_wdata;
   logic [33:0]  ord_rdata;
   logic [30:0]  ord_entry;
   logic         qps_re;
@@ -144,7 +141,6 @@ module fcib_xqe
   // sequencer
   logic [2:0]   step;
   logic [1:0]   op_class;
-  logic [1:0]   last_class;
   logic [QP_INDEX-1:0] last_qp;
   logic         frame_ready;
   logic         descriptor_ready;
@@ -199,7 +195,7 @@ module fcib_xqe
   logic         ctx_direction;
   logic         ctx_read_queued;
   logic [31:0]  ctx_next;
-  logic [31:0]  ctx_leave;
+  logic [31:0]  ctx_offset;
 
   // message slot fields
   logic [7:0]   entry_next;
@@ -251,7 +247,6 @@ module fcib_xqe
   logic         dispatch_send;
   logic [31:0]  dispatch_length;
   logic [24:0]  dispatch_count;
-  logic [31:0]  dispatch_offset;
   logic [63:0]  dispatch_address;
 
   // results
@@ -274,24 +269,6 @@ module fcib_xqe
   logic         pool_insert;
   logic         pool_release;
   logic         send_push;
-
-  function automatic logic [2:0] lowest8(input logic [7:0] vector);
-    lowest8 = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (vector[i]) begin
-        lowest8 = 3'(i);
-      end
-    end
-  endfunction
-
-  function automatic logic [3:0] lowest16(input logic [15:0] vector);
-    lowest16 = 4'd0;
-    for (int i = 15; i >= 0; i--) begin
-      if (vector[i]) begin
-        lowest16 = 4'(i);
-      end
-    end
-  endfunction
 
   function automatic logic [QP_INDEX-1:0] lowest_qp(input logic [NUM_QP-1:0] vector);
     lowest_qp = '0;
@@ -353,7 +330,7 @@ module fcib_xqe
     end else if (c == 1) begin : g_keys
       assign wdata = row1;
     end else if (c == 2) begin : g_state
-      assign wdata = row2;
+      assign wdata = {7'd0, row2};
     end else begin : g_offsets
       assign wdata = row3;
     end
@@ -373,7 +350,7 @@ module fcib_xqe
     .ce    (ord_ce),
     .we    (ord_we),
     .addr  (ord_addr),
-    .wdata ({3'd0, ord_wdata}),
+    .wdata ({3'd0, ord_entry}),
     .rdata (ord_rdata)
   );
 
@@ -390,7 +367,8 @@ module fcib_xqe
   );
 
   // context row
-  // word 0 is the remote VA, which only a dispatch reads, straight into job_va
+  // the high half of word 3 is the offset of the next message to leave, or
+  // DATA_RO, so the remote address of either kind takes the same bits
   assign ctx_base = row1[31:0];
   assign ctx_rkey = row1[63:32];
   assign ctx_length = row2[31:0];
@@ -399,7 +377,7 @@ module fcib_xqe
   assign ctx_direction = row2[55];
   assign ctx_read_queued = row2[56];
   assign ctx_next = row3[31:0];
-  assign ctx_leave = row3[63:32];
+  assign ctx_offset = row3[63:32];
 
   // message slot
   assign entry_next = ord_entry[7:0];
@@ -439,7 +417,7 @@ module fcib_xqe
     end
   end
 
-  // queue pairs ready to dispatch, round robin from the one after the last
+  // round robin
   assign eligible = queue_busy & ~read_blocked;
 
   always_comb begin
@@ -450,18 +428,11 @@ module fcib_xqe
     pick_qp = lowest_qp(candidates);
   end
 
-  // free READ slot, found a cycle ahead
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      read_groups[g] = |read_free[16*g +: 16];
-    end
-    read_group = lowest8(read_groups);
-  end
-
-  always_ff @(posedge clk_q) begin
-    read_slot <= {read_group, lowest16(read_free[16*read_group +: 16])};
-    read_room <= |read_free;
-  end
+  // free READ slots
+  // slots never used since reset are counted, and returned ones are linked
+  // through their own next field, so the list needs no reset
+  assign read_slot = (read_listed != 8'd0) ? read_list : read_fresh[6:0];
+  assign read_room = ~read_fresh[7] | (read_listed != 8'd0);
 
   // operation choice
   assign frame_ready = hdr_valid & (~hdr_stored | frec_valid) & (read_room | (hdr_kind != HDR_XFER) | (hdr_err != 4'd0));
@@ -473,7 +444,7 @@ module fcib_xqe
     pick_descriptor = 1'b0;
     pick_dispatch = 1'b0;
     if (step == STEP_PICK) begin
-      case (last_class)
+      case (op_class)
         OP_FRAME: begin
           if (descriptor_ready) begin
             pick_descriptor = 1'b1;
@@ -505,10 +476,9 @@ module fcib_xqe
     end
   end
 
-  // one queue pair is selected per operation, and what is read of it is
-  // registered at once; the choice between descriptor and dispatch leaves
-  // out the frame records, so the ports stay off these muxes
-  assign qp_from_descriptor = descriptor_ready & ~(dispatch_ready & (last_class == OP_DESCRIPTOR));
+  // selected queue pair
+  // the choice leaves out the frame records, so the ports stay off these muxes
+  assign qp_from_descriptor = descriptor_ready & ~(dispatch_ready & (op_class == OP_DESCRIPTOR));
   assign op_qp = (step == STEP_PICK) ? (qp_from_descriptor ? desc_target_qp[QP_INDEX-1:0] : pick_qp) : ctx_qp[QP_INDEX-1:0];
   assign frame_step = op_class == OP_FRAME;
   assign descriptor_step = op_class == OP_DESCRIPTOR;
@@ -530,7 +500,6 @@ module fcib_xqe
     if (reset_state) begin
       step <= STEP_PICK;
       op_class <= OP_FRAME;
-      last_class <= OP_FRAME;
       last_qp <= '0;
     end else begin
       case (step)
@@ -542,15 +511,12 @@ module fcib_xqe
           end
           if (pick_frame) begin
             op_class <= OP_FRAME;
-            last_class <= OP_FRAME;
           end
           if (pick_descriptor) begin
             op_class <= OP_DESCRIPTOR;
-            last_class <= OP_DESCRIPTOR;
           end
           if (pick_dispatch) begin
             op_class <= OP_DISPATCH;
-            last_class <= OP_DISPATCH;
             last_qp <= pick_qp;
           end
         end
@@ -586,15 +552,19 @@ module fcib_xqe
     end
   end
 
-  // read capture
+  // message slot register, read and then written back
   always_ff @(posedge clk_q) begin
-    if ((frame_step && step == STEP_CAPTURE) || (dispatch_step && step == STEP_LINK)) begin
-      row1 <= ctx_rdata[1];
-      row2 <= ctx_rdata[2];
-      row3 <= ctx_rdata[3];
-    end
-    if ((frame_step || descriptor_step) ? (step == STEP_LINK) : (step == STEP_CAPTURE)) begin
+    if ((step == STEP_CAPTURE) || (step == STEP_LINK && !dispatch_step)) begin
       ord_entry <= ord_rdata[30:0];
+    end
+    if (step == STEP_ACT && !dispatch_step) begin
+      ord_entry <= {1'b0, frame_step ? frame_bytes : op_word[115:104], frame_step ? hdr_ox_id[7:0] : 8'd0, frame_step ? (frame_is_data ? MSG_WRITE : MSG_READ) : MSG_SEND, 8'd0};
+    end
+    if (step == STEP_APPLY && !dispatch_step) begin
+      ord_entry <= {entry_setup | setup_wait, ord_entry[29:8], enqueue ? op_slot : entry_next};
+    end
+    if (queue_pop && dispatch_read) begin
+      ord_entry[7:0] <= {1'b1, read_list};
     end
   end
 
@@ -661,12 +631,13 @@ module fcib_xqe
   assign pool_found = pool_match[1] ? 2'd1 : (pool_match[2] ? 2'd2 : (pool_match[3] ? 2'd3 : 2'd0));
   assign pool_free = ~pool_valid[0] ? 2'd0 : (~pool_valid[1] ? 2'd1 : (~pool_valid[2] ? 2'd2 : 2'd3));
 
+  // a SEND with no credit left for a QP never set up reports the QP
   always_comb begin
     desc_code = op_error;
-    if (op_error == 4'd0) begin
+    if (op_error == 4'd0 || (op_error == ERR_NO_CREDIT && !sel_valid)) begin
       case (desc_type)
         DIN_QP_SETUP: begin
-          if (sel_valid && sel_busy && (pool_has || pool_full)) begin
+          if (sel_valid && (pool_has || pool_full)) begin
             desc_code = ERR_SETUP_BUSY;
           end
         end
@@ -686,8 +657,7 @@ module fcib_xqe
     end
   end
 
-  // a set-up of a QP with an empty queue takes effect at once, and one
-  // behind queued messages waits in the pool, flagged on the tail's slot
+  // set-up now, or flagged on the tail's slot
   assign desc_setup_now = (desc_type == DIN_QP_SETUP) & (desc_code == 4'd0) & ~(sel_valid & sel_busy);
   assign desc_setup_wait = (desc_type == DIN_QP_SETUP) & (desc_code == 4'd0) & sel_valid & sel_busy;
   assign desc_enqueue = (desc_type == DIN_SEND) & (desc_code == 4'd0);
@@ -699,16 +669,15 @@ module fcib_xqe
   assign dispatch_read = entry_kind == MSG_READ;
   assign dispatch_send = entry_kind == MSG_SEND;
   assign dispatch_blocked = dispatch_read & (qps_open > {1'b0, qps_depth});
-  assign dispatch_length = dispatch_read ? ctx_leave : 32'(entry_bytes);
+  assign dispatch_length = dispatch_read ? ctx_next : 32'(entry_bytes);
   assign dispatch_count = packets(dispatch_length, qps_mtu);
-  assign dispatch_offset = dispatch_read ? ctx_next : ctx_leave;
-  assign dispatch_address = job_va + {32'd0, dispatch_offset} - {32'd0, ctx_base};
+  assign dispatch_address = job_va + {32'd0, ctx_offset} - {32'd0, ctx_base};
 
   // last step
   assign apply_stall = (descriptor_step & desc_own & ~own_room) | (dispatch_step & entry_setup & ~own_room);
   assign apply_go = (step == STEP_APPLY) & ~apply_stall;
   assign op_done = descriptor_step & apply_go;
-  assign send_refused = op_done & (desc_type == DIN_SEND) & (desc_code == ERR_QP_INVALID);
+  assign send_refused = op_done & (desc_type == DIN_SEND) & (op_error == 4'd0) & (desc_code == ERR_QP_INVALID);
   assign queue_push = apply_go & enqueue;
   assign queue_pop = dispatch_step & apply_go;
   assign qp_first = op_done & desc_setup_now & ~sel_valid;
@@ -771,6 +740,7 @@ module fcib_xqe
       qps_we <= 1'b0;
       if (pick_frame) begin
         ctx_ce <= 4'b1110;
+        ord_ce <= 1'b1;
       end
       if (pick_dispatch) begin
         ord_ce <= 1'b1;
@@ -781,7 +751,7 @@ module fcib_xqe
         qps_re <= desc_type == DIN_READ_DONE;
       end
       if (frame_step && step == STEP_DECIDE) begin
-        ord_ce <= queue_busy[op_qp];
+        ord_ce <= frame_known & queue_busy[op_qp];
       end
       if (dispatch_step && step == STEP_DECIDE && !dispatch_blocked && !dispatch_send) begin
         ctx_ce <= dispatch_read ? 4'b1111 : 4'b1011;
@@ -805,6 +775,8 @@ module fcib_xqe
       if (apply_go && dispatch_step) begin
         ctx_ce <= dispatch_read ? 4'b0100 : (dispatch_send ? 4'b0000 : 4'b1000);
         ctx_we <= dispatch_read ? 4'b0100 : (dispatch_send ? 4'b0000 : 4'b1000);
+        ord_ce <= dispatch_read;
+        ord_we <= dispatch_read;
         qps_we <= 1'b1;
       end
       if (op_done && (desc_setup_now || (block_clear && sel_valid && qps_open != 4'd0))) begin
@@ -824,6 +796,9 @@ module fcib_xqe
       ctx_addr <= desc_exchange;
     end
 
+    if (pick_frame) begin
+      ord_addr <= {1'b1, read_list};
+    end
     if (pick_dispatch) begin
       ord_addr <= queue_head[op_qp];
     end
@@ -832,11 +807,9 @@ module fcib_xqe
     end
     if (step == STEP_ACT) begin
       ord_addr <= op_slot;
-      ord_wdata <= {1'b0, frame_step ? frame_bytes : op_word[115:104], frame_step ? hdr_ox_id[7:0] : 8'd0, frame_step ? (frame_data ? MSG_WRITE : MSG_READ) : MSG_SEND, 8'd0};
     end
     if (step == STEP_APPLY) begin
-      ord_addr <= sel_tail;
-      ord_wdata <= {entry_setup | setup_wait, ord_entry[29:8], enqueue ? op_slot : entry_next};
+      ord_addr <= dispatch_step ? op_slot : sel_tail;
     end
 
     if (step == STEP_PICK) begin
@@ -845,8 +818,6 @@ module fcib_xqe
   end
 
   // per-QP word
-  // a first set-up writes the whole word, a set-up of an idle QP only the
-  // attributes, and a dispatch or READ_DONE writes back what it read
   always_ff @(posedge clk_q) begin
     if ((descriptor_step && step == STEP_LINK) || (dispatch_step && step == STEP_CAPTURE)) begin
       qps_word <= qps_rdata[61:0];
@@ -872,31 +843,35 @@ module fcib_xqe
     end
   end
 
-  // context row: new state of a frame's exchange, a set-up, or a dispatch
+  // context row, read and then written back
   always_ff @(posedge clk_q) begin
+    if ((frame_step && step == STEP_CAPTURE) || (dispatch_step && step == STEP_LINK)) begin
+      row1 <= ctx_rdata[1];
+      row2 <= ctx_rdata[2][56:0];
+      row3 <= ctx_rdata[3];
+    end
     if (frame_step && step == STEP_ACT && frame_data) begin
       row2[47:32] <= ctx_expected + 16'd1;
       row3[31:0] <= ctx_next + 32'(frame_bytes);
     end
     if (frame_step && step == STEP_ACT && frame_xfer) begin
       row2[56] <= 1'b1;
-      row3 <= {hdr_xfer_len, hdr_xfer_ro};
+      row3 <= {hdr_xfer_ro, hdr_xfer_len};
     end
     if (descriptor_step && step == STEP_ACT) begin
       row1 <= {op_word[95:64], op_word[31:0]};
-      row2 <= {7'd0, 1'b0, op_word[108], op_word[115:109], 16'd0, op_word[63:32]};
+      row2 <= {1'b0, op_word[108], op_word[115:109], 16'd0, op_word[63:32]};
       row3 <= {op_word[31:0], op_word[31:0]};
     end
     if (queue_pop && dispatch_read) begin
       row2[56] <= 1'b0;
     end
     if (queue_pop && !dispatch_read) begin
-      row3[63:32] <= ctx_leave + 32'(entry_bytes);
+      row3[63:32] <= ctx_offset + 32'(entry_bytes);
     end
   end
 
-  // enqueue: a frame's or SEND's slot is its head page, a READ takes a free
-  // slot from 128 up
+  // slot of the operation
   always_ff @(posedge clk_q) begin
     if (step == STEP_PICK) begin
       enqueue <= 1'b0;
@@ -987,9 +962,19 @@ module fcib_xqe
 
   // exchanges and READ slots
   always_ff @(posedge clk_q) begin
+    if (frame_step && step == STEP_ACT && !act_stall && frame_xfer && read_listed != 8'd0) begin
+      read_list <= entry_next[6:0];
+    end
+    if (queue_pop && dispatch_read) begin
+      read_list <= op_slot[6:0];
+    end
+  end
+
+  always_ff @(posedge clk_q) begin
     if (reset_state) begin
       exchange_valid <= '0;
-      read_free <= '1;
+      read_fresh <= 8'd0;
+      read_listed <= 8'd0;
     end else begin
       if (op_done && desc_type == DIN_EXCH_SETUP && desc_code == 4'd0) begin
         exchange_valid[desc_exchange] <= 1'b1;
@@ -998,15 +983,19 @@ module fcib_xqe
         exchange_valid[desc_exchange] <= 1'b0;
       end
       if (frame_step && step == STEP_ACT && !act_stall && frame_xfer) begin
-        read_free[read_slot] <= 1'b0;
+        if (read_listed != 8'd0) begin
+          read_listed <= read_listed - 8'd1;
+        end else begin
+          read_fresh <= read_fresh + 8'd1;
+        end
       end
-      if (queue_pop && op_slot[7]) begin
-        read_free[op_slot[6:0]] <= 1'b1;
+      if (queue_pop && dispatch_read) begin
+        read_listed <= read_listed + 8'd1;
       end
     end
   end
 
-  // record handshakes: a one-cycle ready at the end of the frame's operation
+  // record handshakes
   always_ff @(posedge clk_q) begin
     if (reset_ports) begin
       hdr_ready <= 1'b0;

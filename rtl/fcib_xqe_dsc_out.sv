@@ -83,8 +83,10 @@ module fcib_xqe_dsc_out
     end
   end
 
+  // the data registers load without looking at pdsc_valid, which arrives
+  // late from clk_f; the valid flags say whether they hold a word
   always_ff @(posedge clk_q) begin
-    if (packet_take && !(advance && from_packet)) begin
+    if (!skid_full) begin
       skid_word <= pdsc_data;
       skid_last <= pdsc_last;
     end
@@ -188,12 +190,14 @@ module fcib_xqe_dsc_out
     if (advance) begin
       out_is_error <= from_own & own_head[59];
     end
-    if (advance && from_skid) begin
-      dsc_out_data <= skid_word;
-    end else if (advance && from_own) begin
-      dsc_out_data <= own_word;
-    end else if (advance && from_packet) begin
-      dsc_out_data <= pdsc_data;
+    if (advance) begin
+      if (from_skid) begin
+        dsc_out_data <= skid_word;
+      end else if (from_own) begin
+        dsc_out_data <= own_word;
+      end else begin
+        dsc_out_data <= pdsc_data;
+      end
     end
   end
 
