@@ -447,10 +447,10 @@ has read their pages, so their order against SETUP_DONE and ERROR is free.
 Queue pairs
 -----------
 
-The first QP_SETUP of a QP makes it valid at once, with its attributes and
-its next PSN equal to the start PSN, and gives SETUP_DONE. A QP_SETUP of a
-valid QP takes a place at the tail of that QP's message queue, like a
-message. When it reaches the head its attributes take effect and SETUP_DONE
+The first QP_SETUP of a QP makes it valid at once, with its attributes, its
+next PSN equal to the start PSN and no open READ, and gives SETUP_DONE. A
+QP_SETUP of a valid QP takes a place at the tail of that QP's message queue,
+like a message, but uses no message slot. When it reaches the head its attributes take effect and SETUP_DONE
 is sent; the start PSN of such a set-up is ignored. Messages queued before it
 use the old attributes and every message after it uses the new ones. A QP
 holds at most one set-up in its queue, at most four QPs hold one at a time,
@@ -464,8 +464,9 @@ and SL are fixed; a READ request takes as many PSNs as its response will have
 packets (burst length divided by the MTU, rounded up, at least 1). PSNs count
 modulo 2^24. QPs whose head message can leave are served round robin.
 
-A READ request cannot leave while the QP has as many open READs as its READ
-depth, and the QP's later messages wait behind it. READ_DONE closes one open
+A READ request cannot leave while the QP has at least as many open READs as
+its READ depth (which a set-up may have lowered), and the QP's later messages
+wait behind it. READ_DONE closes one open
 READ; a READ_DONE for a QP with none open is ignored.
 
 The command processor holds 8 SEND credits after reset. Each SEND takes one,
