@@ -1,0 +1,129 @@
+CHECKS_BUILD ?= build/checks
+CHECK_THREADS ?= 4
+CHECK_TOP = fcib_tx
+CHECK_MODELS = $(sort $(wildcard models/*.sv))
+CHECK_CHAINS = $(shell sed -n 's/^set scan_chain_count //p' flow/settings.tcl)
+
+# slow-corner libraries as synthesis reads them, the memories last
+CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+check_lib = $(firstword $(sort $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(1)_$(2)_SS_nldm_*.lib*)))
+CHECK_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(call check_lib,$(group),LVT)) \
+  $(foreach group,AO INVBUF SEQ,$(call check_lib,$(group),SLVT)) \
+  $(call check_lib,INVBUF,RVT) \
+  $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeregfile_64x64,$(CHECK_LIB_DIR)/$(macro).lib)
+
+.PHONY: equivalence equivalence-place equivalence-stitch xcheck xcheck-rtl xcheck-synth scancheck
+
+# a layout checkpoint as a netlist: $(call check_netlist,STAGE,OUTPUT,PORTS TO REMOVE)
+define check_netlist
+	@mkdir -p $(dir $(2))
+	@echo "netlist of $(1) to $(2)"
+	@NETLIST_ODB=$(BUILD)/$(1).odb NETLIST_V=$(2:.v=_full.v) laypnr -exit scripts/write_netlist.tcl \
+	  > $(2:.v=_write.log) 2>&1 || { tail -20 $(2:.v=_write.log); exit 1; }
+	@python3 scripts/netlist_copy.py $(2:.v=_full.v) $(2) --top $(CHECK_TOP) $(foreach port,$(3),--remove-port $(port))
+endef
+
+# equivalence
+# The checker refuses paths through symbolic links and inputs in its working
+# folder, so it runs in the real eq folder with its inputs in eq/in. Paired
+# by name, it left most registers without a partner, so they are free here
+# (mode replace) and the synthesis stages relate them.
+EQ_DIR = $(CHECKS_BUILD)/eq
+EQ_BUDGET_S ?= 420
+
+define eq_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/$(1).v', 'in/ref.v.boxes']
+verilog_design1_top: $(CHECK_TOP)
+verilog_design2_top: $(CHECK_TOP)
+liberty_files: [$(subst $(check_space),$(check_comma) ,$(strip $(foreach lib,$(CHECK_LIBS),'$(lib)')))]
+mode: replace
+coarse_cells: true
+golden_x: free
+clock: [clk_f, clk_ring]
+constants: {scan_en: 0}
+control_rule: off
+hints: ['in/stages']
+threads: $(CHECK_THREADS)
+budget_wall_s: $(EQ_BUDGET_S)
+report_json: $(1).json
+log_file: $(1).log
+endef
+check_comma := ,
+check_space := $(subst ,, )
+
+# Synthesis runs again with its inner stages kept as hints. The stages do
+# not change the netlist, which must match the one that the layout took.
+$(EQ_DIR)/in/synth.v: $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages $@
+	@echo "eqcheck: synthesis with its stages, log in $(EQ_DIR)/synth.log"
+	@SYNTH_THREADS=$(CHECK_THREADS) SYNTH_NETLIST=$@ SYNTH_RTL="$(RTL_FILES)" gatesyn \
+	  -e 'rename synthesize synthesize_plain' \
+	  'proc synthesize {args} {synthesize_plain -stages $(@D)/stages {*}$$args}' \
+	  'source tools/synth.tcl' > $(EQ_DIR)/synth.log 2>&1 || { rm -f $@; tail -20 $(EQ_DIR)/synth.log; exit 1; }
+
+$(EQ_DIR)/in/ref.v: $(RTL_FILES)
+	@mkdir -p $(@D)
+	@echo "eqcheck: reference, log in $(EQ_DIR)/ref.log"
+	@gatesyn ref --top $(CHECK_TOP) $(foreach lib,$(CHECK_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --findings $(@D)/ref.findings -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { rm -f $@; tail -20 $(EQ_DIR)/ref.log; exit 1; }
+
+# $(call eq_run,NAME,STAGE)
+define eq_run
+	@cmp -s $(EQ_DIR)/in/synth.v $(BUILD)/1_synth.v || { echo "eqcheck: $(BUILD)/1_synth.v is not the synthesis of this RTL"; exit 1; }
+	$(call check_netlist,$(2),$(EQ_DIR)/in/$(1).v,scan_out)
+	$(file > $(EQ_DIR)/$(1).yaml,$(call eq_job,$(1)))
+	@cd "$$(realpath $(EQ_DIR))" && rm -f $(1).json $(1).log && start=$$(date +%s) && \
+	  timeout $$(( $(EQ_BUDGET_S) + 60 )) eqcheck --config $(1).yaml > $(1).out 2>&1; status=$$?; \
+	  grep -E "Verdict|diagnosis" $(1).out | sed 's/^.*\] //' | head -12; \
+	  echo "eqcheck $(1): exit $$status after $$(( $$(date +%s) - start )) s"; \
+	  exit $$status
+endef
+
+equivalence-place: place $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v
+	$(call eq_run,place,3_1_place)
+
+equivalence-stitch: stitch $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v
+	$(call eq_run,stitch,3_2_stitch)
+
+equivalence: equivalence-place equivalence-stitch
+
+# four-state reset simulation
+SIM_DIR = $(CHECKS_BUILD)/sim
+XCHECK_RESET_MARGIN ?= 4
+
+$(SIM_DIR)/cells.v: scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py --kit $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
+
+# $(call xcheck_run,NAME,DESIGN FILES)
+define xcheck_run
+	@poppy sim -nospecify --threads $(CHECK_THREADS) --top fcib_tx_xcheck_tb --seed 1 \
+	  tb/fcib_tx_xcheck_tb.sv $(2) $(CHECK_MODELS) -v $(SIM_DIR)/cells.v \
+	  +reset_margin=$(XCHECK_RESET_MARGIN) > $(SIM_DIR)/xcheck_$(1).log 2>&1; status=$$?; \
+	  grep "^XCHECK" $(SIM_DIR)/xcheck_$(1).log; \
+	  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" $(SIM_DIR)/xcheck_$(1).log || \
+	  { grep -i -m 5 "error" $(SIM_DIR)/xcheck_$(1).log; echo "xcheck $(1): failed, log in $(SIM_DIR)/xcheck_$(1).log"; exit 1; }
+endef
+
+xcheck-rtl: $(SIM_DIR)/cells.v
+	$(call xcheck_run,rtl,$(RTL_FILES))
+
+xcheck-synth: synth $(SIM_DIR)/cells.v
+	$(call xcheck_run,synth,$(BUILD)/1_synth.v)
+
+xcheck: xcheck-rtl xcheck-synth
+
+# scan shift simulation
+scancheck: stitch $(SIM_DIR)/cells.v
+	$(call check_netlist,3_2_stitch,$(SIM_DIR)/stitch.v,)
+	python3 scripts/scan_chains.py $(SIM_DIR)/stitch.v $(SIM_DIR)/chains.hex --chains $(CHECK_CHAINS) \
+	  --report $(BUILD)/3_2_stitch.log
+	@poppy sim -nospecify --threads $(CHECK_THREADS) --top fcib_tx_scan_tb --seed 1 \
+	  tb/fcib_tx_scan_tb.sv $(SIM_DIR)/stitch.v $(CHECK_MODELS) -v $(SIM_DIR)/cells.v \
+	  +chains=$(SIM_DIR)/chains.hex > $(SIM_DIR)/scancheck.log 2>&1; status=$$?; \
+	  grep "^SCAN" $(SIM_DIR)/scancheck.log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SIM_DIR)/scancheck.log || \
+	  { grep -i -m 5 "error" $(SIM_DIR)/scancheck.log; echo "scancheck: failed, log in $(SIM_DIR)/scancheck.log"; exit 1; }
