@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Runs the checks of every landing and prints one closing line of counts."""
+
+import argparse
+import subprocess
+import sys
+import time
+
+STEPS = [
+    ("model", ["python3", "-m", "pytest", "-q", "tests"]),
+    ("function", ["signoff", "run", "signoff/fcib_tx.toml", "--only", "lock,design,bench,mutants",
+                  "--out", "build/signoff/ci-function"]),
+    ("placement", ["make", "stitch"]),
+    ("floorplan", ["make", "check-stitched"]),
+    ("equivalence", ["make", "equivalence"]),
+    ("early", ["signoff", "run", "signoff/fcib_tx.toml", "--early", "build/fcib_tx/3_2_stitch.def",
+               "--out", "build/signoff/ci-early"]),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--only", nargs="*", help="run these steps alone")
+    args = parser.parse_args()
+    passed = 0
+    failed = []
+    for name, command in STEPS:
+        if args.only and name not in args.only:
+            continue
+        print(f"== {name}: {' '.join(command)}", flush=True)
+        start = time.time()
+        result = subprocess.run(command)
+        took = time.time() - start
+        if result.returncode == 0:
+            passed += 1
+            print(f"== {name}: passed in {took:.0f} s", flush=True)
+        else:
+            failed.append(name)
+            print(f"== {name}: FAILED (exit {result.returncode}) in {took:.0f} s", flush=True)
+    if failed:
+        print("failed steps: " + ", ".join(failed))
+    print(f"{passed} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
