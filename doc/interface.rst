@@ -187,7 +187,7 @@ own clock.
      - minimum low time
      - what it does
    * - rst_n
-     - 4 clk_f cycles (4.3 ns)
+     - 32 clk_f cycles (34 ns)
      - clears the clk_f, clk_h and clk_q domains: every queue, valid bit,
        credit and count of the engine; memory contents stay but are never
        read again without a new set-up
@@ -195,8 +195,10 @@ own clock.
      - 4 clk_ring cycles (40 ns)
      - clears the ring node and its registers to their reset values
 
-A rst_n pulse that is shorter than the minimum may be missed. One that is
-long enough always runs the whole sequence below, however short it is:
+A rst_n pulse that is shorter than the minimum may be missed, and at
+power-up, when the reset sequencer's own state is unknown, it needs the full
+32 cycles to settle. From a known state, any pulse of 4 clk_f cycles or more
+runs the whole sequence below:
 
 Counting clk_f edges from the first edge S1 that sees rst_n change:
 

@@ -187,9 +187,12 @@ module fcib_ring_node (
 
   // configuration copy
   // A copy is owed after a ring reset, after each write and while the engine
-  // is in reset. The request and the held data are not reset, so a copy that
-  // a ring reset meets runs to its end before the next one loads.
-  assign config_load = config_pending & ~config_request & ~config_ack_sync;
+  // is in reset. The held data is not reset and loads only while the ring is
+  // out of reset and the synchronised acknowledge is low. A ring reset drops
+  // the request; the engine takes a request within three clk_q cycles of its
+  // fall, well inside the four clk_ring cycles of the shortest ring reset,
+  // so a copy cut short is taken whole or not at all.
+  assign config_load = config_pending & ~config_request & ~config_ack_sync & ~rst_ring;
 
   always_ff @(posedge clk_ring) begin
     if (rst_ring) begin
@@ -202,7 +205,9 @@ module fcib_ring_node (
   end
 
   always_ff @(posedge clk_ring) begin
-    if (config_load) begin
+    if (rst_ring) begin
+      config_request <= 1'b0;
+    end else if (config_load) begin
       config_request <= 1'b1;
     end else if (config_ack_sync) begin
       config_request <= 1'b0;
