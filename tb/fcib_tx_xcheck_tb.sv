@@ -6,7 +6,7 @@ module fcib_tx_xcheck_tb;
   localparam real CLK_RING_NS = 10.0;
 
   // minimum reset lengths of the interface, in cycles of their clocks
-  localparam int CORE_RESET_MIN = 4;
+  localparam int CORE_RESET_MIN = 32;
   localparam int RING_RESET_MIN = 4;
 
   logic clk_f;
