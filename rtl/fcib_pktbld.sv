@@ -51,9 +51,14 @@ module fcib_pktbld
   localparam int PAYLOAD_DEPTH = 2;
 
   logic q_edge;
+  logic q_change;
   logic advance;
 
+  // job_ready and the descriptor words change only at the end of a cycle
+  // with q_phase 0, never on a clk_q edge. in simulation clk_q follows clk_f
+  // by a delta cycle and would take such a change one edge early.
   assign q_edge = q_phase == 2'd3;
+  assign q_change = q_phase == 2'd0;
 
   // job slot, filled at clk_q edges
 
@@ -83,8 +88,8 @@ module fcib_pktbld
       rq_valid <= 1'b0;
     end else begin
       next_valid <= job_take | next_kept;
-      if (q_edge) begin
-        job_ready <= ~(job_take | next_kept);
+      if (q_change) begin
+        job_ready <= ~next_kept;
       end
       if (job_take) begin
         rq_valid <= job_kind != JOB_READ && job_bytes != '0;
@@ -93,6 +98,8 @@ module fcib_pktbld
       end
     end
   end
+
+  job_ready_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || job_ready === $past(job_ready));
 
   // a job of no bytes has no pages to read or free
   always_ff @(posedge clk_f) begin
@@ -582,6 +589,7 @@ module fcib_pktbld
   logic send_handed;
   logic send_pending;
   logic [127:0] send_word;
+  logic pdsc_taken;
   logic pdsc_free;
   logic copy_go;
   logic copy_head_sent;
@@ -593,11 +601,11 @@ module fcib_pktbld
   logic copy_load;
 
   assign send_handed = pb_valid & pb_ready & pb_eop & pb_send;
-  assign pdsc_free = ~pdsc_valid | pdsc_ready;
+  assign pdsc_free = ~pdsc_valid | pdsc_taken;
 
   // a COPY reads the payload stream only after the packets ahead of it
   assign copy_go = cur_valid & cur_kind == JOB_COPY & ~align_active & ~pkt_valid & ~send_busy;
-  assign copy_load = q_edge & pdsc_free & copy_go & (~copy_head_sent | payload_valid[0]);
+  assign copy_load = q_change & pdsc_free & copy_go & (~copy_head_sent | payload_valid[0]);
   assign copy_last = copy_head_sent ? copy_words == 9'd1 : copy_words == '0;
   assign copy_done = copy_load & copy_last;
   assign copy_pop = copy_load & copy_head_sent & (copy_upper | copy_last);
@@ -632,19 +640,21 @@ module fcib_pktbld
     if (rst_f) begin
       send_busy <= 1'b0;
       send_pending <= 1'b0;
+      pdsc_taken <= 1'b0;
       pdsc_valid <= 1'b0;
     end else begin
       if (pkt_load && cur_kind == JOB_SEND) begin
         send_busy <= 1'b1;
-      end else if (q_edge && pdsc_free && send_pending) begin
+      end else if (q_change && pdsc_free && send_pending) begin
         send_busy <= 1'b0;
       end
       if (send_handed) begin
         send_pending <= 1'b1;
-      end else if (q_edge && pdsc_free) begin
+      end else if (q_change && pdsc_free) begin
         send_pending <= 1'b0;
       end
-      if (q_edge && pdsc_free) begin
+      pdsc_taken <= q_edge & pdsc_valid & pdsc_ready;
+      if (q_change && pdsc_free) begin
         pdsc_valid <= send_pending | copy_load;
       end
     end
@@ -657,7 +667,7 @@ module fcib_pktbld
   end
 
   always_ff @(posedge clk_f) begin
-    if (q_edge && pdsc_free && send_pending) begin
+    if (q_change && pdsc_free && send_pending) begin
       pdsc_data <= send_word;
       pdsc_last <= 1'b1;
     end else if (copy_load) begin
@@ -665,5 +675,7 @@ module fcib_pktbld
       pdsc_last <= copy_last;
     end
   end
+
+  descriptor_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || {pdsc_valid, pdsc_data, pdsc_last} === $past({pdsc_valid, pdsc_data, pdsc_last}));
 
 endmodule

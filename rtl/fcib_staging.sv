@@ -42,8 +42,16 @@ module fcib_staging
   localparam int RECORDS_IN_FLIGHT = 6;
 
   logic q_edge;
+  logic q_change;
+  logic h_change;
 
+  // outputs read by clk_q or clk_h change only at the end of a cycle with
+  // q_phase or h_phase 0, never on an edge of the reading clock. in
+  // simulation the divided clocks follow clk_f by a delta cycle and would
+  // take such a change one edge early.
   assign q_edge = q_phase == 2'd3;
+  assign q_change = q_phase == 2'd0;
+  assign h_change = ~h_phase;
 
   // ingress beat, taken at the clk_h edge and held for two cycles
   logic          beat_valid;
@@ -214,6 +222,7 @@ module fcib_staging
   logic [2:0]  queue_tail;
   logic [3:0]  queue_count;
   logic        queue_pop;
+  logic        frec_taken;
 
   always_ff @(posedge clk_f) begin
     if (rst_f) begin
@@ -230,7 +239,7 @@ module fcib_staging
     end
   end
 
-  assign queue_pop = q_edge & (~frec_valid | frec_ready) & (queue_count != 4'd0);
+  assign queue_pop = q_change & (~frec_valid | frec_taken) & (queue_count != 4'd0);
 
   always_ff @(posedge clk_f) begin
     if (record_push) begin
@@ -255,11 +264,16 @@ module fcib_staging
     end
   end
 
+  // transfer at the clk_q edge, output changed a cycle later
   always_ff @(posedge clk_f) begin
     if (rst_f) begin
+      frec_taken <= 1'b0;
       frec_valid <= 1'b0;
-    end else if (q_edge && (!frec_valid || frec_ready)) begin
-      frec_valid <= queue_count != 4'd0;
+    end else begin
+      frec_taken <= q_edge & frec_valid & frec_ready;
+      if (q_change && (!frec_valid || frec_taken)) begin
+        frec_valid <= queue_count != 4'd0;
+      end
     end
   end
 
@@ -270,6 +284,8 @@ module fcib_staging
     end
   end
 
+  frame_record_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || {frec_valid, frec_page, frec_bytes} === $past({frec_valid, frec_page, frec_bytes}));
+
   // the record queue never overflows
   always_ff @(posedge clk_f) begin
     if (!rst_f && record_push) begin
@@ -277,16 +293,18 @@ module fcib_staging
     end
   end
 
-  // room for ingress, changed only at clk_h edges. up to six frames that
-  // started at the pins before fc_ready can fall may still add frame records,
-  // so the record queue keeps that many entries spare.
+  // room for ingress, changed only between clk_h edges. up to six frames
+  // that started at the pins before fc_ready can fall may still add frame
+  // records, so the record queue keeps that many entries spare.
   always_ff @(posedge clk_f) begin
     if (rst_f) begin
       stg_room <= 1'b0;
-    end else if (h_phase) begin
+    end else if (h_change) begin
       stg_room <= ({1'b0, free_count} >= 8'(ROOM_PAGES) + {4'd0, reserve}) && (queue_count <= 4'(RECORD_DEPTH - RECORDS_IN_FLIGHT));
     end
   end
+
+  room_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(h_phase) != 1'b1 || stg_room === $past(stg_room));
 
   // send payload beat, taken at the clk_q edge
   logic         send_valid;
@@ -314,13 +332,15 @@ module fcib_staging
       swr_ready <= 1'b0;
     end else begin
       send_valid <= send_take | (send_valid & ~send_issue);
-      // the beat taken may wait for a slot, so the next one is refused
-      // for a clk_q period
-      if (q_edge) begin
-        swr_ready <= ~send_take & ~(send_valid & ~send_issue);
+      // a beat that still waits for its slot refuses the next one for a
+      // clk_q period
+      if (q_change) begin
+        swr_ready <= ~(send_valid & ~send_issue);
       end
     end
   end
+
+  send_ready_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || swr_ready === $past(swr_ready));
 
   // bank pair time slots: in each cycle the writer sets up the command of
   // pair write_pair and the reader that of the other pair. a word for the
