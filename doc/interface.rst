@@ -203,20 +203,20 @@ runs the whole sequence below:
 Counting clk_f edges from the first edge S1 that sees rst_n change:
 
 1. The domain resets assert at the clk_f edge one cycle before a clk_q edge,
-   between S4 and S7 depending on the phase of clk_q. On the next edge, a
-   clk_q edge, every port handshake falls: fc_ready, dsc_in_ready,
+   between S5 and S8 depending on the phase of clk_q. On the next edge, a
+   clk_q edge (S6 to S9), every port handshake falls: fc_ready, dsc_in_ready,
    dsc_out_valid, ib_valid and ib_up. A packet that was being sent is cut
    without ib_eop, and a descriptor or frame in transfer is lost.
 2. The divided clocks keep running for 16 clk_f cycles (4 clk_q edges) with
    the resets asserted, so every register of the three domains is reset, and
-   stop low at a clk_q edge between S24 and S27, where they do not rise.
+   stop low at a clk_q edge between S25 and S28, where they do not rise.
 3. When rst_n rises after the clocks have stopped, fc_clk and dsc_clk rise
-   together at S4.
-4. The domain resets release at S23, and the three domains leave reset
-   together on the clk_q edge S24. ib_up rises at S24, and fc_ready and
+   together at S5.
+4. The domain resets release at S24, and the three domains leave reset
+   together on the clk_q edge S25. ib_up rises at S25, and fc_ready and
    dsc_in_ready may rise on the edges of their clocks from then on.
 
-From rst_n rising to ib_up is 24 clk_f cycles. The domain resets change only
+From rst_n rising to ib_up is 25 clk_f cycles. The domain resets change only
 one clk_f cycle before a clk_q edge, never at a clk_h or clk_q edge, so that
 a register of a divided clock never samples them as they change. A rst_n
 pulse that rises before the clocks have stopped still runs the whole
