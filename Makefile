@@ -76,3 +76,16 @@ tool-versions:
 
 clean-flow:
 	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def
+
+include tools/checks.mk
+
+.PHONY: model check-stitched ci
+
+model:
+	$(MAKE) -C model/murphi model
+
+check-stitched: stitch
+	python3 scripts/check_floorplan.py --def $(BUILD)/3_2_stitch.def --settings flow/settings.tcl
+
+ci:
+	python3 scripts/ci.py
