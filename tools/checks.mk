@@ -12,7 +12,7 @@ CHECK_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(call check_lib,$(group),L
   $(call check_lib,INVBUF,RVT) \
   $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeregfile_64x64,$(CHECK_LIB_DIR)/$(macro).lib)
 
-.PHONY: equivalence equivalence-place equivalence-stitch xcheck xcheck-rtl xcheck-synth scancheck
+.PHONY: equivalence equivalence-place equivalence-stitch equivalence-detail xcheck xcheck-rtl xcheck-synth scancheck
 
 # a layout checkpoint as a netlist: $(call check_netlist,STAGE,OUTPUT,PORTS TO REMOVE)
 define check_netlist
@@ -88,7 +88,10 @@ equivalence-place: place $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v
 equivalence-stitch: stitch $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v
 	$(call eq_run,stitch,3_2_stitch)
 
-equivalence: equivalence-place equivalence-stitch
+equivalence-detail: detail $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v
+	$(call eq_run,detail,3_4_detail)
+
+equivalence: equivalence-place equivalence-stitch equivalence-detail
 
 # four-state reset simulation
 SIM_DIR = $(CHECKS_BUILD)/sim
