@@ -10,10 +10,10 @@ STEPS = [
     ("model", ["python3", "-m", "pytest", "-q", "tests"]),
     ("function", ["signoff", "run", "signoff/fcib_tx.toml", "--only", "lock,design,bench,mutants",
                   "--out", "build/signoff/ci-function"]),
-    ("placement", ["make", "stitch"]),
-    ("floorplan", ["make", "check-stitched"]),
+    ("placement", ["make", "detail"]),
+    ("floorplan", ["make", "check-floorplan"]),
     ("equivalence", ["make", "equivalence"]),
-    ("early", ["signoff", "run", "signoff/fcib_tx.toml", "--early", "build/fcib_tx/3_2_stitch.def",
+    ("early", ["signoff", "run", "signoff/fcib_tx.toml", "--early", "build/fcib_tx/3_4_detail.def",
                "--out", "build/signoff/ci-early"]),
 ]
 
