@@ -51,7 +51,39 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "fcib_tx_tb",
+    "files": [
+      "tb/fcib_tb_fc_mac.sv",
+      "tb/fcib_tb_cmd_proc.sv",
+      "tb/fcib_tb_link.sv",
+      "tb/fcib_tb_ib_check.sv",
+      "tb/fcib_tb_dsc_check.sv",
+      "tb/fcib_tb_ring.sv",
+      "tb/fcib_tb_reset.sv",
+      "tb/fcib_tx_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=mtu",
+      "+test=xfer",
+      "+test=send",
+      "+test=setup",
+      "+test=errors",
+      "+test=flow",
+      "+test=ring",
+      "+test=queues",
+      "+test=testmode",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/fcib_model.py",
   "macros": [

@@ -24,6 +24,7 @@ module fcib_tb_cmd_proc #(
   int current;
   int word;
   logic in_desc;
+  int gap;
   logic sending_done;
   logic [6:0] done_qp;
   logic [6:0] done_queue [0:255];
@@ -40,6 +41,7 @@ module fcib_tb_cmd_proc #(
     current = 0;
     word = 0;
     in_desc = 1'b0;
+    gap = 0;
     sending_done = 1'b0;
     done_qp = '0;
     done_head = 0;
@@ -93,9 +95,15 @@ module fcib_tb_cmd_proc #(
       done_qp = done_queue[done_head % 256];
       done_head++;
     end
+    // idle dsc_clk cycles before a descriptor, as its table entry asks
     if (!in_desc && !sending_done && current < limit) begin
-      in_desc = 1'b1;
-      word = 0;
+      if (gap < int'(desc_table[current][63:56])) begin
+        gap++;
+      end else begin
+        in_desc = 1'b1;
+        word = 0;
+        gap = 0;
+      end
     end
 
     dsc_in_data = noise();

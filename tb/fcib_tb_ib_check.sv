@@ -28,6 +28,9 @@ module fcib_tb_ib_check #(
   input  int           workload_warm,
   input  int           workload_frames,
   input  int           workload_seq,
+  input  int           order_first,
+  input  int           order_count,
+  input  int           order_seq,
   output real          workload_cycles,
   output logic         workload_done,
   output int           errors
@@ -61,6 +64,13 @@ module fcib_tb_ib_check #(
   int workload_start;
   logic workload_active;
   int reported;
+
+  // round robin over QP numbers among the packets of a window
+  int order_done;
+  int order_left [0:127];
+  int order_previous;
+  int order_leader;
+  logic order_leading;
 
   assign count_value = stream_pos[count_stream];
 
@@ -117,6 +127,11 @@ module fcib_tb_ib_check #(
     workload_cycles = 0.0;
     workload_done = 1'b0;
     reported = 0;
+    order_done = 0;
+    order_previous = -1;
+    order_leader = -1;
+    order_leading = 1'b0;
+    for (int index = 0; index < 128; index++) order_left[index] = 0;
     errors = 0;
   end
 
@@ -147,6 +162,32 @@ module fcib_tb_ib_check #(
 
   task automatic advance_upto();
     while ((matched_upto < packet_total) && (state[matched_upto] != 2'd0)) matched_upto++;
+  endtask
+
+  function automatic int qp_of(int stream);
+    return int'(stream_table[stream][30:24]);
+  endfunction
+
+  // after the leading run of the first QP, which the engine had queued before the
+  // others arrived, each packet goes to the next QP up that still has packets due
+  task automatic check_order(int stream);
+    int qp;
+    int wanted;
+    qp = qp_of(stream);
+    if (order_previous < 0) begin
+      order_leader = qp;
+      order_leading = 1'b1;
+    end else if (!(order_leading && qp == order_leader)) begin
+      order_leading = 1'b0;
+      wanted = order_previous;
+      for (int step = 1; step <= 128; step++) begin
+        wanted = (order_previous + step) % 128;
+        if (order_left[wanted] > 0) break;
+      end
+      if (qp != wanted) fail($sformatf("QP %0d served after QP %0d, round robin gives QP %0d", qp, order_previous, wanted));
+    end
+    order_left[qp]--;
+    order_previous = qp;
   endtask
 
   task automatic check_packet(int length);
@@ -212,6 +253,8 @@ module fcib_tb_ib_check #(
       end
     end
 
+    if (packet >= order_first && packet < order_first + order_count) check_order(stream);
+
     state[packet] = 2'd1;
     stream_head[stream] = next_same[packet];
     stream_pos[stream]++;
@@ -241,6 +284,14 @@ module fcib_tb_ib_check #(
     if (clear_seq != clear_done) begin
       clear_done = clear_seq;
       packets_out = 0;
+    end
+    if (order_seq != order_done) begin
+      order_done = order_seq;
+      for (int index = 0; index < 128; index++) order_left[index] = 0;
+      for (int p = order_first; p < order_first + order_count && p < packet_total; p++) begin
+        order_left[qp_of(int'(packet_table[p][55:48]))]++;
+      end
+      order_previous = -1;
     end
     if (workload_seq != workload_done_seq) begin
       workload_done_seq = workload_seq;

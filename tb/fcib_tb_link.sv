@@ -5,6 +5,7 @@ module fcib_tb_link (
   input  int         cycle,
   input  logic       armed,
   input  logic       core_reset,
+  input  logic       lost_credits,
   input  logic       ib_valid,
   input  logic       ib_sop,
   input  logic       ib_eop,
@@ -220,6 +221,9 @@ module fcib_tb_link (
       end
     end
     ib_crd_inc = 4'(give);
+
+    // credits returned while ib_up is 0 are lost, so send some
+    if (lost_credits && !up && !ib_up) ib_crd_inc = 4'($urandom);
   end
 
 endmodule

@@ -103,7 +103,9 @@ module fcib_tb_ring (
 
     ring_cycle++;
 
-    // output of the word driven one cycle ago
+    // output of the word driven one cycle ago; a reset that falls meanwhile may drop
+    // it, since in test mode rst_ring_n acts at the next edge
+    if (!rst_ring_n && !in_reset) expect_kind = ANY;
     if (armed) begin
       case (expect_kind)
         EXACT: begin

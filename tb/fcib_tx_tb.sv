@@ -29,9 +29,11 @@ module fcib_tx_tb;
   localparam logic [7:0] OP_FOREIGN = 8'h15;
   localparam logic [7:0] OP_RELEASE = 8'h16;
   localparam logic [7:0] OP_RING_PROBE = 8'h17;
+  localparam logic [7:0] OP_ORDER = 8'h18;
 
-  // minimum reset lengths of the specification
-  localparam real CORE_RESET_NS = 4.3;
+  // the shortest rst_n pulse that runs the whole sequence from a known state, and
+  // the minimum rst_ring_n
+  localparam real SHORT_RESET_NS = 4.3;
   localparam real RING_RESET_NS = 40.0;
   localparam real WATCHDOG_NS = 100000.0;
 
@@ -42,6 +44,7 @@ module fcib_tx_tb;
   string test;
   logic clk_f;
   logic clk_ring;
+  logic ring_clock;
   logic rst_n;
   logic rst_ring_n;
   int cycle;
@@ -120,6 +123,7 @@ module fcib_tx_tb;
   // bench controls
   logic armed;
   logic core_reset;
+  logic lost_credits;
   int fc_limit;
   int fc_flush;
   int fc_flush_to;
@@ -158,6 +162,9 @@ module fcib_tx_tb;
   logic [31:0] request_mask;
   logic foreign;
   int probe_seq;
+  int order_first;
+  int order_count;
+  int order_seq;
 
   // bench results
   int packets_matched;
@@ -220,6 +227,7 @@ module fcib_tx_tb;
     .cycle(cycle),
     .armed(armed),
     .core_reset(core_reset),
+    .lost_credits(lost_credits),
     .ib_valid(ib_valid),
     .ib_sop(ib_sop),
     .ib_eop(ib_eop),
@@ -257,6 +265,9 @@ module fcib_tx_tb;
     .workload_warm(workload_warm),
     .workload_frames(workload_frames),
     .workload_seq(workload_seq),
+    .order_first(order_first),
+    .order_count(order_count),
+    .order_seq(order_seq),
     .workload_cycles(workload_cycles),
     .workload_done(workload_done),
     .errors(ib_errors)
@@ -285,7 +296,7 @@ module fcib_tx_tb;
   );
 
   fcib_tb_ring u_ring (
-    .clk_ring(clk_ring),
+    .clk_ring(ring_clock),
     .rst_ring_n(rst_ring_n),
     .armed(armed),
     .ring_in_valid(ring_in_valid),
@@ -316,7 +327,7 @@ module fcib_tx_tb;
   endtask
 
   function automatic int total_errors();
-    return errors + fc_errors + link_errors + ib_errors + dsc_errors + ring_errors;
+    return errors + fc_errors + link_errors + ib_errors + dsc_errors + ring_errors + reset_errors;
   endfunction
 
   logic finished;
@@ -333,6 +344,7 @@ module fcib_tx_tb;
     if (test == "workload" && workload_done && workload_cycles > 66.0) begin
       fail($sformatf("%0.2f clk_f cycles per frame, more than 66", workload_cycles));
     end
+    $display("FIGURE cycles %0d", cycle);
     $display("packets %0d of %0d, descriptors %0d of %0d, errors %0d", packets_matched,
              int'(sizes[3]), dout_matched, int'(sizes[5]), total_errors());
     if (total_errors() == 0) $display("BENCH PASS");
@@ -357,6 +369,9 @@ module fcib_tx_tb;
     forever #5.0 clk_ring = ~clk_ring;
   end
 
+  // in test mode the ring node runs on the clk_f pin
+  assign ring_clock = test_mode ? clk_f : clk_ring;
+
   always @(posedge clk_f) cycle <= cycle + 1;
 
   initial begin
@@ -365,83 +380,46 @@ module fcib_tx_tb;
     finish();
   end
 
-  // reset sequence, ports closed and clocks, as seen from outside
+  // reset sequence at the ports
   int fall_cycle;
   int release_cycle;
   logic released;
-  logic long_reset;
-  logic power_on;
-  logic up_fell;
-  logic fc_clk_last;
-  logic dsc_clk_last;
-  int dsc_rise_cycle;
-  int fc_rise_cycle;
+  int reset_done;
+  int reset_seen;
+  int reset_errors;
+
+  // well clear of the rise of ib_up, which comes 25 or more cycles after rst_n
+  assign lost_credits = core_reset && (!rst_n || (released && (cycle - release_cycle < 15)));
+
+  fcib_tb_reset u_reset (
+    .clk_f(clk_f),
+    .test_mode(test_mode),
+    .rst_n(rst_n),
+    .fc_clk(fc_clk),
+    .dsc_clk(dsc_clk),
+    .fc_ready(fc_ready),
+    .dsc_in_ready(dsc_in_ready),
+    .dsc_out_valid(dsc_out_valid),
+    .ib_valid(ib_valid),
+    .ib_up(ib_up),
+    .done_seq(reset_done),
+    .errors(reset_errors)
+  );
 
   always @(negedge clk_f) begin
-    logic fc_rise;
-    logic dsc_rise;
-    int since_fall;
-
-    // edges counted from the first one after rst_n changes: the port
-    // handshakes fall on the first edge of their clock after the fourth
-    // at power-on no edge sees rst_n change, so the sequence is judged from
-    // its release only
-    if (core_reset) begin
-      since_fall = cycle - fall_cycle;
-      if (power_on) since_fall = (since_fall >= 40) ? 40 : 0;
-      if (since_fall >= 5) begin
-        if (!up_fell && ib_up) fail("ib_up high in reset");
-        if (!ib_up || !up_fell) begin
-          if (ib_valid) fail("ib_valid in reset");
-          if (fc_ready && since_fall >= 6) fail("fc_ready in reset");
-          if (dsc_in_ready && since_fall >= 8) fail("dsc_in_ready in reset");
-          if (dsc_out_valid && since_fall >= 8) fail("dsc_out_valid in reset");
-        end
-      end
-      if (!ib_up) up_fell = 1'b1;
-
-      // a long reset stops the divided clocks low and restarts them together
-      if (long_reset && !power_on && since_fall >= 21 && (!released || cycle - release_cycle < 5)) begin
-        if (fc_clk || dsc_clk) fail("divided clocks running in reset");
-      end
-      if (long_reset && released && (cycle - release_cycle == 5) && !(fc_clk && dsc_clk)) begin
-        fail("fc_clk and dsc_clk not restarted together five edges after rst_n");
-      end
-
-      if (released && up_fell && ib_up) begin
-        if (long_reset && ((cycle - release_cycle < 21) || (cycle - release_cycle > 22))) begin
-          fail($sformatf("ib_up rose %0d cycles after rst_n", cycle - release_cycle));
-        end
-        if (!long_reset && (since_fall > 90)) begin
-          fail($sformatf("ib_up rose %0d cycles after a short reset", since_fall));
-        end
-        core_reset = 1'b0;
-        power_on = 1'b0;
-        armed = 1'b1;
-      end
-      if (released && (cycle - release_cycle == 200)) fail("ib_up did not rise after reset");
+    if (reset_done != reset_seen) begin
+      reset_seen = reset_done;
+      if (!released) fail("ib_up rose while rst_n is low");
+      core_reset = 1'b0;
+      armed = 1'b1;
     end
-
-    // fc_clk and dsc_clk rise together, at half and quarter rate
-    fc_rise = fc_clk && !fc_clk_last;
-    dsc_rise = dsc_clk && !dsc_clk_last;
-    if (armed && !core_reset) begin
-      if (dsc_rise && !fc_rise) fail("dsc_clk rose without fc_clk");
-      if (fc_rise && (cycle - fc_rise_cycle != 2)) fail("fc_clk period is not two cycles");
-      if (dsc_rise && (cycle - dsc_rise_cycle != 4)) fail("dsc_clk period is not four cycles");
-    end
-    if (fc_rise) fc_rise_cycle = cycle;
-    if (dsc_rise) dsc_rise_cycle = cycle;
-    fc_clk_last = fc_clk;
-    dsc_clk_last = dsc_clk;
+    if (core_reset && released && (cycle - release_cycle == 200)) fail("ib_up did not rise after reset");
   end
 
   task automatic assert_core_reset();
     rst_n = 1'b0;
     fall_cycle = cycle;
     released = 1'b0;
-    long_reset = 1'b1;
-    up_fell = 1'b0;
     core_reset = 1'b1;
     fc_flush_to = fc_limit;
     dsc_flush_to = dsc_limit;
@@ -449,11 +427,10 @@ module fcib_tx_tb;
     dsc_flush++;
   endtask
 
-  task automatic release_core_reset(logic long);
+  task automatic release_core_reset();
     rst_n = 1'b1;
     release_cycle = cycle;
     released = 1'b1;
-    long_reset = long;
   endtask
 
   // receivers drop what a reset cut once the ports are closed
@@ -489,37 +466,40 @@ module fcib_tx_tb;
     end
   endtask
 
+  // a point in the clk_f cycle at least 5% of a period away from the rising edge
+  task automatic off_edge(logic after_edge);
+    @(negedge clk_f);
+    #(period_ns * ((after_edge ? 0.55 : 0.05) + 0.4 * real'($urandom % 1000) / 1000.0));
+  endtask
+
   task automatic do_reset(int kind, int length_ps, int phase_spec);
     int phase;
-    real offset;
-    int waited;
+    real core_ns;
 
-    // align to a dsc_clk edge, then to the chosen clk_f cycle and an offset in it
+    // rst_n changes in a chosen clk_f cycle after a dsc_clk edge, clear of the clk_f edges
+    // phases 0 to 3 close the handshakes at S8, S7, S6 and S9
     phase = (phase_spec[7:0] == 8'hFF) ? int'($urandom % 4) : int'(phase_spec[7:0]);
-    offset = period_ns * real'($urandom % 1000) / 1000.0;
     if (kind[0]) begin
-      waited = 0;
-      while (!(dsc_clk && !dsc_clk_last) && waited < 16) begin
-        @(negedge clk_f);
-        waited++;
-      end
+      @(posedge dsc_clk);
       wait_cycles(phase);
-      #(offset);
+      off_edge((phase_spec[7:0] == 8'hFF) ? 1'($urandom) : 1'b0);
     end else begin
       #(real'($urandom % 10000) / 1000.0);
     end
 
     if (kind[0]) assert_core_reset();
     if (kind[1]) rst_ring_n = 1'b0;
-    $display("reset %0d at %0.3f ns, clk_q phase %0d", kind, $realtime, phase);
+    $display("reset %0d at %0.3f ns, %0d clk_f cycles after a dsc_clk edge", kind, $realtime, phase);
     if (length_ps == 0) return;
 
+    core_ns = kind[1] ? SHORT_RESET_NS : real'(length_ps) / 1000.0;
     if (kind[0]) begin
-      #(CORE_RESET_NS);
-      release_core_reset(1'b0);
+      #(core_ns);
+      off_edge(1'b0);
+      release_core_reset();
     end
     if (kind[1]) begin
-      #(RING_RESET_NS - (kind[0] ? CORE_RESET_NS : 0.0));
+      #(RING_RESET_NS);
       rst_ring_n = 1'b1;
     end
   endtask
@@ -631,7 +611,10 @@ module fcib_tx_tb;
         end
         OP_RESET: do_reset(int'(a), int'(b), int'(d));
         OP_RELEASE: begin
-          if (a[0]) release_core_reset(1'b1);
+          if (a[0]) begin
+            off_edge(1'($urandom));
+            release_core_reset();
+          end
           if (a[1]) rst_ring_n = 1'b1;
         end
         OP_COUNT: begin
@@ -673,6 +656,12 @@ module fcib_tx_tb;
           if (!dout_query_matched) fail($sformatf("descriptor %0d not seen", b));
         end
         OP_FOREIGN: foreign = a[0];
+        OP_ORDER: begin
+          order_first = int'(b);
+          order_count = int'(d);
+          order_seq++;
+          wait_cycles(1);
+        end
         OP_RING_PROBE: begin
           probe_seq++;
           waited = 0;
@@ -703,13 +692,7 @@ module fcib_tx_tb;
     fall_cycle = 0;
     release_cycle = 0;
     released = 1'b0;
-    long_reset = 1'b1;
-    power_on = 1'b1;
-    up_fell = 1'b0;
-    fc_clk_last = 1'b0;
-    dsc_clk_last = 1'b0;
-    fc_rise_cycle = 0;
-    dsc_rise_cycle = 0;
+    reset_seen = 0;
     cycle = 0;
     fc_limit = 0;
     fc_flush = 0;
@@ -746,15 +729,19 @@ module fcib_tx_tb;
     request_mask = '0;
     foreign = 1'b0;
     probe_seq = 0;
-    test_mode = 1'b0;
+    order_first = 0;
+    order_count = 0;
+    order_seq = 0;
+    test_mode = (test == "testmode");
     scan_en = 1'b0;
     scan_in = '0;
 
     // both resets low from the start, rst_n long enough for the whole sequence
     rst_n = 1'b0;
     rst_ring_n = 1'b0;
-    #(64.0 * period_ns);
-    release_core_reset(1'b1);
+    #(60.0 * period_ns);
+    off_edge(1'($urandom));
+    release_core_reset();
     #(RING_RESET_NS);
     rst_ring_n = 1'b1;
 

@@ -36,6 +36,7 @@ OP_WAIT_DOUT = 0x14
 OP_FOREIGN = 0x15
 OP_RELEASE = 0x16
 OP_RING_PROBE = 0x17
+OP_ORDER = 0x18
 
 # link-layer credit modes
 CREDIT_NORMAL = 0
@@ -133,8 +134,8 @@ class Case:
             self._collect()
         self._push(OP_FRAMES, len(self.frames))
 
-    def desc(self, words, model=True):
-        self.descs.append((len(self.desc_words), len(words)))
+    def desc(self, words, model=True, gap=0):
+        self.descs.append((len(self.desc_words), len(words), gap))
         self.desc_words.extend(words)
         if model:
             self.engine.descriptor(words)
@@ -261,7 +262,7 @@ class Case:
             streams[index] = dqpn | (qp << 24)
         frame_table = [start | (size << 32) | (port << 48) | (err << 51) | (gap << 56)
                        for start, size, port, err, gap in self.frames]
-        desc_table = [start | (size << 32) for start, size in self.descs]
+        desc_table = [start | (size << 32) | (gap << 56) for start, size, gap in self.descs]
         sizes = [len(self.script), len(self.frames), len(self.descs), len(self.packets),
                  len(self.streams), len(self.douts)]
         files = {
@@ -582,6 +583,18 @@ def case_send(case):
 def case_setup(case):
     bring_up(case, slid=0x0DEF, pkey=0xFFFF)
 
+    # no QP is valid after reset, and a set-up makes its own QP valid alone
+    for number in range(64):
+        case.desc(m.exch_setup(0xC0 + number % 32, number, 0, 0, 100, 0, 0))
+    case.settle()
+    Qp(case, 21, 3, depth=1).setup()
+    case.settle()
+    for number in range(64):
+        if number != 21:
+            case.desc(m.exch_setup(0xC0 + number % 32, number, 1, 0, 100, 0, 0),
+                      gap=case.rng.choice([0, 0, 1, 2, 5]))
+    case.drain()
+
     # every MTU code and READ depth 0
     for code in range(1, 6):
         qp = Qp(case, 32 + code, code, depth=0 if code == 1 else code)
@@ -832,6 +845,128 @@ def case_flow(case):
     case.end()
 
 
+def case_queues(case):
+    bring_up(case, slid=0x0A1F, pkey=0x8111)
+
+    # READs queued behind WRITEs of QP 0 while the link holds its credits, then
+    # served round robin; READ requests hold no staging page. QP 1 + 4i has 15 - i
+    # READs, so each of these QPs is once the only one above the last served.
+    qps = [Qp(case, number, 5 if number == 0 else 1 + number % 5, depth=8) for number in range(64)]
+    for qp in qps:
+        qp.setup()
+        if qp.number:
+            case.auto_read_done(qp.number)
+    writer = Exch(case, 0, qps[0], 0, 1 << 22)
+    writer.setup()
+    readers = []
+    for step in range(15):
+        for _ in range(15 - step):
+            readers.append(Exch(case, 64 + len(readers), qps[1 + 4 * step], 1, 1 << 16))
+    for exchange in readers:
+        exchange.setup()
+    case.drain()
+    case.credits(CREDIT_HOLD)
+    order = len(case.script)
+    first = len(case.packets)
+    case.op(OP_ORDER)
+    for _ in range(6):
+        writer.data(2048)
+    arrival = list(range(len(readers)))
+    case.rng.shuffle(arrival)
+    for index in arrival:
+        readers[index].xfer_rdy(0, 256 << (index % 4), port=index % 8)
+    case.wait(8000)
+    case.script[order] = op(OP_ORDER, b=first, d=len(case.packets) - first)
+    case.credits(CREDIT_NORMAL)
+    case.drain()
+
+    # one-beat frames back to back, status frames among them
+    small = [Exch(case, 200 + index, qps[index], 0, 1 << 20) for index in range(5)]
+    for exchange in small:
+        exchange.setup()
+    case.drain()
+    for index in range(96):
+        if index % 12 == 11:
+            frame = m.fc_frame(0x07, 0x08, 0x3400 + index, payload=random_bytes(case, 8),
+                               rx_id=index)
+            case.frame(frame, port=index % 8)
+        else:
+            small[index % 5].data(1 + index % 40, port=index % 8)
+    case.drain()
+
+    # all 128 READ slots taken: the next XFER_RDY waits in the frame queue with the
+    # frames behind it, until READ_DONE lets the READs leave one at a time
+    case.auto_read_done(63, False)
+    qps[63].setup(depth=1)
+    reads = [Exch(case, 64 + index, qps[63], 1, 1 << 16) for index in range(136)]
+    for read in reads:
+        read.setup()
+    case.drain()
+    for index, read in enumerate(reads):
+        read.xfer_rdy(0, 256 * (1 + index % 3), port=index % 8)
+    for _ in range(6):
+        writer.data(300)
+    case.wait(8000)
+    case.op(OP_FC_READY, a=0, d=200)
+    case.engine.settle()
+    case.auto_read_done(63)
+    case.desc(m.read_done(63))
+    case.drain()
+
+    # FRAME_OUT words held at dsc_out while errors and a SEND_DONE wait beside them
+    case.op(OP_DOUT_READY, a=READY_NEVER)
+    big = m.fc_frame(0x07, 0x08, 0x3500, payload=random_bytes(case, 2112), rx_id=0x99)
+    case.frame(big, port=3)
+    case.wait(600)
+    case.engine.settle()
+    for kind in (0, 7, 15):
+        case.desc([(kind << 124) | case.rng.getrandbits(100)])
+    case.desc(m.send(4, random_bytes(case, 64)))
+    small[1].data(80, seq=50, advance=False)
+    case.wait(600)
+    case.op(OP_DOUT_READY, a=READY_RANDOM, d=25)
+    case.drain()
+    case.op(OP_DOUT_READY, a=READY_ALWAYS)
+    case.snapshot()
+    case.end()
+
+
+def case_testmode(case):
+    # the bench holds test_mode at 1 for this case: clk_f clocks every domain and
+    # both reset synchronisers are bypassed; only the ring and resets are judged
+    case.ring_read(REG_ID, ID_VALUE)
+    case.ring_read(REG_CONTROL, 0, 0x1)
+    case.ring_read(REG_SLID, 0, 0xFFFF)
+    case.ring_read(REG_PKEY, 0xFFFF, 0xFFFF)
+    case.copy_done()
+    case.ring_read(REG_STATUS, 0x4, 0x7)
+    case.op(OP_FOREIGN, a=1)
+    case.ring_write(REG_SLID, 0x1234)
+    case.ring_write(REG_PKEY, 0x4321)
+    case.ring_read(REG_SLID, 0x1234, 0xFFFF)
+    case.copy_done()
+
+    # rst_ring_n and rst_n act at the next clk_f edge
+    case.reset(RESET_RING)
+    case.op(OP_RING_PROBE)
+    case.ring_read(REG_SLID, 0, 0xFFFF)
+    case.ring_read(REG_PKEY, 0xFFFF, 0xFFFF)
+    case.copy_done()
+    case.reset(RESET_CORE)
+    case.wait(40)
+    case.ring_poll(REG_STATUS, 0x4, 0x4)
+    case.reset(RESET_CORE, hold=True)
+    case.wait(40)
+    case.ring_read(REG_STATUS, 0x0, 0x4)
+    case.release(RESET_CORE)
+    case.ring_poll(REG_STATUS, 0x4, 0x4)
+    case.reset(RESET_BOTH)
+    case.op(OP_RING_PROBE)
+    case.ring_read(REG_ID, ID_VALUE)
+    case.op(OP_FOREIGN, a=0)
+    case.end()
+
+
 def case_ring(case):
     # reset values, before the first configuration
     case.ring_read(REG_ID, ID_VALUE)
@@ -984,6 +1119,16 @@ def case_resets(case):
         exchange.data(512)
         case.drain()
 
+    # rst_n rising shortly before the divided clocks stop
+    full_rate_frames(case, [exchange], 2, 2048)
+    case.wait(60)
+    case.reset(RESET_CORE, length_ps=17000)
+    case.cut()
+    qp, exchange = setup_traffic(7)
+    case.settle()
+    exchange.data(300)
+    case.drain()
+
     # a long rst_n: STATUS and a snapshot while the engine is held
     full_rate_frames(case, [exchange], 2, 2048)
     case.drain()
@@ -1014,7 +1159,9 @@ CASES = {
     "setup": case_setup,
     "errors": case_errors,
     "flow": case_flow,
+    "queues": case_queues,
     "ring": case_ring,
+    "testmode": case_testmode,
     "resets": case_resets,
 }
 

@@ -448,3 +448,36 @@ def test_counters():
     engine.frame(data_frame(), err=True)
     engine.descriptor([0xF << 124])
     assert engine.counts == {"frames_in": 2, "packets_out": 4, "drops": 1, "errors": 2}
+
+
+# the bench reads tests/cases, which gen_cases.py writes
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import gen_cases  # noqa: E402
+
+
+def differing_files(directory, name):
+    generated = os.path.join(directory, name)
+    gen_cases.build(name).write(generated)
+    stored = os.path.join(gen_cases.CASES_DIR, name)
+    names = sorted(set(os.listdir(generated)) | set(os.listdir(stored)))
+    return [file for file in names
+            if not os.path.exists(os.path.join(stored, file))
+            or not os.path.exists(os.path.join(generated, file))
+            or open(os.path.join(stored, file)).read() != open(os.path.join(generated, file)).read()]
+
+
+@pytest.mark.parametrize("name", sorted(gen_cases.CASES))
+def test_cases_are_current(tmp_path, name):
+    assert differing_files(str(tmp_path), name) == [], "run tests/gen_cases.py"
+
+
+def test_stale_case_is_found(tmp_path, monkeypatch):
+    stale = tmp_path / "stored"
+    generated = tmp_path / "generated"
+    gen_cases.build("testmode").write(str(stale / "testmode"))
+    script = stale / "testmode" / "script.hex"
+    script.write_text(script.read_text() + "0\n")
+    monkeypatch.setattr(gen_cases, "CASES_DIR", str(stale))
+    assert differing_files(str(generated), "testmode") == ["script.hex"]
