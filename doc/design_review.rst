@@ -98,7 +98,9 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
        synthesis, so NUM_QP chosen from the synthesized count overshoots.
      - medium
      - NUM_QP set from the growth measured on the trial placement.
-     - trial placement cell count in runs/
+     - trial placement cell count in runs/ (r02): 73,554 placed cells at
+       NUM_QP = 64, so NUM_QP is 32, its lower bound; the count stays above
+       48,000 (open)
    * - DR-12
      - Scan flops and routing growth put the first outline at 57 to 60%.
      - medium

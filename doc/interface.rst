@@ -146,7 +146,7 @@ Ports
      - scan chain ends; scan_out is 0 in the RTL, the chains are stitched in layout
 
 The top has one parameter, ``NUM_QP``, the number of queue pairs (32 to 64,
-default 64). QP numbers at or above NUM_QP are refused as invalid.
+default 32). QP numbers at or above NUM_QP are refused as invalid.
 
 Timing at the ports
 -------------------
@@ -318,7 +318,7 @@ Exchanges.
 fc_ready is a register, whose next value reads the fc_valid, fc_sof and
 fc_eof pins as well as their capture registers, so that it can fall right
 after a last beat and never inside a frame. It is 0 during reset, while the
-ring register CONTROL.enable is 0, and
+engine's copy of the ring register CONTROL.enable is 0 (Register ring), and
 at a frame boundary when fewer than 27 of the 120 ingress pages are free or
 the frame queue toward the engine is full. Once the first beat of a frame is
 taken, fc_ready stays 1 until its last beat unless reset asserts. The 27

@@ -261,7 +261,7 @@ class Engine:
     ports idle and their work queued).
     """
 
-    def __init__(self, num_qp=64, slid=0, pkey=0xFFFF):
+    def __init__(self, num_qp=32, slid=0, pkey=0xFFFF):
         self.num_qp = num_qp
         self.slid = slid
         self.pkey = pkey

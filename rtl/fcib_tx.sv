@@ -1,5 +1,5 @@
 module fcib_tx #(
-  parameter int NUM_QP = 64
+  parameter int NUM_QP = 32
 ) (
   input  logic         clk_f,
   input  logic         clk_ring,

@@ -25,6 +25,7 @@ module fcib_tb_cmd_proc #(
   int word;
   logic in_desc;
   int gap;
+  int pause;
   logic sending_done;
   logic [6:0] done_qp;
   logic [6:0] done_queue [0:255];
@@ -42,6 +43,7 @@ module fcib_tb_cmd_proc #(
     word = 0;
     in_desc = 1'b0;
     gap = 0;
+    pause = 0;
     sending_done = 1'b0;
     done_qp = '0;
     done_head = 0;
@@ -68,6 +70,7 @@ module fcib_tb_cmd_proc #(
         sent++;
       end else begin
         word++;
+        pause = int'(desc_table[current][55:48]);
       end
     end
 
@@ -84,6 +87,7 @@ module fcib_tb_cmd_proc #(
       flush_done = flush_seq;
       in_desc = 1'b0;
       sending_done = 1'b0;
+      pause = 0;
       current = flush_to;
       sent = flush_to;
       done_head = done_tail;
@@ -106,10 +110,14 @@ module fcib_tb_cmd_proc #(
       end
     end
 
+    // port drive, idle for a pause between the words of one descriptor
     dsc_in_data = noise();
     if (sending_done) begin
       dsc_in_valid = 1'b1;
       dsc_in_data = {4'd4, 1'b0, done_qp, 116'd0};
+    end else if (in_desc && pause > 0) begin
+      pause--;
+      dsc_in_valid = 1'b0;
     end else if (in_desc) begin
       dsc_in_valid = 1'b1;
       dsc_in_data = words[int'(desc_table[current][31:0]) + word];

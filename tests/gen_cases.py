@@ -134,8 +134,8 @@ class Case:
             self._collect()
         self._push(OP_FRAMES, len(self.frames))
 
-    def desc(self, words, model=True, gap=0):
-        self.descs.append((len(self.desc_words), len(words), gap))
+    def desc(self, words, model=True, gap=0, pause=0):
+        self.descs.append((len(self.desc_words), len(words), gap, pause))
         self.desc_words.extend(words)
         if model:
             self.engine.descriptor(words)
@@ -262,7 +262,8 @@ class Case:
             streams[index] = dqpn | (qp << 24)
         frame_table = [start | (size << 32) | (port << 48) | (err << 51) | (gap << 56)
                        for start, size, port, err, gap in self.frames]
-        desc_table = [start | (size << 32) | (gap << 56) for start, size, gap in self.descs]
+        desc_table = [start | (size << 32) | (pause << 48) | (gap << 56)
+                      for start, size, gap, pause in self.descs]
         sizes = [len(self.script), len(self.frames), len(self.descs), len(self.packets),
                  len(self.streams), len(self.douts)]
         files = {
@@ -336,11 +337,11 @@ class Exch:
         self.offset = 0
         self.rx_id = case.rng.getrandbits(16)
 
-    def setup(self):
+    def setup(self, pause=0):
         self.seq = 0
         self.offset = 0
         self.case.desc(m.exch_setup(self.number, self.qp.number, self.direction, self.rkey,
-                                    self.length, self.base_ro, self.va))
+                                    self.length, self.base_ro, self.va), pause=pause)
 
     def ox_id(self):
         return 0x1200 | self.number
@@ -492,7 +493,7 @@ def case_xfer(case):
         case.auto_read_done(qp.number)
     xfer_exchanges = [Exch(case, 0x10 + index, qps[index % 8], 1, 1 << 20) for index in range(200)]
     for exchange in xfer_exchanges:
-        exchange.setup()
+        exchange.setup(pause=case.rng.choice([0, 0, 1, 2, 6]))
     data_qp = Qp(case, 20, 3, depth=1)
     data_qp.setup()
     data_exchanges = [Exch(case, 0xE0 + index, data_qp, 0, 1 << 20) for index in range(4)]
@@ -535,8 +536,8 @@ def case_send(case):
     reads[0].xfer_rdy(0, 2048)
     reads[1].xfer_rdy(0, 2048)
     case.settle()
-    for size in (1, 15, 16, 17, 100, 255, 256, 200):
-        case.desc(m.send(1, random_bytes(case, size)))
+    for pause, size in enumerate((1, 15, 16, 17, 100, 255, 256, 200)):
+        case.desc(m.send(1, random_bytes(case, size)), pause=pause % 4)
     case.settle()
     case.desc(m.send(1, random_bytes(case, 40)))
     case.desc(m.send(2, random_bytes(case, 40)))
@@ -583,7 +584,8 @@ def case_send(case):
 def case_setup(case):
     bring_up(case, slid=0x0DEF, pkey=0xFFFF)
 
-    # no QP is valid after reset, and a set-up makes its own QP valid alone
+    # no QP is valid after reset, QPs 32 to 63 are past NUM_QP, and a set-up
+    # makes its own QP valid alone
     for number in range(64):
         case.desc(m.exch_setup(0xC0 + number % 32, number, 0, 0, 100, 0, 0))
     case.settle()
@@ -595,9 +597,20 @@ def case_setup(case):
                       gap=case.rng.choice([0, 0, 1, 2, 5]))
     case.drain()
 
+    # bursts of every length against the descriptor queue, with pauses inside set-ups
+    for length in range(1, 25):
+        for index in range(length):
+            gap = 12 if index == 0 else 0
+            if (length + index) % 3:
+                case.desc(m.exch_setup(0xD0 + index % 16, 21, 1, 0, 100, 0, 0), gap=gap,
+                          pause=index % 4)
+            else:
+                case.desc(m.read_done(21), gap=gap)
+    case.drain()
+
     # every MTU code and READ depth 0
     for code in range(1, 6):
-        qp = Qp(case, 32 + code, code, depth=0 if code == 1 else code)
+        qp = Qp(case, 24 + code, code, depth=0 if code == 1 else code)
         qp.setup()
     case.drain()
 
@@ -632,7 +645,7 @@ def case_setup(case):
     case.drain()
 
     # four QPs with a set-up waiting refuse a fifth
-    waiting = [Qp(case, 40 + index, 2, depth=1) for index in range(5)]
+    waiting = [Qp(case, 10 + index, 2, depth=1) for index in range(5)]
     for qp in waiting:
         qp.setup()
     blockers = [Exch(case, 0xA0 + index, waiting[index // 2], 1, 1 << 16) for index in range(8)]
@@ -733,14 +746,14 @@ def case_errors(case):
     case.drain()
 
     # the last QP and exchange numbers
-    last = Qp(case, 63, 2, depth=8)
+    last = Qp(case, 31, 2, depth=8)
     last.setup()
     top = Exch(case, 0xFF, last, 0, 1 << 16)
     top.setup()
     case.settle()
     top.data(700)
     case.settle()
-    case.desc(m.send(63, random_bytes(case, 5)))
+    case.desc(m.send(31, random_bytes(case, 5)))
     case.drain()
 
     # descriptor errors
@@ -748,13 +761,16 @@ def case_errors(case):
         case.desc([(kind << 124) | (5 << 116) | case.rng.getrandbits(100)])
     for code in (0, 6, 7):
         case.desc(m.qp_setup(9, 0x123456, 0x10, 0, code, 1, 0))
-    case.desc(m.qp_setup(64, 0x123456, 0x10, 0, 5, 1, 0))
-    case.desc(m.qp_setup(127, 0x123456, 0x10, 0, 5, 1, 0))
+    for number in (32, 63, 64, 127):
+        case.desc(m.qp_setup(number, 0x123456, 0x10, 0, 5, 1, 0))
     case.desc(m.exch_setup(0x70, 100, 0, 1, 1000, 0, 0))
+    case.desc(m.exch_setup(0x72, 32, 0, 1, 1000, 0, 0))
     case.desc(m.exch_setup(0x71, 30, 0, 1, 1000, 0, 0))
     case.desc(m.send(70, random_bytes(case, 48)))
-    case.desc(m.send(31, random_bytes(case, 200)))
+    case.desc(m.send(63, random_bytes(case, 96)))
+    case.desc(m.send(30, random_bytes(case, 200)))
     case.desc(m.read_done(64))
+    case.desc(m.read_done(32))
     case.desc(m.read_done(12))
     case.desc(m.send(0, random_bytes(case, 20)))
     case.drain()
@@ -849,9 +865,9 @@ def case_queues(case):
     bring_up(case, slid=0x0A1F, pkey=0x8111)
 
     # READs queued behind WRITEs of QP 0 while the link holds its credits, then
-    # served round robin; READ requests hold no staging page. QP 1 + 4i has 15 - i
+    # served round robin; READ requests hold no staging page. QP 1 + 2i has 15 - i
     # READs, so each of these QPs is once the only one above the last served.
-    qps = [Qp(case, number, 5 if number == 0 else 1 + number % 5, depth=8) for number in range(64)]
+    qps = [Qp(case, number, 5 if number == 0 else 1 + number % 5, depth=8) for number in range(32)]
     for qp in qps:
         qp.setup()
         if qp.number:
@@ -861,7 +877,7 @@ def case_queues(case):
     readers = []
     for step in range(15):
         for _ in range(15 - step):
-            readers.append(Exch(case, 64 + len(readers), qps[1 + 4 * step], 1, 1 << 16))
+            readers.append(Exch(case, 64 + len(readers), qps[1 + 2 * step], 1, 1 << 16))
     for exchange in readers:
         exchange.setup()
     case.drain()
@@ -895,22 +911,26 @@ def case_queues(case):
     case.drain()
 
     # all 128 READ slots taken: the next XFER_RDY waits in the frame queue with the
-    # frames behind it, until READ_DONE lets the READs leave one at a time
-    case.auto_read_done(63, False)
-    qps[63].setup(depth=1)
-    reads = [Exch(case, 64 + index, qps[63], 1, 1 << 16) for index in range(136)]
+    # frames behind it, until READ_DONE lets the READs leave one at a time. Staged
+    # frames right behind the first waiting one fill the queue with page records.
+    case.auto_read_done(31, False)
+    qps[31].setup(depth=1)
+    reads = [Exch(case, 64 + index, qps[31], 1, 1 << 16) for index in range(136)]
     for read in reads:
         read.setup()
     case.drain()
     for index, read in enumerate(reads):
         read.xfer_rdy(0, 256 * (1 + index % 3), port=index % 8)
+        if index == 130:
+            for count in range(16):
+                writer.data(1 + 37 * count, port=count % 8)
     for _ in range(6):
         writer.data(300)
     case.wait(8000)
     case.op(OP_FC_READY, a=0, d=200)
     case.engine.settle()
-    case.auto_read_done(63)
-    case.desc(m.read_done(63))
+    case.auto_read_done(31)
+    case.desc(m.read_done(31))
     case.drain()
 
     # FRAME_OUT words held at dsc_out while errors and a SEND_DONE wait beside them
@@ -1032,6 +1052,40 @@ def case_ring(case):
     case.ring_read(REG_FRAMES_IN, case.engine.counts["frames_in"] - 3)
     case.snapshot()
     case.op(OP_FOREIGN, a=0)
+
+    # the engine keeps its last copy while the ring node is held in reset, and
+    # takes the reset values only from the copy that follows the release
+    case.reset(RESET_RING, hold=True)
+    case.op(OP_FC_READY, a=1, d=150)
+    for index in range(4):
+        exchange.data(700, port=index)
+    case.drain()
+    case.release(RESET_RING)
+    case.op(OP_RING_PROBE)
+    case.copy_done()
+    case.ring_read(REG_CONTROL, 0, 0x1)
+    case.configure(slid=0x0C0D, pkey=0x8765)
+    exchange.data(300, port=5)
+    case.op(OP_FC_READY, a=0, d=150)
+    case.configure(enable=1)
+    exchange.data(900, port=6)
+    case.drain()
+
+    # an engine reset while the ring node is held leaves no copy to take, so
+    # fc_ready stays low until the ring is enabled again
+    case.reset(RESET_RING, hold=True)
+    case.reset(RESET_CORE)
+    case.wait(80)
+    status = m.fc_frame(0x07, 0x08, 0x3600, payload=random_bytes(case, 40), rx_id=0x66)
+    case.frame(status, port=2)
+    case.op(OP_FC_READY, a=0, d=200)
+    case.release(RESET_RING)
+    case.op(OP_RING_PROBE)
+    case.copy_done()
+    case.op(OP_FC_READY, a=0, d=100)
+    case.configure(enable=1, slid=0x0E0F, pkey=0x8888)
+    case.drain()
+    case.snapshot()
     case.end()
 
 

@@ -335,6 +335,23 @@ def test_bad_descriptors():
     assert engine.counts["drops"] == 0
 
 
+def test_qp_numbers_at_or_above_num_qp():
+    engine = new_engine()
+    for number in (31, 32, 63):
+        setup_qp(engine, qp=number)
+    engine.descriptor(m.exch_setup(0x20, 32, 0, 0, 100, 0, 0))
+    engine.descriptor(m.send(63, b"x"))
+    engine.descriptor(m.read_done(32))
+    assert errors_of(engine) == [m.BAD_DESC] * 5
+    assert sorted(engine.qps) == [31]
+
+    wide = m.Engine(num_qp=64)
+    setup_qp(wide, qp=63)
+    wide.descriptor(m.qp_setup(64, 0, 0, 0, 5, 1, 0))
+    assert sorted(wide.qps) == [63]
+    assert errors_of(wide) == [m.BAD_DESC]
+
+
 def test_setup_busy_and_xfer_busy_behind_a_held_read():
     engine = new_engine()
     setup_qp(engine, depth=1)
