@@ -10,6 +10,12 @@ import sys
 
 MAX_SIGNAL_LAYER = 7
 EDGE_TOLERANCE = 0.01
+# a pin's centre lies half its depth inside the die edge, and a notch pin
+# 0.1 um further in
+PIN_TOLERANCE = 0.5
+# stacked memories stand apart by less than this, so that their edge pins
+# keep clear of each other
+STACK_GAP = 1.0
 PIN_GROUPS = {
     "west": ["fc_*"],
     "notch": ["ib_*"],
@@ -146,17 +152,17 @@ def placed_box(component, sizes):
 
 def pin_side(location, die, notch):
     x, y = location
-    if abs(x) < EDGE_TOLERANCE:
+    if abs(x) < PIN_TOLERANCE:
         return "west"
-    if abs(y) < EDGE_TOLERANCE:
+    if abs(y) < PIN_TOLERANCE:
         return "south"
-    if abs(x - notch["x"]) < EDGE_TOLERANCE and y >= notch["y"] - EDGE_TOLERANCE:
+    if abs(x - notch["x"]) < PIN_TOLERANCE and y >= notch["y"] - PIN_TOLERANCE:
         return "notch"
-    if abs(y - notch["y"]) < EDGE_TOLERANCE and x >= notch["x"] - EDGE_TOLERANCE:
+    if abs(y - notch["y"]) < PIN_TOLERANCE and x >= notch["x"] - PIN_TOLERANCE:
         return "notch"
-    if abs(x - notch["width"]) < EDGE_TOLERANCE:
+    if abs(x - notch["width"]) < PIN_TOLERANCE:
         return "east"
-    if abs(y - notch["height"]) < EDGE_TOLERANCE:
+    if abs(y - notch["height"]) < PIN_TOLERANCE:
         return "north"
     return "inside"
 
@@ -258,7 +264,7 @@ def check_macros(design, sizes, lists, settings, failures):
                 continue
             for other in list(edge_touching):
                 near = boxes[other]
-                if box[0] < near[2] and box[2] > near[0] and (abs(box[1] - near[3]) < EDGE_TOLERANCE or abs(box[3] - near[1]) < EDGE_TOLERANCE):
+                if box[0] < near[2] and box[2] > near[0] and (-EDGE_TOLERANCE < box[1] - near[3] < STACK_GAP or -EDGE_TOLERANCE < near[1] - box[3] < STACK_GAP):
                     edge_touching.add(name)
                     changed = True
                     break
