@@ -12,7 +12,7 @@ SDC_FILES := $(filter-out constraints/func.sdc constraints/shift.sdc,$(sort $(wi
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .DEFAULT_GOAL := flow
-.PHONY: synth floorplan macros taps pdn scan place stitch repair detail flow check-floorplan picture tool-versions clean-flow
+.PHONY: synth floorplan macros taps pdn scan place stitch repair detail flow cts timing grt route fill final gds layout check-floorplan picture picture-final tool-versions clean-flow
 
 # A stage runs again only when the content of its inputs changes: its .sum
 # file keeps the hash of the inputs of its last good run.
@@ -65,17 +65,44 @@ detail: repair
 
 flow: detail
 
+cts: detail
+	$(call stage,4_1_cts,$(BUILD)/3_4_detail.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/4_1_cts.odb,$(PNR) flow/cts.tcl)
+
+timing: cts
+	$(call stage,4_2_timing,$(BUILD)/4_1_cts.odb flow/timing.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/4_2_timing.odb,$(PNR) flow/timing.tcl)
+
+grt: timing
+	$(call stage,5_1_grt,$(BUILD)/4_2_timing.odb flow/grt.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_1_grt.odb,$(PNR) flow/grt.tcl)
+
+route: grt
+	$(call stage,5_2_route,$(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_2_route.odb,$(PNR) flow/route.tcl)
+
+fill: route
+	$(call stage,5_3_fill,$(BUILD)/5_2_route.odb flow/fill.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_3_fill.odb,$(PNR) flow/fill.tcl)
+
+final: fill
+	$(call stage,6_final,$(BUILD)/5_3_fill.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/6_final.def,$(PNR) flow/final.tcl)
+
+gds: final
+	$(call stage,6_gds,$(BUILD)/6_final.def flow/gds.py flow/settings.tcl,$(BUILD)/6_final.gds,\
+	  klayout -zz -r flow/gds.py -rd def=$(BUILD)/6_final.def -rd out=$(BUILD)/6_final.gds)
+
+layout: gds picture-final
+
 check-floorplan: detail
 	python3 scripts/check_floorplan.py --def $(BUILD)/3_4_detail.def --settings flow/settings.tcl
 
 picture: detail
 	PICTURE_DEF=$(BUILD)/3_4_detail.def PICTURE_PNG=$(BUILD)/3_4_detail.png $(PICTURE) flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
+picture-final: final
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png PICTURE_WIRES=1 $(PICTURE) flow/picture.tcl > $(BUILD)/picture-final.log 2>&1
+
 tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean-flow:
-	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def
+	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds
 
 include tools/checks.mk
 

@@ -8,7 +8,9 @@ set_load 5 $test_outputs
 # they have of the 100 MHz period in shift, so the flow builds the scan_en
 # tree and repairs shift hold at the functional clock. test_mode is static
 # and gets no delay: it only selects the clock and reset bypasses.
-set_input_delay -clock clk_f -max 470 $test_inputs
-set_input_delay -clock clk_f -min 0 $test_inputs
-set_output_delay -clock clk_f -max 470 $test_outputs
-set_output_delay -clock clk_f -min 0 $test_outputs
+source /opt/signoff/sdc.tcl
+set test_clock [at_mean_arrival clk_f]
+set_input_delay {*}$test_clock -max 470 $test_inputs
+set_input_delay {*}$test_clock -min 0 $test_inputs
+set_output_delay {*}$test_clock -max 470 $test_outputs
+set_output_delay {*}$test_clock -min 0 $test_outputs

@@ -19,8 +19,13 @@ proc read_libraries {} {
         lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_*.lib*]] 0]
       }
     }
+    # the clock tree stage reads run-time copies of the memory views
+    set macro_dir $lib_dir
+    if {[info exists ::macro_lib_dir]} {
+      set macro_dir $::macro_lib_dir
+    }
     foreach master $macro_masters {
-      lappend files $lib_dir/$master.lib
+      lappend files $macro_dir/$master.lib
     }
     foreach file $files {
       if {[llength $corners] > 1} {

@@ -38,6 +38,11 @@ if {[dict size $payload] != 4 || [dict size $engine] != 6} {
   error "expected 16 payload and 6 engine macros"
 }
 
+# Stacked macros stand 0.96 um apart. The lowest pin of the upper one,
+# rd_out[0], lies 0.048 um above its edge beside a VSS strip, and the router
+# reaches it cleanly only from the gap below.
+set stack_gap 0.96
+
 # payload banks
 # Banks 0 and 1 stand on the north edge of the west leg and banks 2 and 3 on
 # its south edge, so that the write staging and rotator 1 in the middle of
@@ -47,8 +52,8 @@ if {[dict size $payload] != 4 || [dict size $engine] != 6} {
 # both face the channel between them.
 set bank_y [dict create \
   0 [expr {$height - $margin - $ram_height}] \
-  1 [expr {$height - $margin - 2 * $ram_height}] \
-  2 [expr {$margin + $ram_height}] \
+  1 [expr {$height - $margin - 2 * $ram_height - $stack_gap}] \
+  2 [expr {$margin + $ram_height + $stack_gap}] \
   3 $margin]
 dict for {bank columns} $payload {
   dict for {column inst} $columns {
@@ -67,12 +72,12 @@ dict for {bank columns} $payload {
 # on the south edge with the message order pool and the per-QP table above
 # it. Both columns face one channel, as the payload pairs do.
 foreach {key row} {ctx0 0 ctx1 1 ctx2 2} {
-  put_macro [dict get $engine $key] $engine_x [expr {$margin + $row * $ram_height}] R0
+  put_macro [dict get $engine $key] $engine_x [expr {$margin + $row * ($ram_height + $stack_gap)}] R0
 }
 foreach {key row} {ctx3 0 ord 1 qps 2} {
   set inst [dict get $engine $key]
   set macro_width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-  put_macro $inst [expr {$engine_channel_x - $macro_width}] [expr {$margin + $row * $ram_height}] MY
+  put_macro $inst [expr {$engine_channel_x - $macro_width}] [expr {$margin + $row * ($ram_height + $stack_gap)}] MY
 }
 
 # channel mouths
@@ -81,12 +86,12 @@ foreach {key row} {ctx3 0 ord 1 qps 2} {
 set mouth $channel_mouth_depth
 for {set pair 0} {$pair < 2} {incr pair} {
   set channel_x [expr {$payload_left + $pair * (2 * $ram_width + $macro_channel) + $ram_width}]
-  set north_edge [expr {$height - $margin - 2 * $ram_height}]
-  set south_edge [expr {$margin + 2 * $ram_height}]
+  set north_edge [expr {$height - $margin - 2 * $ram_height - $stack_gap}]
+  set south_edge [expr {$margin + 2 * $ram_height + $stack_gap}]
   create_blockage -soft -region [list $channel_x [expr {$north_edge - $mouth}] [expr {$channel_x + $macro_channel}] [expr {$north_edge + $mouth}]]
   create_blockage -soft -region [list $channel_x [expr {$south_edge - $mouth}] [expr {$channel_x + $macro_channel}] [expr {$south_edge + $mouth}]]
 }
-set engine_top [expr {$margin + 3 * $ram_height}]
+set engine_top [expr {$margin + 3 * $ram_height + 2 * $stack_gap}]
 create_blockage -soft -region [list $engine_channel_x [expr {$engine_top - $mouth}] $engine_x [expr {$engine_top + $mouth}]]
 
 save_stage 2_2_macros

@@ -37,4 +37,63 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# pins clear of the straps
+# The core's straps also run in the strip between the last row and the
+# notch, beside the ib_ pins there. A pin that comes within 0.1 um of a
+# strap on its own layer moves along its edge to the nearest clear track.
+set block [ord::get_db_block]
+set clearance [ord::microns_to_dbu 0.1]
+set straps {}
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend straps [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+
+proc near_strap {boxes x0 y0 x1 y1 clearance} {
+  foreach box $boxes {
+    lassign $box sx0 sy0 sx1 sy1
+    if {$x0 - $clearance < $sx1 && $sx0 < $x1 + $clearance && $y0 - $clearance < $sy1 && $sy0 < $y1 + $clearance} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  if {![dict exists $straps [$layer getName]]} {
+    continue
+  }
+  set boxes [dict get $straps [$layer getName]]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {![near_strap $boxes $x0 $y0 $x1 $y1 $clearance]} {
+    continue
+  }
+  # vertical layers sit on horizontal edges and move in x, and so on
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set pitch [expr {$vertical ? [$layer getPitchX] : [$layer getPitchY]}]
+  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
+    set dx [expr {$vertical ? $step * $pitch : 0}]
+    set dy [expr {$vertical ? 0 : $step * $pitch}]
+    if {![near_strap $boxes [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}] $clearance]} {
+      set location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2 + $dx}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2 + $dy}]]]
+      place_pin -pin_name [$bterm getName] -layer [$layer getName] -location $location
+      incr moved
+      break
+    }
+  }
+}
+puts "pdn: $moved pins moved clear of the straps"
+
 save_stage 2_4_pdn

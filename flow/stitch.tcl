@@ -68,7 +68,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $source
       [$latch findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set source [odb::dbNet_create $block scan_lockup_$latches]
+      set source [odb::dbNet_create $block scan_lockup_q_$latches]
       [$latch findITerm Q] connect $source
       incr latches
     }

@@ -1,0 +1,36 @@
+source flow/common.tcl
+
+set clock_tree_built 1
+open_stage 4_2_timing
+set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_routing_layer_min-$routing_layer_max
+set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max 0.25
+
+global_route -congestion_report_file $build_dir/5_1_grt.congestion.rpt -verbose
+
+# ASAP7 has no antenna rules, so this only proves the count is zero
+set antennas [check_antennas]
+puts "grt: $antennas antenna violations"
+if {$antennas} {
+  error "antenna violations after global routing"
+}
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 5_1_grt
