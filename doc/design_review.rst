@@ -24,7 +24,8 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - high
      - One 64-byte block leaves per credit, one compare stage, and the
        builder runs ahead into a head buffer: 3 cycles from credit to beat.
-     - workload (FIGURE credit_to_beat_cycles, no block without a credit)
+     - workload (FIGURE credit_to_beat_cycles 3, no block without a
+       credit): passes
    * - DR-2
      - FCP_XFER_RDY offset and length went to staging, out of reach of the
        engine; READs were built from offset 0 with no length, and each
@@ -32,7 +33,7 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - high
      - u_ing copies payload bytes 0 to 7 into the header record; XFER_RDY
        takes no page; every frame that no packet reads is freed.
-     - xfer (two bursts, then 200 XFER_RDY and data at full rate)
+     - xfer (two bursts, then 200 XFER_RDY and data at full rate): passes
    * - DR-3
      - The FC MAC and the command processor could not tell which clk_f edge
        starts clk_h or clk_q (941 ps of error against a 750 ps budget), and
@@ -40,35 +41,35 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - high
      - fc_clk and dsc_clk forward the divided clocks; the divider is reset
        synchronously and both clocks rise on one clk_f edge.
-     - four-state reset simulation; sign-off port timing against the
-       forwarded clocks
+     - four-state reset simulation (``make xcheck``): passes; port timing
+       against the forwarded clocks on the first routed trial (r04): passes
    * - DR-4
      - After four RDMA WRITEs the SRP response must follow as a SEND with the
        next PSN on the same QP; nothing could send it.
      - high
      - SEND descriptor with the IU in a staging page, queued behind the QP's
        WRITEs; status frames copied to dsc_out.
-     - send
+     - send: passes
    * - DR-5
      - At 256 MTU a packet leaves every 8.6 ns and a ring handshake takes 45
        to 65 ns, so most packet-out events were lost.
      - medium
      - Counters count in their event's domain; the ring reads snapshots.
-     - ring (counters after a 256 MTU burst)
+     - ring (counters after a 256 MTU burst): passes
    * - DR-6
      - With one bank per cycle and a 4-beat write buffer, the writer met the
        reader's bank and overflowed within one frame at 256 MTU.
      - high
      - Bank pairs time-slotted: writer and reader own opposite pairs and swap
        every cycle, 512 bits an access.
-     - mtu (256, 512 and 1,024 sustained, payload compared)
+     - mtu (256, 512 and 1,024 sustained, payload compared): passes
    * - DR-7
      - Context and next PSN survive reset in memories, so an exchange resumed
        after reset with stale VA and R_Key.
      - high
      - Valid bits in flops, cleared by reset; memory fields read only behind
        them; memory models start at X.
-     - resets (mid-exchange reset gives UNKNOWN_EXCH and no packet)
+     - resets (mid-exchange reset gives UNKNOWN_EXCH and no packet): passes
    * - DR-8
      - With the divider in reset the divided clocks stop, so their flops
        keep stale handshakes that complete on the first edge after release.
@@ -77,22 +78,23 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
        released on one clk_q edge; handshakes fall on the first edge of
        their clock after the synchronised reset.
      - resets (each reset alone and both, at minimum length, first-cycle
-       access)
+       access): passes
    * - DR-9
      - An MTU change between two queued frames reused a PSN, which the
        responder drops as a duplicate.
      - high
      - PSN range, MTU, DLID, dest QPN and SL fixed in the packet job when the
        message leaves its queue; set-ups take a place in the queue.
-     - setup
+     - setup: passes
    * - DR-10
      - RVT clock cells put clk_h insertion near 455 ps against 420 ps and
        clk_f near 360 ps against 350 ps.
      - high
      - SLVT clock cells from the tree builder's buffer list, M5 clock wires,
        LVT flops, 700 ps logic stages.
-     - insertion and skew script on the first clock tree; SLVT share (not
-       run yet)
+     - mean arrivals of 301, 311 and 308 ps at SS on the first trial tree
+       (r04); the skew and insertion script is not written (open); SLVT
+       share 0.01% placed (``scripts/vt_share.py``)
    * - DR-11
      - Scan, hold buffers and tree growth add 9,000 to 15,000 cells after
        synthesis, so NUM_QP chosen from the synthesized count overshoots.
@@ -105,14 +107,17 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - Scan flops and routing growth put the first outline at 57 to 60%.
      - medium
      - Outline of 245 by 240 um, corrected on the first routed trial.
-     - floorplan check on the placed design
+     - floorplan check on the placed design: 55.6% (r03), within the
+       check's 5 points but above 53% (open)
    * - DR-13
      - With scan_en tied to 1 in the shift SDC, no edge passes the clock
        gates, so shift hold behind them is never repaired.
      - medium
      - The flow's SDC leaves scan_en and test_mode free; sign-off's modes set
        them.
-     - sign-off shift-mode hold on the first routed design (not run yet)
+     - sign-off shift-mode hold on the first routed trial: -57 ps at SS from
+       input ports (r04); the flow SDC now gives them shift minimum delays
+       (open until rerun)
 
 .. list-table:: Second reading
    :header-rows: 1
@@ -130,28 +135,28 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - high
      - Eight pages and eight slots kept for SENDs, eight SEND credits
        returned by SEND_DONE; dsc_in never waits for a page, slot or credit.
-     - send (completions and SENDs with ingress full)
+     - send (completions and SENDs with ingress full): passes
    * - R2-2
      - After rst_n alone the credit count returns to 0 while the link layer
        still holds all credits out, so egress never sends again.
      - high
      - ib_up output: the link layer drops a partial packet when it falls and
        returns credits for its free space when it rises.
-     - resets (ib_up and credit return after rst_n)
+     - resets (ib_up and credit return after rst_n): passes
    * - R2-3
      - Handshakes gated by rst_n at once change asynchronously inside the
        neighbours' setup window.
      - high
      - Reset assertion is synchronised too; handshakes fall in their port
        registers on their own clock edge.
-     - resets; sign-off timing of every output from a clock
+     - resets: passes; sign-off timing of every output from a clock (r04)
    * - R2-4
      - Messages after a pending QP set-up were sent to the old destination,
        and under steady traffic the set-up never took effect.
      - high
      - The set-up takes a place in the QP's message order; later messages
        reserve PSNs after it has taken effect.
-     - setup; message model (``make model``)
+     - setup: passes; message model (``make model``): passes
    * - R2-5
      - A queued message does not fit its 34-bit slot, and its relative offset
        was stored nowhere.
@@ -161,7 +166,8 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
        contiguous per exchange, so the context keeps the next offset, and a
        READ's offset and length stay in the context. A flop table would have
        cost about 17,000 cells.
-     - mtu, xfer (remote address and length of every packet compared)
+     - mtu, xfer, errors (remote address and length of every packet
+       compared, BAD_OFFSET): passes
    * - R2-6
      - After rst_n alone the core's configuration was cleared while the ring
        still showed it; a ring reset during a copy could change the data
@@ -169,4 +175,4 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - medium
      - Copy again after either reset; hold the source data until the core
        has closed its side; minimum reset lengths stated.
-     - resets, ring
+     - resets, ring: passes
