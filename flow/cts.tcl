@@ -62,7 +62,7 @@ proc mean_arrival {pins clock scene} {
 proc register_sample {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    if {![string match {fakere*} [get_property [get_cells -of $pin] ref_name]]} {
+    if {![string match {fake*} [get_property [get_cells -of $pin] ref_name]]} {
       lappend pins $pin
     }
   }

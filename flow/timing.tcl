@@ -19,10 +19,14 @@ report_tns
 set block [ord::get_db_block]
 foreach pin [get_pins {u_ring.u_rst_ring_sync.stage\[0\]*/D u_ring.u_node.*_sync.stage\[0\]*/D}] {
   set load $pin
+  set buffers {}
   for {set index 0} {$index < 3} {incr index} {
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $load -buffer_name ring_hold -net_name ring_hold]
-    [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+    lappend buffers [$block findInst [get_full_name $buffer]]
     set load [get_pins [get_full_name $buffer]/A]
+  }
+  foreach buffer $buffers {
+    $buffer setDoNotTouch 1
   }
   puts "timing: three delay buffers ahead of [get_full_name $pin]"
 }
