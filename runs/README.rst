@@ -70,3 +70,14 @@ Records of the runs that decided something:
    r02_engine_rework
    r03_num_qp
    r04_first_route
+
+Run r05 (commit of this landing's last flow change, ``FLOW_THREADS=8 make
+layout`` on the RTL of baa8b6a, then ``signoff run --only
+slack,electrical,clocks``): routed with 0 router markers, 75,372 cells after
+routing (about 7,200 hold buffers); func setup WNS +69, +216 and +240 ps at
+SS, TT and FF; func hold +27, +17 and +9 ps; shift hold +12, +7 and +4 ps;
+mean clock arrival at SS 294, 300 and 298 ps for clk_f, clk_h and clk_q;
+clock-pin slew 36.9 ps at TT; port skew at most 17 ps. All 36 slack, 13
+electrical and 19 clock items passed. Routing, DRC, LVS, power and IR were
+not run; OpenROAD's bare drt::check_drc reports 666 markers between nets on
+the final DEF, not yet judged by sign-off's routing check.
