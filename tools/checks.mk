@@ -12,7 +12,7 @@ CHECK_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(call check_lib,$(group),L
   $(call check_lib,INVBUF,RVT) \
   $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeregfile_64x64,$(CHECK_LIB_DIR)/$(macro).lib)
 
-.PHONY: equivalence equivalence-place equivalence-stitch equivalence-detail xcheck xcheck-rtl xcheck-synth scancheck
+.PHONY: equivalence equivalence-place equivalence-stitch equivalence-detail equivalence-final xcheck xcheck-rtl xcheck-synth xcheck-final scancheck scancheck-final
 
 # a layout checkpoint as a netlist: $(call check_netlist,STAGE,OUTPUT,PORTS TO REMOVE)
 define check_netlist
@@ -91,6 +91,10 @@ equivalence-stitch: stitch $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v
 equivalence-detail: detail $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v
 	$(call eq_run,detail,3_4_detail)
 
+# the routed netlist, against the same reference, with scan held off
+equivalence-final: final $(EQ_DIR)/in/synth.v $(EQ_DIR)/in/ref.v
+	$(call eq_run,final,6_final)
+
 equivalence: equivalence-place equivalence-stitch equivalence-detail
 
 # four-state reset simulation
@@ -120,13 +124,26 @@ xcheck-synth: synth $(SIM_DIR)/cells.v
 xcheck: xcheck-rtl xcheck-synth
 
 # scan shift simulation
-scancheck: stitch $(SIM_DIR)/cells.v
-	$(call check_netlist,3_2_stitch,$(SIM_DIR)/stitch.v,)
-	python3 scripts/scan_chains.py $(SIM_DIR)/stitch.v $(SIM_DIR)/chains.hex --chains $(CHECK_CHAINS) \
+# $(call scan_run,NAME,STAGE)
+define scan_run
+	$(call check_netlist,$(2),$(SIM_DIR)/$(1).v,)
+	python3 scripts/scan_chains.py $(SIM_DIR)/$(1).v $(SIM_DIR)/chains_$(1).hex --chains $(CHECK_CHAINS) \
 	  --report $(BUILD)/3_2_stitch.log
 	@poppy sim -nospecify --threads $(CHECK_THREADS) --top fcib_tx_scan_tb --seed 1 \
-	  tb/fcib_tx_scan_tb.sv $(SIM_DIR)/stitch.v $(CHECK_MODELS) -v $(SIM_DIR)/cells.v \
-	  +chains=$(SIM_DIR)/chains.hex > $(SIM_DIR)/scancheck.log 2>&1; status=$$?; \
-	  grep "^SCAN" $(SIM_DIR)/scancheck.log; \
-	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SIM_DIR)/scancheck.log || \
-	  { grep -i -m 5 "error" $(SIM_DIR)/scancheck.log; echo "scancheck: failed, log in $(SIM_DIR)/scancheck.log"; exit 1; }
+	  tb/fcib_tx_scan_tb.sv $(SIM_DIR)/$(1).v $(CHECK_MODELS) -v $(SIM_DIR)/cells.v \
+	  +chains=$(SIM_DIR)/chains_$(1).hex > $(SIM_DIR)/scancheck_$(1).log 2>&1; status=$$?; \
+	  grep "^SCAN" $(SIM_DIR)/scancheck_$(1).log; \
+	  [ $$status -eq 0 ] && grep -q "^SCAN PASS" $(SIM_DIR)/scancheck_$(1).log || \
+	  { grep -i -m 5 "error" $(SIM_DIR)/scancheck_$(1).log; echo "scancheck $(1): failed, log in $(SIM_DIR)/scancheck_$(1).log"; exit 1; }
+endef
+
+scancheck: stitch $(SIM_DIR)/cells.v
+	$(call scan_run,stitch,3_2_stitch)
+
+scancheck-final: final $(SIM_DIR)/cells.v
+	$(call scan_run,final,6_final)
+
+# the four-state reset simulation on the routed netlist
+xcheck-final: final $(SIM_DIR)/cells.v
+	$(call check_netlist,6_final,$(SIM_DIR)/final_x.v,)
+	$(call xcheck_run,final,$(SIM_DIR)/final_x.v)

@@ -1,6 +1,6 @@
 # How each step's tool is called. Every step runs from the project's root.
 
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 export FLOW_THREADS
 
 # synthesis: gatesyn, on the Tcl script beside this file
