@@ -40,3 +40,62 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# packets are whole 4-byte words, so a last beat's length is a multiple of 4
+[[allow]]
+what = "constant_output"
+names = ["ib_bytes[0]", "ib_bytes[1]"]
+reason = "packet lengths are multiples of 4 bytes, so the two low bits are always 0"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clkrst.u_rst_sync.stage"]
+modes = ["func"]
+reason = "rst_n asserts and releases through a three-stage synchroniser in clk_f"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_ring.u_rst_ring_sync.stage"]
+modes = ["func"]
+reason = "rst_ring_n asserts and releases through a two-stage synchroniser in clk_ring"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_node.config_request", "u_ring.u_node.snapshot_request"]
+stages = 2
+gated_by = ["u_clkrst.rst_q"]
+reason = "request levels of the ring's four-phase handshakes into clk_q, where two stages settle for 3.66 ns; the clk_q domain reset clears both stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_engine.config_ack", "u_ring.u_engine.snapshot_ack", "u_ring.u_engine.core_up"]
+stages = 2
+reason = "acknowledge levels and the core's reset state into clk_ring, where two stages settle for 9.9 ns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_node.config_hold_enable", "u_ring.u_node.config_hold_slid", "u_ring.u_node.config_hold_pkey"]
+to = ["u_ring.u_engine.cfg_enable", "u_ring.u_engine.cfg_slid", "u_ring.u_engine.cfg_pkey"]
+reason = "configuration held stable while the request is open, loaded in clk_q when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_frames_in.snapshot", "u_ring.u_packets_out.snapshot", "u_ring.u_drops.snapshot", "u_ring.u_errors.snapshot"]
+to = ["u_ring.u_node.frames_in", "u_ring.u_node.packets_out", "u_ring.u_node.drops", "u_ring.u_node.errors"]
+reason = "counter snapshots held stable from the acknowledge until the next request, loaded in clk_ring when the synchronised acknowledge rises"
+
+# the stitched chains end where placement puts them, here on a clk_ring flop
+[[crossing]]
+scheme = "other"
+from = ["u_ring.u_node.config_hold_pkey"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out has no function in func mode; shift mode clocks every chain from the clk_f pin"
