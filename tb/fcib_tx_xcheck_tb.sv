@@ -50,7 +50,7 @@ module fcib_tx_xcheck_tb;
   int check_cycles;
   int unknown_cycles;
   int first_unknown;
-  logic [10:0] seen_unknown;
+  logic [9:0] seen_unknown;
 
   fcib_tx dut (
     .clk_f          (clk_f),
@@ -91,25 +91,26 @@ module fcib_tx_xcheck_tb;
   );
 
   // unknown control outputs, in the order of the names below
-  logic [10:0] unknown;
+  // scan_out is left out: in the routed netlist it shows the last flop of
+  // each chain, which holds data and has no reset.
+  logic [9:0] unknown;
   assign unknown = {$isunknown(fc_ready), $isunknown(fc_clk), $isunknown(ib_valid),
                     $isunknown(ib_sop), $isunknown(ib_eop), $isunknown(ib_up),
                     $isunknown(dsc_in_ready), $isunknown(dsc_out_valid), $isunknown(dsc_clk),
-                    $isunknown(ring_out_valid), $isunknown(scan_out)};
+                    $isunknown(ring_out_valid)};
 
   function automatic string control_name(int index);
     case (index)
-      10: return "fc_ready";
-      9: return "fc_clk";
-      8: return "ib_valid";
-      7: return "ib_sop";
-      6: return "ib_eop";
-      5: return "ib_up";
-      4: return "dsc_in_ready";
-      3: return "dsc_out_valid";
-      2: return "dsc_clk";
-      1: return "ring_out_valid";
-      default: return "scan_out";
+      9: return "fc_ready";
+      8: return "fc_clk";
+      7: return "ib_valid";
+      6: return "ib_sop";
+      5: return "ib_eop";
+      4: return "ib_up";
+      3: return "dsc_in_ready";
+      2: return "dsc_out_valid";
+      1: return "dsc_clk";
+      default: return "ring_out_valid";
     endcase
   endfunction
 
@@ -183,7 +184,7 @@ module fcib_tx_xcheck_tb;
     seen_unknown = '0;
     for (int cycle = 0; cycle < check_cycles; cycle++) begin
       @(negedge clk_f);
-      for (int index = 0; index < 11; index++) begin
+      for (int index = 0; index < 10; index++) begin
         if (unknown[index] && !seen_unknown[index]) begin
           $display("XCHECK %s is unknown at %0t", control_name(index), $time);
           seen_unknown[index] = 1'b1;
@@ -203,7 +204,7 @@ module fcib_tx_xcheck_tb;
       $error("XCHECK FAIL: control outputs unknown in %0d of %0d cycles, first in cycle %0d",
              unknown_cycles, check_cycles, first_unknown);
     end else begin
-      $display("XCHECK PASS: %0d control outputs known in all %0d cycles", 11, check_cycles);
+      $display("XCHECK PASS: %0d control outputs known in all %0d cycles", 10, check_cycles);
     end
     $finish;
   end
