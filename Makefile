@@ -105,8 +105,21 @@ clean-flow:
 	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds
 
 include tools/checks.mk
+include flow/measure.mk
 
-.PHONY: model check-stitched ci
+.PHONY: model check-stitched ci signoff
+
+# The whole sign-off of the routed layout, then the project's own checks.
+# Every step runs, and the target fails at the end if any of them failed.
+SIGNOFF_OUT ?= build/signoff/fcib_tx
+OWN_CHECKS = measure equivalence-final scancheck-final xcheck-final
+
+signoff: layout
+	@failed=""; \
+	signoff run signoff/fcib_tx.toml --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: all passed"
 
 model:
 	$(MAKE) -C model/murphi model
