@@ -30,6 +30,7 @@ module fcib_tx_tb;
   localparam logic [7:0] OP_RELEASE = 8'h16;
   localparam logic [7:0] OP_RING_PROBE = 8'h17;
   localparam logic [7:0] OP_ORDER = 8'h18;
+  localparam logic [7:0] OP_FC_TAKEN = 8'h19;
 
   // the shortest rst_n pulse that runs the whole sequence from a known state, and
   // the minimum rst_ring_n
@@ -631,6 +632,11 @@ module fcib_tx_tb;
               fail($sformatf("fc_ready is %0d, expected %0d", fc_ready, a[0]));
               break;
             end
+          end
+        end
+        OP_FC_TAKEN: begin
+          if (fc_sent < int'(b) || fc_sent > int'(d)) begin
+            fail($sformatf("%0d frames taken at fc_, expected %0d to %0d", fc_sent, b, d));
           end
         end
         OP_WORKLOAD: begin

@@ -37,6 +37,7 @@ OP_FOREIGN = 0x15
 OP_RELEASE = 0x16
 OP_RING_PROBE = 0x17
 OP_ORDER = 0x18
+OP_FC_TAKEN = 0x19
 
 # link-layer credit modes
 CREDIT_NORMAL = 0
@@ -72,6 +73,12 @@ ID_VALUE = 0xFC1B0001
 # the link layer returns a credit one cycle after a block's last beat, so a
 # 5-cycle credit loop needs (2 + 5) / 2 blocks, rounded up
 LINK_BLOCKS = 4
+
+# header records of the frame queue toward the engine, READ request slots, and
+# the frames that can be between the fc_ pins and the page count
+FRAME_RECORDS = 4
+READ_SLOTS = 128
+FRAMES_IN_FLIGHT = 3
 
 SETTLE_CYCLES = 400
 DRAIN_TIMEOUT = 20000
@@ -539,8 +546,8 @@ def case_send(case):
     for pause, size in enumerate((1, 15, 16, 17, 100, 255, 256, 200)):
         case.desc(m.send(1, random_bytes(case, size)), pause=pause % 4)
     case.settle()
-    case.desc(m.send(1, random_bytes(case, 40)))
-    case.desc(m.send(2, random_bytes(case, 40)))
+    case.desc(m.send(1, random_bytes(case, 40)), pause=2)
+    case.desc(m.send(2, random_bytes(case, 40)), pause=1)
     case.settle()
     case.desc(m.read_done(1))
     case.drain()
@@ -756,7 +763,7 @@ def case_errors(case):
     case.desc(m.send(31, random_bytes(case, 5)))
     case.drain()
 
-    # descriptor errors
+    # descriptor errors, some refused ones paused between their words
     for kind in (0, 6, 7, 15):
         case.desc([(kind << 124) | (5 << 116) | case.rng.getrandbits(100)])
     for code in (0, 6, 7):
@@ -764,11 +771,11 @@ def case_errors(case):
     for number in (32, 63, 64, 127):
         case.desc(m.qp_setup(number, 0x123456, 0x10, 0, 5, 1, 0))
     case.desc(m.exch_setup(0x70, 100, 0, 1, 1000, 0, 0))
-    case.desc(m.exch_setup(0x72, 32, 0, 1, 1000, 0, 0))
-    case.desc(m.exch_setup(0x71, 30, 0, 1, 1000, 0, 0))
+    case.desc(m.exch_setup(0x72, 32, 0, 1, 1000, 0, 0), pause=3)
+    case.desc(m.exch_setup(0x71, 30, 0, 1, 1000, 0, 0), pause=1)
     case.desc(m.send(70, random_bytes(case, 48)))
-    case.desc(m.send(63, random_bytes(case, 96)))
-    case.desc(m.send(30, random_bytes(case, 200)))
+    case.desc(m.send(63, random_bytes(case, 96)), pause=2)
+    case.desc(m.send(30, random_bytes(case, 200)), pause=5)
     case.desc(m.read_done(64))
     case.desc(m.read_done(32))
     case.desc(m.read_done(12))
@@ -913,6 +920,7 @@ def case_queues(case):
     # all 128 READ slots taken: the next XFER_RDY waits in the frame queue with the
     # frames behind it, until READ_DONE lets the READs leave one at a time. Staged
     # frames right behind the first waiting one fill the queue with page records.
+    # The first READ leaves at once, so XFER_RDY 129 is the first to find no slot.
     case.auto_read_done(31, False)
     qps[31].setup(depth=1)
     reads = [Exch(case, 64 + index, qps[31], 1, 1 << 16) for index in range(136)]
@@ -921,13 +929,19 @@ def case_queues(case):
     case.drain()
     for index, read in enumerate(reads):
         read.xfer_rdy(0, 256 * (1 + index % 3), port=index % 8)
-        if index == 130:
+        if index == READ_SLOTS + 1:
+            waiting = len(case.frames)
             for count in range(16):
                 writer.data(1 + 37 * count, port=count % 8)
     for _ in range(6):
         writer.data(300)
     case.wait(8000)
     case.op(OP_FC_READY, a=0, d=200)
+
+    # fc_ready must close on a full queue and not before, so the frames behind the
+    # waiting XFER_RDY fill the records (less one it may hold) plus at most those in flight
+    case.op(OP_FC_TAKEN, b=waiting + FRAME_RECORDS - 1,
+            d=waiting + FRAME_RECORDS + FRAMES_IN_FLIGHT)
     case.engine.settle()
     case.auto_read_done(31)
     case.desc(m.read_done(31))
