@@ -8,7 +8,7 @@ import time
 
 STEPS = [
     ("model", ["python3", "-m", "pytest", "-q", "tests"]),
-    ("function", ["signoff", "run", "signoff/fcib_tx.toml", "--only", "lock,design,bench,mutants",
+    ("function", ["signoff", "run", "signoff/fcib_tx.toml", "--only", "lock,design,bench,coverage,mutants",
                   "--out", "build/signoff/ci-function"]),
     ("placement", ["make", "detail"]),
     ("floorplan", ["make", "check-floorplan"]),
