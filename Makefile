@@ -106,6 +106,7 @@ clean-flow:
 
 include tools/checks.mk
 include flow/measure.mk
+include flow/views.mk
 
 .PHONY: model check-stitched ci signoff
 
