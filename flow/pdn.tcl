@@ -6,13 +6,15 @@ set_voltage_domain -power VDD -ground VSS
 
 # core grid
 # Rails on M1 and M2 feed M5 and M6 straps. M7 to M9 carry the supply from
-# the parent, which joins the block on its M8 and M9 straps.
+# the parent, which joins the block on its M8 and M9 straps. M7 has the
+# pitch of M6, since each M6 strap carries the current of a 10.8 um band
+# and would drop about 15 mV over the half pitch of a sparser M7.
 define_pdn_grid -name core -pins {M8 M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing 0.072 -pitch $m5_strap_pitch -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing 0.096 -pitch $m6_strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.544 -pitch $top_strap_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -spacing 0.544 -pitch $m7_strap_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing 1.6 -pitch $top_strap_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing 1.6 -pitch $top_strap_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -83,6 +85,7 @@ foreach bterm [$block getBTerms] {
   # vertical layers sit on horizontal edges and move in x, and so on
   set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
   set pitch [expr {$vertical ? [$layer getPitchX] : [$layer getPitchY]}]
+  set cleared 0
   foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10 11 -11 12 -12} {
     set dx [expr {$vertical ? $step * $pitch : 0}]
     set dy [expr {$vertical ? 0 : $step * $pitch}]
@@ -90,8 +93,12 @@ foreach bterm [$block getBTerms] {
       set location [list [ord::dbu_to_microns [expr {($x0 + $x1) / 2 + $dx}]] [ord::dbu_to_microns [expr {($y0 + $y1) / 2 + $dy}]]]
       place_pin -pin_name [$bterm getName] -layer [$layer getName] -location $location
       incr moved
+      set cleared 1
       break
     }
+  }
+  if {!$cleared} {
+    error "pin [$bterm getName] finds no track clear of the straps"
   }
 }
 puts "pdn: $moved pins moved clear of the straps"

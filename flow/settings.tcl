@@ -32,8 +32,8 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHL* *_ASAP7_75t_SL *_ASAP7_75t_R}
 
 # floorplan
-set die_width 245.0
-set die_height 240.0
+set die_width 253.0
+set die_height 248.0
 set notch_width_share 0.45
 set notch_height_share 0.40
 set core_margin 2.16
@@ -60,8 +60,9 @@ set m5_strap_pitch 10.8
 set m6_strap_width 0.288
 set m6_strap_pitch 10.8
 set m7_strap_width 0.544
+set m7_strap_pitch 10.8
 set top_strap_width 1.6
-set top_strap_pitch 43.2
+set top_strap_pitch 21.6
 set macro_strap_pitch 5.4
 
 # scan
