@@ -21,7 +21,7 @@ Every output is driven by a register, and every input is captured by a
 register beside its pin, except dsc_out_ready. That input loads the
 dsc_out registers directly, since a sender that sees ready only one cycle
 late cannot tell whether the word at its pins was taken, and its path is
-timed against the dsc_ budget. A valid/ready port transfers a word on each rising
+timed against the ``dsc_`` budget. A valid/ready port transfers a word on each rising
 edge of its clock at which both are 1. Once valid is 1 it stays 1, with its
 data unchanged, until the transfer.
 
@@ -157,16 +157,16 @@ Timing at the ports
    * - group
      - reference
      - external input and output delay
-   * - fc_
+   * - ``fc_``
      - rising edge at the fc_clk pin
      - 0 to 750 ps
-   * - ib_
+   * - ``ib_``
      - mean clock arrival at the port registers
      - 0 to 330 ps
-   * - dsc_
+   * - ``dsc_``
      - rising edge at the dsc_clk pin
      - 0 to 2,070 ps
-   * - ring_
+   * - ``ring_``
      - mean clock arrival at the port registers
      - 0 to 5,000 ps
    * - scan (shift mode)
@@ -672,12 +672,12 @@ unknown address (which returns 0), still set done.
      - FRAMES_IN
      - read
      - 0
-     - frames taken at fc_ (clk_h), at the last snapshot
+     - frames taken at ``fc_`` (clk_h), at the last snapshot
    * - 0x09
      - PACKETS_OUT
      - read
      - 0
-     - packets sent at ib_ (clk_f), at the last snapshot
+     - packets sent at ``ib_`` (clk_f), at the last snapshot
    * - 0x0A
      - DROPS
      - read

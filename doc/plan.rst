@@ -434,6 +434,48 @@ Each clk_ring crossing has set_max_delay -ignore_clock_latency of one
 receiving period and set_false_path -hold, and a [[crossing]] entry in the
 sign-off configuration. There is no multicycle path and no clock group.
 
+Constraints
+-----------
+
+Sign-off times each mode alone: constraints/func.sdc holds test_mode and
+scan_en at 0, and constraints/shift.sdc holds both at 1 and runs the clk_f
+pin at 100 MHz as the only clock. The flow reads constraints/fcib_tx.sdc
+instead, which leaves test_mode and scan_en free, so that hold is repaired on
+functional and shift paths in one session. It sets two switches that the
+sign-off files leave off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - switch
+     - effect in the flow
+     - reason
+   * - divider_as_source
+     - clk_h and clk_q take the divider flops' clock pins as source
+     - their latency then follows the divider alone and not the bypass mux
+       as well; sign-off's timer does not finish with a register's clock pin
+       as the source, so func.sdc takes the clk_f pin
+   * - shift_hold
+     - rst_n keeps a hold check against clk_f, from the registers' mean
+       clock arrival
+     - in shift mode rst_n is timed against the clk_f pin, and the flow must
+       repair that hold too
+
+The clock tree stage reads run-time copies of the memory views that give
+each memory clock pin an insertion of 90 ps. The tree builder balances a sink
+with the clock tree path of its view, so every memory is then clocked about
+90 ps ahead of its input flops, and their 50 ps of hold is met by skew
+rather than by delay cells. Later stages read the kit's views again.
+
+fc_clk and dsc_clk are brought to the mean clock arrival of their port
+registers at the slow corner by a chain of SLVT clock buffers after their
+bypass mux. fc_clk is set 80 ps later than that mean. Its 530 input
+registers against one output then meet hold with their input buffer alone,
+where the derates on both clock paths would otherwise ask for delay cells on
+every ``fc_`` input. The ``fc_`` budgets count from the fc_clk pin, so the offset
+takes 80 ps from the setup margin of ``fc_`` inputs and from the hold margin of
+fc_ready, and sign-off's port timing includes both.
+
 Test
 ----
 
@@ -458,10 +500,10 @@ the parent.
 * Ingress lies along the west edge. Rotator 1 and the write staging sit in
   the middle of the west leg, about equally far from both payload groups.
 * The packet builder sits between the middle of the west leg and the inner
-  corner of the L. The egress registers are within 15 um of the ib_ pins on
+  corner of the L. The egress registers are within 15 um of the ``ib_`` pins on
   both notch edges.
 * The engine is in the southeast, with its six macros on the east and south
-  edges and the dsc_ pins on the south edge beside it.
+  edges and the ``dsc_`` pins on the south edge beside it.
 * The clk_f pin and u_clkrst are on the south edge below the centre of the L.
   The ring, test and reset pins are on the south edge between the south
   payload group and the engine.

@@ -39,7 +39,7 @@ of their Liberty views with a clock-tree path delay on the clock pin, which
 the builder balances; hold into the memory address then met with 17 ps.
 
 Routing. The first detailed route ended with 559 markers, 538 of them
-between the ib_ pins and the notch, which the router takes for an
+between the ``ib_`` pins and the notch, which the router takes for an
 obstruction. Notch pins now stand 0.1 um inside the edge, every pin is on a
 track and inside the die, stacked memories stand 0.96 um apart, and pins
 next to a strap move to a clear track. The route then closed with 0 markers.
