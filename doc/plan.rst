@@ -489,9 +489,11 @@ Floorplan
 ---------
 
 The die is an L: the IB link layer fills the northeast notch, 45% of the
-width by 40% of the height. The first outline is 245 by 240 um, an L of
-47,900 um2, holding 14,650 um2 of macros and about 10,700 um2 of routed
-cells at 53%. Signals use M1 to M7, and supply straps on M8 and M9 feed from
+width by 40% of the height. The first outline was 245 by 240 um, an L of
+47,900 um2 for 14,650 um2 of macros and about 10,700 um2 of routed cells at
+53%. The first routed trial (r05) held 11,649 um2 of cells and taps, 57.1%
+of the L's core, so the outline is now 253 by 248 um, which routed at 53.3%
+(r07). Signals use M1 to M7, and supply straps on M8 and M9 feed from
 the parent.
 
 * Payload banks 0 and 1 (8 macros) stand on the north edge of the west leg and
@@ -509,3 +511,53 @@ the parent.
   payload group and the engine.
 * Macros are flush with the core edge, because short rows beside a macro get
   no tap, and soft blockages cover the mouths of the macro channels.
+
+Power grid
+----------
+
+The workload draws about 150 mW at TT (sign-off's power check on r07),
+about 214 mA from each rail, or 4.3 uA per um2 of core. Each strap carries
+the current of the band that it serves over at most half the pitch of the
+layer above it, where vias take it up. With a resistance per um of length
+R, a band current J and a half pitch L, the drop along the strap is
+J R L^2 / 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width, pitch (um)
+     - drop at the first pitches
+     - drop as built
+   * - M1 and M2 rails
+     - 0.018, row pitch
+     - 0.5 mV
+     - 0.5 mV
+   * - M5
+     - 0.12, 10.8
+     - 2.8 mV
+     - 2.8 mV
+   * - M6
+     - 0.288, 10.8
+     - 15 mV (M7 at 43.2)
+     - 1 mV
+   * - M7
+     - 0.544, 10.8
+     - 34 mV (M8 at 43.2)
+     - 2 mV
+   * - M8
+     - 1.6, 21.6
+     - 12 mV (M9 at 43.2)
+     - 1.5 mV
+   * - M9
+     - 1.6, 21.6
+     - block pins, fed by the parent
+     -
+
+The first grid (M7 to M9 at 43.2 um) summed to about 64 mV, and sign-off
+gave 66 mV (9.4%) on r05. With M7 at the pitch of M6 and M8 and M9 at
+21.6 um, sign-off gives 2.63% on VDD and 1.85% on VSS (r07) against the
+3% limit; the rest of the drop is in the vias and around the memories. M7
+straps take about 15% of that layer's tracks. The memories' M4 supply pins
+join the core's M6 straps through an M5 mesh of 5.4 um pitch over each
+memory.
