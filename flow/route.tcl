@@ -11,7 +11,7 @@ detailed_route -bottom_routing_layer $routing_layer_min -top_routing_layer $rout
 # The estimates before routing put the fc_ registers' clock about 20 ps
 # early against extraction, which left shift-mode hold into them a few ps
 # short. This repair reroutes what it changes and takes back bad rounds.
-repair_routed_timing -setup_margin $setup_margin -hold_margin 5 \
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
   -route_args [list -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max]
 save_stage 5_2_route

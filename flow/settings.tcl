@@ -86,4 +86,9 @@ set routing_layer_max M7
 set clock_routing_layer_min M4
 
 # timing repair
+# Hold is repaired with 15 ps in hand. Sign-off's corners, taken one at a
+# time on extracted wires, came out 2 to 6 ps below the flow's figure, and
+# in the parent the clock that reaches the clk_f pin changes the block's
+# internal skew by a few ps more.
 set setup_margin 0
+set hold_margin 15

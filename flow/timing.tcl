@@ -32,11 +32,9 @@ foreach pin [get_pins {u_ring.u_rst_ring_sync.stage\[0\]*/D u_ring.u_node.*_sync
 }
 
 # setup, then hold at both corners
-# Hold is repaired with 5 ps in hand, since the routed wires and the
-# corners taken one at a time at sign-off move it by a few ps.
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
 check_placement -verbose
