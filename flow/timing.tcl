@@ -11,13 +11,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# shift hold into the ring
+# shift hold across the ring's synchronisers
 # In shift mode every register takes clk_f, so the first stage of each
-# synchroniser in the ring domain is timed against the core flop or the pin
-# that feeds it. The flow sees only unrelated clocks there, so each of
-# these inputs gets three delay buffers of its own.
+# synchroniser between clk_ring and the core, on either side, is timed
+# against the flop or the pin that feeds it. The flow sees only unrelated
+# clocks there, so each of these inputs gets three delay buffers of its own.
 set block [ord::get_db_block]
-foreach pin [get_pins {u_ring.u_rst_ring_sync.stage\[0\]*/D u_ring.u_node.*_sync.stage\[0\]*/D}] {
+foreach pin [get_pins {u_ring.u_rst_ring_sync.stage\[0\]*/D u_ring.u_node.*_sync.stage\[0\]*/D u_ring.u_engine.*_sync.stage\[0\]*/D}] {
   set load $pin
   set buffers {}
   for {set index 0} {$index < 3} {incr index} {
