@@ -12,7 +12,7 @@ SDC_FILES := $(filter-out constraints/func.sdc constraints/shift.sdc,$(sort $(wi
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .DEFAULT_GOAL := flow
-.PHONY: synth floorplan macros taps pdn scan place stitch repair detail flow cts timing grt route fill final gds layout check-floorplan picture picture-final tool-versions clean-flow
+.PHONY: synth floorplan macros taps pdn scan place stitch repair detail flow cts timing grt route fill final gds layout check-floorplan picture picture-final doc-picture tool-versions clean-flow
 
 # A stage runs again only when the content of its inputs changes: its .sum
 # file keeps the hash of the inputs of its last good run.
@@ -97,6 +97,10 @@ picture: detail
 
 picture-final: final
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/6_final.png PICTURE_WIRES=1 $(PICTURE) flow/picture.tcl > $(BUILD)/picture-final.log 2>&1
+
+# the README's picture, reduced to 480 pixels and 16 colours
+doc-picture: picture-final
+	convert $(BUILD)/6_final.png -resize 480x480 -colors 16 doc/layout.png
 
 tool-versions:
 	@$(TOOL_VERSIONS)
