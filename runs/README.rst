@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the commit named, from a clean build
-folder, with 4 or 6 threads. Slack is the worst setup slack at the slow
+folder, with 4 or 6 threads up to r04 and 8 from r05. Slack is the worst setup slack at the slow
 corner (SS, 0.63 V, 100 C) with 5% derate, 10% on the macros, and the
 uncertainties of the limits; before the clock tree it is taken with ideal
 clocks. Cells count standard cells without taps, fill or macros.
@@ -61,6 +61,56 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 0
      - 65,405 / 86,465
      - not measured
+   * - r05
+     - fd897ee
+     - routed, sign-off by group
+     - +69 (func SS)
+     - 0
+     - +9 (func FF), +4 (shift FF)
+     - 0
+     - 0
+     - 60,301 / 67,589
+     - 57.1% routed
+   * - r06
+     - outline 253 by 248 um
+     - routed
+     - +58.6 (placed, ideal clocks)
+     - 0
+     - not signed off
+     - 0
+     - not run
+     - 60,301 / 68,057
+     - 51.9% placed
+   * - r07
+     - 9fa126d
+     - whole sign-off, SIGNOFF PASS
+     - +79 (func SS)
+     - 0
+     - +9.3 (func FF), +3.5 (shift FF)
+     - 0
+     - 0
+     - 60,301 / 68,658
+     - 53.3% routed
+   * - r08
+     - ecf825f
+     - whole sign-off, SIGNOFF PASS
+     - +72 (func SS)
+     - 0
+     - +14.7 (func FF), +3.8 (shift FF)
+     - 0
+     - 0
+     - 60,301 / 68,658
+     - 54.1% routed
+   * - r09
+     - 9273878
+     - whole sign-off, SIGNOFF PASS
+     - +84 (func SS)
+     - 0
+     - +13.8 (func FF), +9.6 (shift FF)
+     - 0
+     - 0
+     - 60,301 / 68,658
+     - 54.1% routed
 
 Records of the runs that decided something:
 
@@ -70,14 +120,4 @@ Records of the runs that decided something:
    r02_engine_rework
    r03_num_qp
    r04_first_route
-
-Run r05 (commit of this landing's last flow change, ``FLOW_THREADS=8 make
-layout`` on the RTL of baa8b6a, then ``signoff run --only
-slack,electrical,clocks``): routed with 0 router markers, 75,372 cells after
-routing (about 7,200 hold buffers); func setup WNS +69, +216 and +240 ps at
-SS, TT and FF; func hold +27, +17 and +9 ps; shift hold +12, +7 and +4 ps;
-mean clock arrival at SS 294, 300 and 298 ps for clk_f, clk_h and clk_q;
-clock-pin slew 36.9 ps at TT; port skew at most 17 ps. All 36 slack, 13
-electrical and 19 clock items passed. Routing, DRC, LVS, power and IR were
-not run; OpenROAD's bare drt::check_drc reports 666 markers between nets on
-the final DEF, not yet judged by sign-off's routing check.
+   r05_first_signoff
