@@ -41,8 +41,9 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - high
      - fc_clk and dsc_clk forward the divided clocks; the divider is reset
        synchronously and both clocks rise on one clk_f edge.
-     - four-state reset simulation (``make xcheck``): passes; port timing
-       against the forwarded clocks on the first routed trial (r04): passes
+     - four-state reset simulation (``make xcheck``, ``make xcheck-final``):
+       passes; port timing against the forwarded clocks in the whole
+       sign-off (r09): passes
    * - DR-4
      - After four RDMA WRITEs the SRP response must follow as a SEND with the
        next PSN on the same QP; nothing could send it.
@@ -92,32 +93,33 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - high
      - SLVT clock cells from the tree builder's buffer list, M5 clock wires,
        LVT flops, 700 ps logic stages.
-     - mean arrivals of 301, 311 and 308 ps at SS on the first trial tree
-       (r04); the skew and insertion script is not written (open); SLVT
-       share 0.01% placed (``scripts/vt_share.py``)
+     - ``make measure`` on the routed layout at SS and FF with extracted
+       wires (r09): insertion 335, 335 and 336 ps for clk_f, clk_h and clk_q
+       at SS; register skew at most 27 ps and crossing registers within 27
+       ps; SLVT 0.67% of 80,868 cells; passes
    * - DR-11
      - Scan, hold buffers and tree growth add 9,000 to 15,000 cells after
        synthesis, so NUM_QP chosen from the synthesized count overshoots.
      - medium
      - NUM_QP set from the growth measured on the trial placement.
-     - trial placement cell count in runs/ (r02): 73,554 placed cells at
-       NUM_QP = 64, so NUM_QP is 32, its lower bound; the count stays above
-       48,000 (open)
+     - cell counts in runs/ (r02, r03, r09): 60,301 after synthesis,
+       68,658 placed, 69,191 after the clock trees, 80,868 routed; NUM_QP
+       is 32, its lower bound, and the count stays 43% above 48,000 (open,
+       in ``signoff/pending``)
    * - DR-12
      - Scan flops and routing growth put the first outline at 57 to 60%.
      - medium
      - Outline of 245 by 240 um, corrected on the first routed trial.
-     - floorplan check on the placed design: 55.6% (r03), within the
-       check's 5 points but above 53% (open)
+     - utilisation script on the routed design: 57.1% at 245 by 240 um
+       (r05), 54.1% at 253 by 248 um (r09); passes
    * - DR-13
      - With scan_en tied to 1 in the shift SDC, no edge passes the clock
        gates, so shift hold behind them is never repaired.
      - medium
      - The flow's SDC leaves scan_en and test_mode free; sign-off's modes set
        them.
-     - sign-off shift-mode hold on the first routed trial: -57 ps at SS from
-       input ports (r04); the flow SDC now gives them shift minimum delays
-       (open until rerun)
+     - sign-off shift-mode hold on the routed layout (r09): +26.9, +16.9
+       and +9.6 ps at SS, TT and FF; passes
 
 .. list-table:: Second reading
    :header-rows: 1
@@ -149,7 +151,7 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - high
      - Reset assertion is synchronised too; handshakes fall in their port
        registers on their own clock edge.
-     - resets: passes; sign-off timing of every output from a clock (r04)
+     - resets: passes; sign-off timing of every output from a clock (r09)
    * - R2-4
      - Messages after a pending QP set-up were sent to the old destination,
        and under steady traffic the set-up never took effect.

@@ -492,8 +492,8 @@ The die is an L: the IB link layer fills the northeast notch, 45% of the
 width by 40% of the height. The first outline was 245 by 240 um, an L of
 47,900 um2 for 14,650 um2 of macros and about 10,700 um2 of routed cells at
 53%. The first routed trial (r05) held 11,649 um2 of cells and taps, 57.1%
-of the L's core, so the outline is now 253 by 248 um, which routed at 53.3%
-(r07). Signals use M1 to M7, and supply straps on M8 and M9 feed from
+of the L's core, so the outline is now 253 by 248 um, which routed at 54.1%
+(r09). Signals use M1 to M7, and supply straps on M8 and M9 feed from
 the parent.
 
 * Payload banks 0 and 1 (8 macros) stand on the north edge of the west leg and
@@ -515,7 +515,7 @@ the parent.
 Power grid
 ----------
 
-The workload draws about 150 mW at TT (sign-off's power check on r07),
+The workload draws about 150 mW at TT (sign-off's power check on r09),
 about 214 mA from each rail, or 4.3 uA per um2 of core. Each strap carries
 the current of the band that it serves over at most half the pitch of the
 layer above it, where vias take it up. With a resistance per um of length
@@ -556,7 +556,7 @@ J R L^2 / 2:
 
 The first grid (M7 to M9 at 43.2 um) summed to about 64 mV, and sign-off
 gave 66 mV (9.4%) on r05. With M7 at the pitch of M6 and M8 and M9 at
-21.6 um, sign-off gives 2.63% on VDD and 1.85% on VSS (r07) against the
+21.6 um, sign-off gives 2.65% on VDD and 1.85% on VSS (r09) against the
 3% limit; the rest of the drop is in the vias and around the memories. M7
 straps take about 15% of that layer's tracks. The memories' M4 supply pins
 join the core's M6 straps through an M5 mesh of 5.4 um pitch over each
