@@ -6,6 +6,7 @@ MEASURE := $(BUILD)/measure
 MEASURE_THREADS ?= 4
 MEASURE_CORNERS := SS FF
 MEASURE_COMMON := flow/settings.tcl flow/common.tcl
+MEASURE_CORNER_SESSION := flow/measure_corner.tcl
 MEASURE_SDC := constraints/func.sdc $(filter-out constraints/shift.sdc constraints/fcib_tx.sdc,$(wildcard constraints/*.sdc))
 MEASURE_SESSION = MEASURE_DIR=$(MEASURE) MEASURE_THREADS=$(MEASURE_THREADS)
 
@@ -35,10 +36,10 @@ endef
 $(MEASURE)/6_final.SS.spef $(MEASURE)/6_final.FF.spef &: $(BUILD)/6_final.odb flow/extract.tcl $(MEASURE_COMMON)
 	$(call measure_session,extract,flow/extract.tcl,$(MEASURE)/6_final.SS.spef $(MEASURE)/6_final.FF.spef)
 
-$(MEASURE)/clocks.%.txt: $(MEASURE)/6_final.%.spef flow/measure_clocks.tcl $(MEASURE_COMMON) $(MEASURE_SDC)
+$(MEASURE)/clocks.%.txt: $(MEASURE)/6_final.%.spef flow/measure_clocks.tcl $(MEASURE_CORNER_SESSION) $(MEASURE_COMMON) $(MEASURE_SDC)
 	$(call measure_session,clocks.$*,flow/measure_clocks.tcl,$@ $(MEASURE)/clock_pins.$*.txt,$*)
 
-$(MEASURE)/crossing.%.txt: $(MEASURE)/6_final.%.spef flow/crossing_paths.tcl $(MEASURE_COMMON) $(MEASURE_SDC)
+$(MEASURE)/crossing.%.txt: $(MEASURE)/6_final.%.spef flow/crossing_paths.tcl $(MEASURE_CORNER_SESSION) $(MEASURE_COMMON) $(MEASURE_SDC)
 	$(call measure_session,crossing.$*,flow/crossing_paths.tcl,$@,$*)
 
 # one layout session at a time, each on MEASURE_THREADS threads
