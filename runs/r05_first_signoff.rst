@@ -156,7 +156,9 @@ u_ring.u_engine.cfg_enable), which the same buffers would cover.
 ``make signoff`` from a clean clone of r08's commit (4bde840) rebuilt a
 layout identical to r08's (the same 6_final.def), passed the whole
 sign-off with every recorded figure within 2% of ``runs/signoff.csv``
-(record 18 of 18), and passed every own check.
+(record 18 of 18), and passed every own check. A clean clone of 11df4f8
+did the same for r09 (the same 6_final.def). Sign-off's DRC with
+``--seed 2`` drew another 130 windows of r09 and found no violation.
 
 Own checks on a bad input
 -------------------------
