@@ -1,8 +1,9 @@
 kind = "block"
 kit = "asap7"
 
-# about 48,000 placed cells are planned. The bound is twice that, because
-# synthesis settings alone move the count by half.
+# The requirements estimate about 48,000 placed cells. The bound is twice
+# that, because synthesis settings alone move the count by half. The trial
+# synthesis at NUM_QP 32 gave 60,301 cells, well inside it.
 cells = 96000
 
 [limits]
@@ -106,3 +107,11 @@ max = 66.0
 [[goal]]
 figure = "bench_credit_to_beat_cycles"
 max = 5.0
+
+# Outline at RTL freeze: 53% utilisation of the L. The routed design of the
+# frozen RTL holds 26,713 um2 of cells, taps and macros, so the L needs
+# 50,400 um2 of core. With the 2.16 um core margin and the notch of 45% of
+# the width by 40% of the height, its bounding box is 64,140 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 64140.0
