@@ -11,6 +11,10 @@ SYNTH = SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_TOOL) tools/synth.tcl
 PNR_TOOL = laypnr
 PNR = $(PNR_TOOL) -exit
 
+# timing repair on routed wires, a step of laypnr's own
+ROUTED_REPAIR_HOOK = tools/routed_repair.tcl
+export ROUTED_REPAIR_HOOK
+
 # pictures: OpenROAD's own viewer, since laypnr draws none
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit
 
