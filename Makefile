@@ -12,7 +12,7 @@ SDC_FILES := $(filter-out constraints/func.sdc constraints/shift.sdc,$(sort $(wi
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .DEFAULT_GOAL := flow
-.PHONY: synth floorplan macros taps pdn scan place stitch repair detail flow cts timing grt route fill final gds layout check-floorplan picture picture-final doc-picture tool-versions clean-flow
+.PHONY: synth floorplan macros taps pdn scan place stitch repair detail flow cts timing shift grt route route-shift fill final gds layout check-floorplan picture picture-final doc-picture tool-versions clean-flow
 
 # A stage runs again only when the content of its inputs changes: its .sum
 # file keeps the hash of the inputs of its last good run.
@@ -71,17 +71,23 @@ cts: detail
 timing: cts
 	$(call stage,4_2_timing,$(BUILD)/4_1_cts.odb flow/timing.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/4_2_timing.odb,$(PNR) flow/timing.tcl)
 
-grt: timing
-	$(call stage,5_1_grt,$(BUILD)/4_2_timing.odb flow/grt.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_1_grt.odb,$(PNR) flow/grt.tcl)
+shift: timing
+	$(call stage,4_3_shift,$(BUILD)/4_2_timing.odb flow/shift.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/derate.sdc,$(BUILD)/4_3_shift.odb,$(PNR) flow/shift.tcl)
+
+grt: shift
+	$(call stage,5_1_grt,$(BUILD)/4_3_shift.odb flow/grt.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_1_grt.odb,$(PNR) flow/grt.tcl)
 
 route: grt
-	$(call stage,5_2_route,$(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_2_route.odb,$(PNR) flow/route.tcl)
+	$(call stage,5_2_route,$(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) $(SDC_FILES),$(BUILD)/5_2_route.odb,$(PNR) flow/route.tcl)
 
-fill: route
-	$(call stage,5_3_fill,$(BUILD)/5_2_route.odb flow/fill.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_3_fill.odb,$(PNR) flow/fill.tcl)
+route-shift: route
+	$(call stage,5_3_shift,$(BUILD)/5_2_route.odb flow/route_shift.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) constraints/shift.sdc constraints/derate.sdc,$(BUILD)/5_3_shift.odb,$(PNR) flow/route_shift.tcl)
+
+fill: route-shift
+	$(call stage,5_4_fill,$(BUILD)/5_3_shift.odb flow/fill.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_4_fill.odb,$(PNR) flow/fill.tcl)
 
 final: fill
-	$(call stage,6_final,$(BUILD)/5_3_fill.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/6_final.def,$(PNR) flow/final.tcl)
+	$(call stage,6_final,$(BUILD)/5_4_fill.odb flow/final.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/6_final.def,$(PNR) flow/final.tcl)
 
 gds: final
 	$(call stage,6_gds,$(BUILD)/6_final.def flow/gds.py flow/settings.tcl,$(BUILD)/6_final.gds,\

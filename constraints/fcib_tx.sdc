@@ -1,7 +1,8 @@
 # The flow times both modes in one session: test_mode and scan_en are left
-# free, so that hold is repaired on functional and shift paths alike.
+# free, so that hold is repaired on functional and shift paths alike. The
+# shift stages add rst_n and the paths between clk_ring and the core, whose
+# shift-mode hold only the shift constraints give.
 set divider_as_source 1
-set shift_hold 1
 source constraints/clocks.sdc
 source constraints/derate.sdc
 source constraints/reset.sdc

@@ -2,26 +2,15 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk_f clk_ring r
 
 # The reset pins are asynchronous. Each gets an arrival at its domain's
 # clock so that its path is timed, and a bound in place of the clock
-# relation. In shift mode rst_n is timed against clk_f: the flow, which
-# times both modes at once, keeps its hold check for that, with the minimum
-# counted from the registers' mean clock arrival.
-set reset_hold [expr {[info exists shift_hold] && $shift_hold}]
-if {$reset_hold} {
-  source /opt/signoff/sdc.tcl
-  set_input_delay -clock clk_f -max 0 [get_ports rst_n]
-  set_input_delay {*}[at_mean_arrival clk_f] -min 0 [get_ports rst_n]
-} else {
-  set_input_delay -clock clk_f 0 [get_ports rst_n]
-}
+# relation.
+set_input_delay -clock clk_f 0 [get_ports rst_n]
 set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 
 # rst_n reaches only its synchroniser, whose first stage must settle within
 # one clk_f period
 set_max_delay -ignore_clock_latency 941.176 -from [get_ports rst_n]
 # no hold relation with an asynchronous pin
-if {!$reset_hold} {
-  set_false_path -hold -from [get_ports rst_n]
-}
+set_false_path -hold -from [get_ports rst_n]
 
 # rst_ring_n likewise, within one clk_ring period
 set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_ring_n]

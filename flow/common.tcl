@@ -82,9 +82,12 @@ proc floorplan_geometry {} {
 }
 
 # A constraint that names nothing stops the flow.
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
   global design_sdc
-  with_output_to_variable messages {read_sdc $design_sdc}
+  if {$sdc eq ""} {
+    set sdc $design_sdc
+  }
+  with_output_to_variable messages {read_sdc $sdc}
   puts -nonewline $messages
   set unmatched [regexp -all -inline -line {^.*STA-\d+\].* not found.*$} $messages]
   if {[llength $unmatched]} {
@@ -92,16 +95,29 @@ proc read_constraints {} {
   }
 }
 
-proc open_stage {stage} {
+proc open_stage {stage {sdc ""}} {
   global build_dir platform_dir
   set_thread_count $::env(FLOW_THREADS)
   read_libraries
   read_db $build_dir/$stage.odb
-  read_constraints
+  read_constraints $sdc
   set_dont_use $::flow_dont_use
   source $platform_dir/setRC.tcl
   # clock wires are estimated on M5, where the tree is routed
   set_wire_rc -clock -layer M5
+}
+
+# The router's markers, counted afresh, and opens or loops in the wiring.
+# The stage is saved first so that a failed route can be looked at.
+proc check_route_markers {report_file} {
+  set report [open $report_file]
+  set markers [regexp -all -line {^violation type:} [read $report]]
+  close $report
+  set faults [check_wiring]
+  puts "route: $markers router markers, $faults wiring faults"
+  if {$markers || $faults} {
+    error "routing left $markers markers and $faults wiring faults"
+  }
 }
 
 proc save_stage {stage} {

@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set clock_tree_built 1
-open_stage 5_2_route
+open_stage 5_3_shift
 
 # Plain fillers only, in every flavour, since each gap takes the flavour of
 # its neighbours: decap cells carry M1 that can break spacing to the wires
@@ -10,4 +10,4 @@ filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_S
   FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 check_placement -verbose
 
-save_stage 5_3_fill
+save_stage 5_4_fill

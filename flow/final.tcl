@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set clock_tree_built 1
-open_stage 5_3_fill
+open_stage 5_4_fill
 set block [ord::get_db_block]
 
 # The database and DEF are written before extraction, which drops the

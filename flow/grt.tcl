@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set clock_tree_built 1
-open_stage 4_2_timing
+open_stage 4_3_shift
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_routing_layer_min-$routing_layer_max
 set_global_routing_layer_adjustment $routing_layer_min-$routing_layer_max 0.25
 
@@ -23,7 +23,8 @@ report_tns
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin 5
+unset_dont_use $hold_delay_cells
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

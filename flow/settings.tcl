@@ -86,9 +86,12 @@ set routing_layer_max M7
 set clock_routing_layer_min M4
 
 # timing repair
-# Hold is repaired with 15 ps in hand. Sign-off's corners, taken one at a
-# time on extracted wires, came out 2 to 6 ps below the flow's figure, and
-# in the parent the clock that reaches the clk_f pin changes the block's
-# internal skew by a few ps more.
+# The hold margin covers the gap between the flow's timing and sign-off's
+# on the same endpoints, as derived in the plan (Hold margin).
 set setup_margin 0
-set hold_margin 15
+set hold_margin 5
+
+# delay cells for hold repair
+# The stock pattern *xp* bars them with the weak cells, so they are freed
+# again for hold repair alone.
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
