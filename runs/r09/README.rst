@@ -22,3 +22,15 @@ relative.
    * - ``own_checks.txt``
      - ``make equivalence-final scancheck-final xcheck-final``, the verdict
        lines
+   * - ``unit_size.txt``
+     - ``scripts/unit_size.py`` on r09's synthesised netlist and stage
+       databases, run later on the same build folder (commands below)
+
+``unit_size.txt`` holds the output of these two commands:
+
+.. code-block:: text
+
+   python3 scripts/unit_size.py build/fcib_tx/1_synth.v build/fcib_tx/3_4_detail.def build/fcib_tx/5_2_route.def
+   python3 scripts/unit_size.py --stages build/fcib_tx/1_synth.v build/fcib_tx/3_1_place.def \
+     build/fcib_tx/3_2_stitch.def build/fcib_tx/3_3_repair.def build/fcib_tx/3_4_detail.def \
+     build/fcib_tx/4_1_cts.def build/fcib_tx/4_2_timing.def build/fcib_tx/5_1_grt.def build/fcib_tx/5_2_route.def
