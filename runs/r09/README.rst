@@ -20,8 +20,9 @@ relative.
      - ``scripts/crossing_table.py`` through ``make measure``, with the
        reasons of ``doc/crossing_paths.csv``
    * - ``own_checks.txt``
-     - ``make equivalence-final scancheck-final xcheck-final``, the verdict
-       lines
+     - ``make scancheck-final xcheck-final``, the verdict lines; those of
+       ``make equivalence-final`` (equivalent, exit 0 after 20 s) are kept
+       with the team tools' log excerpts in ``tools/``
    * - ``unit_size.txt``
      - ``scripts/unit_size.py`` on r09's synthesised netlist and stage
        databases, run later on the same build folder (commands below)
