@@ -8,7 +8,7 @@ sets up queue pairs and exchanges through the descriptor port and receives
 status frames and events from it. Global settings and counters are reached
 over the register ring. This page gives everything that is seen at the ports
 and the ring registers. The block-level plan, with its clocks and floorplan,
-is in ``plan.rst``.
+is in "fcib_tx plan".
 
 Conventions
 -----------

@@ -7,10 +7,10 @@ applies QP set-ups in queue order, holds READ requests at the QP's READ
 depth, and must accept every READ_DONE and SEND on dsc_in without waiting.
 These ordering and PSN rules were model-checked before the RTL was written,
 with two Murphi models in ``model/murphi``. The message model checks the
-rules of ``interface.rst`` (Queue pairs, Exchanges) one message at a time.
-The sequencer model runs the same rules clk_q cycle by clk_q cycle through
-the slot memory, the per-QP table and the context memory of ``plan.rst``
-(Exchange and QP engine).
+rules of "fcib_tx interface" (sections Queue pairs and Exchanges) one
+message at a time. The sequencer model runs the same rules clk_q cycle by
+clk_q cycle through the slot memory, the per-QP table and the context
+memory of "fcib_tx plan" (section Exchange and QP engine).
 
 Both models found faults in the first version of the rules. Each fault led
 to a rule change, held in the models as a switch that is now on, and with

@@ -7,7 +7,7 @@ gateway. The storage-fabric router carries four of them, each mapping eight
 return path. FC-2 frames arrive on a 512-bit interface at clk_h, their
 payload is stored in 32 KB of staging pages, and RDMA WRITE, RDMA READ
 request and SEND packets leave on a 256-bit interface at clk_f. The ports and
-registers are specified in ``interface.rst``. This page is the specification
+registers are specified in "fcib_tx interface". This page is the specification
 of the implementation: units, clocks, memories, timing budgets, test and
 floorplan.
 
@@ -103,7 +103,7 @@ tapped from their trees at the depth of the port registers.
 rst_n passes a three-stage synchroniser in clk_f, for assertion and release.
 A sequencer in clk_f then drives the domain resets rst_f, rst_h and rst_q
 (active high, synchronous) and the divider reset, as the reset table of
-``interface.rst`` describes: the domain resets assert at once while the
+"fcib_tx interface" (section Reset) describes: the domain resets assert at once while the
 divided clocks run for 16 more clk_f cycles, the divider is released first,
 and the domain resets release 16 clk_f cycles later on a clk_q edge. Every
 functional flop resets synchronously, since no ASAP7 scan flop has an
@@ -351,7 +351,8 @@ are read only behind a set valid bit, so nothing in a memory needs a reset.
 Keeping the attributes, the payload byte count and the offsets in memories
 rather than in flops holds the engine near 12,000 cells. The first trial
 synthesis, with per-QP attributes and a per-frame offset table in flops,
-gave 65,000 cells in this unit alone at NUM_QP = 64 (``runs/``).
+gave 65,000 cells in this unit alone at NUM_QP = 64 (run record "r01:
+first synthesis of the whole block").
 
 A sequencer runs one operation at a time, each a fixed sequence of a few
 clk_q cycles that reads the tables, decides and writes them back: a frame
