@@ -102,10 +102,11 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
        synthesis, so NUM_QP chosen from the synthesized count overshoots.
      - medium
      - NUM_QP set from the growth measured on the trial placement.
-     - cell counts in runs/ (r02, r03, r09): 60,301 after synthesis,
-       68,658 placed, 69,191 after the clock trees, 80,868 routed; NUM_QP
-       is 32, its lower bound, and the count stays 43% above 48,000 (open,
-       in ``signoff/pending``)
+     - cell counts of runs r02, r03 and r09, with NUM_QP at its lower
+       bound of 32 since r03. r09 holds 60,301 cells after synthesis,
+       68,658 placed and 80,868 routed, a growth of 20,567 cells of which
+       11,973 are hold buffers. The plan's size, derived by unit and part
+       with the growth by cause, is now that of r09 (closed)
    * - DR-12
      - Scan flops and routing growth put the first outline at 57 to 60%.
      - medium

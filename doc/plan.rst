@@ -8,11 +8,12 @@ return path. FC-2 frames arrive on a 512-bit interface at clk_h, their
 payload is stored in 32 KB of staging pages, and RDMA WRITE, RDMA READ
 request and SEND packets leave on a 256-bit interface at clk_f. The ports and
 registers are specified in "fcib_tx interface". This page is the specification
-of the implementation: units, clocks, memories, timing budgets, test and
-floorplan.
+of the implementation: units, clocks, memories, timing budgets, test,
+floorplan and size.
 
 The block is built in ASAP7 and laid out flat as one level, ``fcib_tx``, with
-about 48,000 placed cells and 22 SRAM macros on an L-shaped outline.
+about 69,000 placed cells (section Size) and 22 SRAM macros on an L-shaped
+outline.
 
 Data flow
 ---------
@@ -512,6 +513,386 @@ the parent.
   payload group and the engine.
 * Macros are flush with the core edge, because short rows beside a macro get
   no tap, and soft blockages cover the mouths of the macro channels.
+
+Size
+----
+
+With NUM_QP at its bound of 32, run r09 holds 60,301 standard cells after
+synthesis, 68,658 after placement and 80,868 after routing, besides the 22
+macros. The requirements' figure of about 48,000 placed cells was an
+estimate made before the RTL. The widths and pipeline depths of the RTL give
+about 58,500 cells after synthesis, as derived below, and the planned size
+is therefore that of r09: about 60,000 cells after synthesis, 69,000 placed
+and 81,000 routed.
+
+The kit's flop with a scan twin, DFFHQN, has an inverted output and no
+enable. A register bit therefore costs the flop and an inverter, a load
+enable adds a hold mux (3 cells a bit), and each further source of the
+register adds about one AND-OR cell a bit. A 4:1 choice takes about two
+cells a bit. An XOR of n inputs takes about n/2 cells, because synthesis
+uses the full adder as a three-input XOR. 13,869 of the 15,466 registers
+have an enable.
+
+The synthesised netlist is flat, and only the registers and macros keep
+their RTL names. ``scripts/unit_size.py`` gives every other cell to the unit
+and part whose registers it feeds, or, when these lie in more than one
+unit, to the unit whose registers feed it. Logic is therefore counted with
+the register that it loads, and a read mux with its reader. Cells that reach
+several units both ways are counted as shared, and they are the fan-out of
+scan_en and test_mode. The measured columns below come from that script on
+r09's synthesised netlist and detailed-placement database
+(``runs/r09/unit_size.txt``). No unit was synthesised on its own for them.
+
+.. list-table:: Cells by unit and part, derived and measured in r09
+   :header-rows: 1
+   :widths: 22 42 9 9 9 9
+
+   * - unit or part
+     - what holds it
+     - registers
+     - cells derived
+     - after synthesis
+     - after placement
+   * - u_clkrst
+     - divider, phases, reset synchroniser, sequencer lines of 23 and 16
+       stages, 5 clock muxes
+     - 55
+     - 120
+     - 146
+     - 162
+   * - u_ing
+     -
+     - 2,157
+     - 5,456
+     - 5,741
+     - 7,161
+   * - pin and staging registers
+     - the 512-bit beat and its fields twice, at the pins (1 cell a bit, fed
+       by the ports) and toward staging (2 cells a bit)
+     - 1,054
+     - 1,581
+     - 1,606
+     - 2,416
+   * - header records
+     - four records of 214 bits written at the tail (3 cells a bit), and the
+       215-bit record out through a 4:1 choice (5 cells a bit), with the
+       length and error arithmetic
+     - 1,078
+     - 3,800
+     - 3,985
+     - 4,472
+   * - control
+     - frame state, record pointers
+     - 25
+     - 75
+     - 150
+     - 273
+   * - u_stg
+     -
+     - 5,345
+     - 19,978
+     - 22,073
+     - 24,214
+   * - ingress beat
+     - the 512-bit beat and 448 bits of the previous one, with enables
+     - 982
+     - 2,946
+     - 3,456
+     - 3,731
+   * - rotator 1 and macro input registers
+     - 16 x 64 write data registers of three sources (4 cells a bit), and
+       rotator 1, a 4:1 choice of 512 bits because the strip is always 8
+       modulo 16 (2 cells a bit)
+     - 1,024
+     - 5,120
+     - 5,181
+     - 5,542
+   * - macro commands
+     - enable, write and 8-bit address of each of the 16 macros, kept per
+       macro
+     - 160
+     - 200
+     - 200
+     - 282
+   * - macro output registers
+     - 16 x 64 capture registers with an enable
+     - 1,024
+     - 3,072
+     - 3,078
+     - 3,265
+   * - read beats
+     - three 256-bit output slots with 3, 4 and 3 sources, into whose muxes
+       the 2:1 bank choice folds
+     - 768
+     - 3,328
+     - 3,347
+     - 3,527
+   * - page links
+     - 128 links of 7 bits with two write ports (3 cells a bit) and their
+       two 7-to-128 decoders
+     - 896
+     - 2,944
+     - 3,166
+     - 3,527
+   * - SEND beat
+     - 256 bits with an enable
+     - 256
+     - 768
+     - 768
+     - 897
+   * - control and link reads
+     - frame position, free list, record queue, reader control, and the two
+       128-way reads of the link table (about 900)
+     - 235
+     - 1,600
+     - 2,877
+     - 3,443
+   * - u_xqe
+     -
+     - 2,958
+     - 11,469
+     - 12,493
+     - 14,882
+   * - QP tables
+     - 32 QPs of DLID (16), head (8), tail (8) and three flags, written at
+       one QP
+     - 1,120
+     - 3,360
+     - 3,274
+     - 3,703
+   * - exchange valid bits
+     - 256 bits with set, clear and an 8-to-256 decoder
+     - 256
+     - 1,280
+     - 1,325
+     - 1,447
+   * - memory output rows
+     - the words read from the context, QP and slot memories (278 bits),
+       each also loaded from a descriptor and an update (6 cells a bit)
+     - 278
+     - 1,668
+     - 1,749
+     - 2,050
+   * - set-up pool
+     - four waiting set-ups of 55 bits
+     - 224
+     - 672
+     - 673
+     - 734
+   * - packet job
+     - 229 bits, with the 32-way DLID read and the PSN adder
+     - 229
+     - 990
+     - 1,227
+     - 1,420
+   * - descriptors in
+     - pin and hold words of dsc_in (2 x 128) and the parser
+     - 311
+     - 933
+     - 1,158
+     - 1,582
+   * - descriptors out
+     - skid and output words of dsc_out (2 x 128), own entries and credits
+     - 422
+     - 1,266
+     - 1,511
+     - 1,909
+   * - sequencer and table reads
+     - sequencer, the 256-way valid bit read and the 32-way QP table reads
+     - 118
+     - 1,300
+     - 1,576
+     - 2,037
+   * - u_pkt
+     -
+     - 3,062
+     - 14,723
+     - 12,788
+     - 13,685
+   * - job slot and cutter
+     - next and current job, 352 and 347 bits with enables
+     - 699
+     - 2,097
+     - 1,825
+     - 1,907
+   * - packet record
+     - header fields of the next packet
+     - 270
+     - 810
+     - 740
+     - 778
+   * - payload FIFO
+     - two 256-bit entries (4 and 3 cells a bit)
+     - 515
+     - 1,801
+     - 1,761
+     - 1,924
+   * - aligner, rotator 2
+     - 160-bit tail (4 cells a bit) and the aligned 256-bit beat, chosen
+       among header and payload bytes and masked (6 cells a bit)
+     - 451
+     - 2,281
+     - 2,202
+     - 2,302
+   * - ICRC
+     - data term, 32 rows that XOR 116 to 138 of the 256 beat bits (3,976
+       inputs), and the state update (480 inputs)
+     - 64
+     - 2,388
+     - 1,780
+     - 1,938
+   * - beat pipeline
+     - two stages of 264 and 263 bits with an enable
+     - 527
+     - 1,581
+     - 1,517
+     - 1,557
+   * - packet beat out
+     - the 256-bit beat with the ICRC in place (4 cells a bit), and the
+       seven matrices that take back the last beat's zero words (3,513
+       inputs)
+     - 263
+     - 2,818
+     - 1,966
+     - 2,060
+   * - descriptor words
+     - FRAME_OUT and SEND_DONE words (2 x 128), copy count
+     - 270
+     - 938
+     - 956
+     - 1,002
+   * - control
+     - job_ready and the SEND flags
+     - 3
+     - 9
+     - 41
+     - 217
+   * - u_egr
+     -
+     - 1,334
+     - 4,838
+     - 5,026
+     - 5,692
+   * - egress buffer
+     - four entries of 261 bits shifting toward the head (4 cells a bit, 3
+       in the last)
+     - 1,049
+     - 3,930
+     - 4,041
+     - 4,246
+   * - port registers
+     - ib_data and its flags, with an enable
+     - 263
+     - 782
+     - 839
+     - 1,188
+   * - credit count
+     - 16-bit count and its adder
+     - 22
+     - 126
+     - 146
+     - 258
+   * - u_ring
+     -
+     - 555
+     - 1,950
+     - 2,012
+     - 2,185
+   * - counters
+     - four 32-bit counters with their incrementers and 32-bit snapshots
+     - 264
+     - 920
+     - 990
+     - 1,017
+   * - ring node and engine
+     - counter copies, ring output, configuration holds and copies,
+       synchronisers
+     - 291
+     - 1,030
+     - 1,022
+     - 1,168
+   * - shared
+     - fan-out of scan_en and test_mode
+     - 0
+     - 0
+     - 22
+     - 677
+   * - fcib_tx
+     -
+     - 15,466
+     - 58,534
+     - 60,301
+     - 68,658
+
+In every part but the control rows, the register count from the RTL's
+widths and depths equals the netlist's. Synthesis drops the bits that
+nothing reads (the payload byte counts of u_stg's frame records, 120 bits,
+the last flags of the staging read path, 7, and job_count, 12) and the low
+four bits of the three strip registers, which always hold 8. Placement adds
+no register. Synthesis comes 3% above the derivation in total. The ICRC's
+XOR trees come out 25 to 30% below it, because synthesis shares terms among
+the 32 rows and among the seven matrices, and the job slot and packet record
+9 to 13% below, where cells take the flop's inverted output directly. The
+control rows come out above it, since their logic is only estimated. Staging is 37%
+of the cells, most of it the 512-bit datapath on both sides of its 16
+macros.
+
+Placement adds 14%, and routing a further 18%, by these causes, counted
+from r09's stage databases by the instance names that each step gives its
+cells:
+
+.. list-table:: Growth from synthesis to routing in r09
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - cause
+     - to placement
+     - placement to routing
+     - total
+   * - hold buffers
+     - 162
+     - 11,811
+     - 11,973
+   * - timing repair: buffers on fan-outs and long wires, slew buffers and
+       rebuilt logic, less the synthesis cells that they replace
+     - 7,026
+     - -134
+     - 6,892
+   * - port buffers
+     - 1,152
+     -
+     - 1,152
+   * - clock trees: tree buffers and the delay buffers of insertion and the
+       forwarded clocks
+     -
+     - 533
+     - 533
+   * - copies of the tie cell beside the macros
+     - 14
+     -
+     - 14
+   * - scan lockup latches
+     - 3
+     -
+     - 3
+   * - total
+     - 8,357
+     - 12,210
+     - 20,567
+
+The hold buffers come in four steps: 162 at the repair with ideal clocks,
+7,052 after the clock trees, 2,180 at global routing and 2,561 at detailed
+routing, with 18 delay buffers placed by the flow ahead of the ring
+synchronisers. The repair logs give the same counts stage by stage (excerpt
+in ``tools/``), and every cell that carries a hold, repair or tree name has
+the master that its step uses, which the script checks. Counted with the
+registers that they feed, 2,613 hold buffers sit at the u_ing pin
+registers behind the ``fc_`` inputs, 1,360 at u_stg's ingress beat, which
+takes clk_h data into clk_f, and 1,040 at u_pkt's job slot, which takes
+clk_q data. In the routed design they are 15% of the cells.
+
+Clock gates on the wide enabled registers would save most of their hold
+muxes, and they are area recovery for after the release.
 
 Power grid
 ----------
