@@ -56,7 +56,7 @@ Both are parity logic of the ICRC. Each data_part bit is the XOR of 116 to
 138 of the 256 beat bits, and each pb_data bit can take an ICRC bit, which
 is an XOR over the CRC state through one of seven retreat matrices that the
 last beat's end word selects. Synthesis shares XOR terms among the 32 rows
-and among the matrices (the plan's Size section counts 25 to 30% fewer
+and among the matrices ("fcib_tx plan", section Size, counts 25 to 30% fewer
 cells than the rows need one by one), so the netlist's XOR trees have few
 inner points in common with the RTL's. A proof of equal parity functions of
 that width without such points runs past the conflict limit of the check's
