@@ -845,7 +845,7 @@ the whole design shows to be unread or constant, and it counts the
 inverters of its output registers, which the trace counts with the unit
 that reads them.
 
-.. list-table:: Units traced in r09 and synthesised alone
+.. list-table:: Units traced in r09 and synthesised alone from the frozen RTL
    :header-rows: 1
 
    * - unit
