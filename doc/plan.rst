@@ -525,10 +525,10 @@ about 58,500 cells after synthesis, as derived below, and the planned size
 is therefore that of r09: about 60,000 cells after synthesis, 69,000 placed
 and 81,000 routed.
 
-The kit's flop with a scan twin, DFFHQN, has an inverted output and no
-enable. A register bit therefore costs the flop and an inverter, a load
-enable adds a hold mux (3 cells a bit), and each further source of the
-register adds about one AND-OR cell a bit. A 4:1 choice takes about two
+The kit has no flop with an enable, and the flop that synthesis maps to,
+DFFHQN, has an inverted output only. A register bit therefore costs the flop
+and an inverter, a load enable adds a hold mux (3 cells a bit), and each
+further source of the register adds about one AND-OR cell a bit. A 4:1 choice takes about two
 cells a bit. An XOR of n inputs takes about n/2 cells, because synthesis
 uses the full adder as a three-input XOR. 13,869 of the 15,466 registers
 have an enable.
@@ -825,17 +825,17 @@ r09's synthesised netlist and detailed-placement database
      - 68,658
 
 In every part but the control rows, the register count from the RTL's
-widths and depths equals the netlist's. Synthesis drops the bits that
-nothing reads (the payload byte counts of u_stg's frame records, 120 bits,
-the last flags of the staging read path, 7, and job_count, 12) and the low
-four bits of the three strip registers, which always hold 8. Placement adds
-no register. Synthesis comes 3% above the derivation in total. The ICRC's
-XOR trees come out 25 to 30% below it, because synthesis shares terms among
-the 32 rows and among the seven matrices, and the job slot and packet record
-9 to 13% below, where cells take the flop's inverted output directly. The
-control rows come out above it, since their logic is only estimated. Staging is 37%
-of the cells, most of it the 512-bit datapath on both sides of its 16
-macros.
+widths and depths equals the netlist's once the bits that synthesis drops
+are left out. These are 139 bits that nothing reads (the payload byte
+counts of u_stg's frame records, the last flags of the staging read path
+and job_count) and the low four bits of the three strip registers, which
+always hold 8. Placement adds no register. Synthesis comes 3% above the
+derivation in total. The ICRC's XOR trees come out 25 to 30% below it,
+because synthesis shares terms among the 32 rows and among the seven
+matrices, and the job slot and packet record 9 to 13% below, where cells
+take the flop's inverted output directly. The control rows come out above
+it, since their logic is only estimated. Staging holds 37% of the cells,
+most of them in the 512-bit datapath on both sides of its 16 macros.
 
 Each unit was also synthesised on its own with the same libraries and
 register settings, under its own clock (``make unit-synth``, in ``tools/``),
@@ -894,9 +894,9 @@ that reads them.
      - 15,466
      - 15,617
 
-Placement adds 14%, and routing a further 18%, by these causes, counted
-from r09's stage databases by the instance names that each step gives its
-cells:
+Placement adds 14%, and the clock trees and routing a further 18%, by these
+causes, counted from r09's stage databases by the instance names that each
+step gives its cells:
 
 .. list-table:: Growth from synthesis to routing in r09
    :header-rows: 1
