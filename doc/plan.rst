@@ -534,14 +534,14 @@ uses the full adder as a three-input XOR. 13,869 of the 15,466 registers
 have an enable.
 
 The synthesised netlist is flat, and only the registers, the macros and the
-clock muxes keep their RTL names. ``scripts/unit_size.py`` gives every other cell to the unit
-and part whose registers it feeds, or, when these lie in more than one
-unit, to the unit whose registers feed it. Logic is therefore counted with
-the register that it loads, and a read mux with its reader. Cells that reach
-several units both ways are counted as shared. They are the fan-out of
-scan_en, test_mode and the tie cell. The measured columns below come from that script on
-r09's synthesised netlist and detailed-placement database
-(``runs/r09/unit_size.txt``).
+clock muxes keep their RTL names. ``scripts/unit_size.py`` gives every other
+cell to the unit and part whose registers it feeds, or, when these lie in
+more than one unit, to the unit whose registers feed it. Logic is therefore
+counted with the register that it loads, and a read mux with its reader.
+Cells that reach several units both ways are counted as shared. They are the
+fan-out of scan_en, test_mode and the tie cell. The measured columns below
+come from that script on r09's synthesised netlist and detailed-placement
+database (``runs/r09/unit_size.txt``).
 
 .. list-table:: Cells by unit and part, derived and measured in r09
    :header-rows: 1
