@@ -555,7 +555,7 @@ database (``runs/r09/unit_size.txt``).
      - after placement
    * - u_clkrst
      - divider, phases, reset synchroniser, sequencer lines of 23 and 16
-       stages, 5 clock muxes
+       stages, 4 clock muxes
      - 55
      - 120
      - 146
