@@ -561,7 +561,7 @@ database (``runs/r09/unit_size.txt``).
      - 146
      - 162
    * - u_ing
-     -
+     - ingress, clk_h, the parts below
      - 2,157
      - 5,456
      - 5,741
@@ -588,7 +588,7 @@ database (``runs/r09/unit_size.txt``).
      - 150
      - 273
    * - u_stg
-     -
+     - staging, clk_f, the parts below and 16 macros
      - 5,345
      - 19,978
      - 22,073
@@ -648,7 +648,7 @@ database (``runs/r09/unit_size.txt``).
      - 2,877
      - 3,443
    * - u_xqe
-     -
+     - engine, clk_q, the parts below and 6 macros
      - 2,958
      - 11,469
      - 12,493
@@ -704,7 +704,7 @@ database (``runs/r09/unit_size.txt``).
      - 1,576
      - 2,037
    * - u_pkt
-     -
+     - packet builder, clk_f, the parts below
      - 3,062
      - 14,723
      - 12,788
@@ -768,7 +768,7 @@ database (``runs/r09/unit_size.txt``).
      - 41
      - 217
    * - u_egr
-     -
+     - egress, clk_f, the parts below
      - 1,334
      - 4,838
      - 5,026
@@ -793,7 +793,7 @@ database (``runs/r09/unit_size.txt``).
      - 146
      - 258
    * - u_ring
-     -
+     - register ring, clk_ring, the parts below
      - 555
      - 1,950
      - 2,012
@@ -818,7 +818,7 @@ database (``runs/r09/unit_size.txt``).
      - 22
      - 677
    * - fcib_tx
-     -
+     - the whole block
      - 15,466
      - 58,534
      - 60,301
