@@ -826,24 +826,23 @@ database (``runs/r09/unit_size.txt``).
 
 In every part but the control rows, the register count from the RTL's widths
 and depths equals the netlist's once the bits that synthesis drops are left
-out. These are 139 bits that nothing reads (the payload byte counts of
-u_stg's frame records, the last flags of the staging read path and
-job_count) and the low four bits of the three strip registers, which always
-hold 8. Placement adds no register, only three lockup latches. Synthesis
-comes 3% above the derivation in total. The ICRC's XOR trees come out 25 to
-30% below it, because synthesis shares terms among the 32 rows and among the
-seven matrices, and the job slot and packet record 9 to 13% below, where
-cells take the flop's inverted output directly. The control rows come out
-above it, since their logic is only estimated. Staging holds 37% of the
-cells, most of them in the 512-bit datapath on both sides of its 16 macros.
+out. These are 151 bits that nothing in the whole design reads: the payload
+byte counts of u_stg's frame records and the low strip bits that feed only
+them, the last flags of the staging read path, and job_count. Placement adds
+no register, only three lockup latches. Synthesis comes 3% above the
+derivation in total. The ICRC's XOR trees come out 25 to 30% below it,
+because synthesis shares terms among the 32 rows and among the seven
+matrices, and the job slot and packet record 9 to 13% below, where cells
+take the flop's inverted output directly. The control rows come out above
+it, since their logic is only estimated. Staging holds 37% of the cells,
+most of them in the 512-bit datapath on both sides of its 16 macros.
 
 Each unit was also synthesised on its own with the same libraries and
 register settings, under its own clock (``make unit-synth``, in ``tools/``),
 as a check on the trace. The two methods agree within 2% in total and within
 11% for each unit. A unit on its own keeps the 151 register bits that only
-the whole design shows to be unread or constant, and it counts the
-inverters of its output registers, which the trace counts with the unit
-that reads them.
+the whole design shows to be unread, and it counts the inverters of its
+output registers, which the trace counts with the unit that reads them.
 
 .. list-table:: Units traced in r09 and synthesised alone from the frozen RTL
    :header-rows: 1
