@@ -839,8 +839,8 @@ most of them in the 512-bit datapath on both sides of its 16 macros.
 
 Each unit was also synthesised on its own with the same libraries and
 register settings, under its own clock (``make unit-synth``, in ``tools/``),
-as a check on the trace. The two methods agree within 2% in total and within
-11% for each unit. A unit on its own keeps the 151 register bits that only
+as a check on the trace. The two methods differ by 2% in total and by at most
+11% for a unit. A unit on its own keeps the 151 register bits that only
 the whole design shows to be unread, and it counts the inverters of its
 output registers, which the trace counts with the unit that reads them.
 
