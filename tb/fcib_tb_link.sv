@@ -36,7 +36,6 @@ module fcib_tb_link (
   int active_mode;
   int mode_done;
   logic up;
-  int up_cycles;
 
   int credit_cycle [0:FIFO-1];
   logic credit_waited [0:FIFO-1];
@@ -60,7 +59,6 @@ module fcib_tb_link (
     active_mode = NORMAL;
     mode_done = 0;
     up = 1'b0;
-    up_cycles = 0;
     fifo_head = 0;
     fifo_tail = 0;
     in_packet = 1'b0;
@@ -102,8 +100,7 @@ module fcib_tb_link (
     end
     if (armed && !up && ib_up) begin
       up = 1'b1;
-      up_cycles = 0;
-      occupied = 0;
+        occupied = 0;
       arriving = 0;
       held = 0;
       releasing = 0;
@@ -192,16 +189,13 @@ module fcib_tb_link (
       endcase
       releasing = 0;
 
-      // credits go out from the cycle after ib_up is seen
-      up_cycles++;
-      if (up_cycles > 1) begin
-        case (active_mode)
-          HOLD: give = 0;
-          GRANT: give = (grant_left < free_blocks) ? grant_left : free_blocks;
-          RANDOM: give = ($urandom % 2 == 0) ? 0 : free_blocks;
-          default: give = free_blocks;
-        endcase
-      end
+      // credits go out from the cycle in which ib_up is first seen, where they count
+      case (active_mode)
+        HOLD: give = 0;
+        GRANT: give = (grant_left < free_blocks) ? grant_left : free_blocks;
+        RANDOM: give = ($urandom % 2 == 0) ? 0 : free_blocks;
+        default: give = free_blocks;
+      endcase
       if (give > 15) give = 15;
       waited = (active_mode == GRANT) && (held == 0);
       if (active_mode == GRANT) begin

@@ -389,8 +389,8 @@ module fcib_tx_tb;
   int reset_seen;
   int reset_errors;
 
-  // well clear of the rise of ib_up, which comes 25 or more cycles after rst_n
-  assign lost_credits = core_reset && (!rst_n || (released && (cycle - release_cycle < 15)));
+  // the link sends credits that must be lost up to the last cycle before ib_up rises
+  assign lost_credits = core_reset;
 
   fcib_tb_reset u_reset (
     .clk_f(clk_f),
