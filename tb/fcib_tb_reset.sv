@@ -6,12 +6,16 @@ module fcib_tb_reset (
   input  logic rst_n,
   input  logic fc_clk,
   input  logic dsc_clk,
+  input  logic fc_valid,
   input  logic fc_ready,
+  input  logic dsc_in_valid,
   input  logic dsc_in_ready,
   input  logic dsc_out_valid,
   input  logic ib_valid,
   input  logic ib_up,
   output int   done_seq,
+  output logic first_fc_taken,
+  output logic first_dsc_taken,
   output int   errors
 );
 
@@ -50,6 +54,11 @@ module fcib_tb_reset (
   logic ready_last;
   logic in_ready_last;
   logic out_valid_last;
+  logic valid_last;
+  logic in_valid_last;
+  logic fc_opened;
+  logic dsc_opened;
+  int left_edge;
 
   initial begin
     edge_count = 0;
@@ -74,6 +83,13 @@ module fcib_tb_reset (
     ready_last = 1'b0;
     in_ready_last = 1'b0;
     out_valid_last = 1'b0;
+    valid_last = 1'b0;
+    in_valid_last = 1'b0;
+    fc_opened = 1'b0;
+    dsc_opened = 1'b0;
+    left_edge = 0;
+    first_fc_taken = 1'b0;
+    first_dsc_taken = 1'b0;
     done_seq = 0;
     errors = 0;
   end
@@ -154,6 +170,10 @@ module fcib_tb_reset (
         end
         state = HELD;
         told.delete();
+        fc_opened = 1'b0;
+        dsc_opened = 1'b0;
+        first_fc_taken = 1'b0;
+        first_dsc_taken = 1'b0;
         fall_edge = edge_count;
         rose = 1'b0;
         restarted = 1'b0;
@@ -189,6 +209,7 @@ module fcib_tb_reset (
                restart_edge - rise_edge + 1, edge_count - rise_edge + 1);
     end
     state = RUNNING;
+    left_edge = edge_count;
     told.delete();
     done_seq++;
   endtask
@@ -282,12 +303,32 @@ module fcib_tb_reset (
       end
     end
 
+    // the first edge of each port clock at which ready is 1 after a sequence, and
+    // whether the bench had a word waiting there, counted from the edge L where the
+    // domains leave reset
+    if (!test_mode && state == RUNNING && fall_edge != 0) begin
+      if (!fc_opened && fc_clk && !fc_last && ready_last) begin
+        fc_opened = 1'b1;
+        first_fc_taken = valid_last;
+        $display("reset: first fc_clk edge with fc_ready at L+%0d, frame %0s there",
+                 edge_count - left_edge, valid_last ? "taken" : "not taken");
+      end
+      if (!dsc_opened && dsc_clk && !dsc_last && in_ready_last) begin
+        dsc_opened = 1'b1;
+        first_dsc_taken = in_valid_last;
+        $display("reset: first dsc_clk edge with dsc_in_ready at L+%0d, descriptor %0s there",
+                 edge_count - left_edge, in_valid_last ? "taken" : "not taken");
+      end
+    end
+
     fc_last = fc_clk;
     dsc_last = dsc_clk;
     up_sampled = ib_up;
     ready_last = fc_ready;
     in_ready_last = dsc_in_ready;
     out_valid_last = dsc_out_valid;
+    valid_last = fc_valid;
+    in_valid_last = dsc_in_valid;
   end
 
 endmodule

@@ -20,6 +20,12 @@ module fcib_tb_ring (
   input  logic        foreign,
   input  int          probe_seq,
   output int          probe_done,
+  input  int          first_seq,
+  input  logic        first_write,
+  input  logic [7:0]  first_address,
+  input  logic [31:0] first_data,
+  input  int          first_edge,
+  output int          first_done,
   output int          errors
 );
 
@@ -55,6 +61,8 @@ module fcib_tb_ring (
   logic second_response;
   logic strict_probe;
   int reported;
+  int rise_edges;
+  logic first_gap;
 
   initial begin
     ring_cycle = 0;
@@ -77,6 +85,9 @@ module fcib_tb_ring (
     second_kind = ANY;
     second_response = 1'b0;
     strict_probe = 1'b0;
+    rise_edges = 0;
+    first_gap = 1'b0;
+    first_done = 0;
     response_seq = 0;
     response_data = '0;
     reported = 0;
@@ -95,6 +106,13 @@ module fcib_tb_ring (
     if (word[30] || (word[29:24] == 6'd0)) return word;
     return {word[31:30], word[29:24] - 6'd1, word[23:0]};
   endfunction
+
+  // clk_ring edges since rst_ring_n rose at the pin; the node leaves reset after the
+  // second, through its two-stage synchroniser
+  always @(posedge clk_ring) begin
+    if (!rst_ring_n) rise_edges = 0;
+    else rise_edges++;
+  end
 
   always @(negedge clk_ring) begin
     logic [31:0] word;
@@ -155,6 +173,31 @@ module fcib_tb_ring (
       phase = 0;
         probing = 1'b0;
       if (ring_cycle - fall_cycle < 3) expect_kind = ANY;
+    end else if (phase == 0 && first_seq != first_done) begin
+      // one request whose command word reaches the node at edge first_edge after the
+      // release: refused whole before the third edge, served from it
+      if (rise_edges + 1 == first_edge) begin
+        command = {first_write, 1'b0, 6'd0, 16'($urandom), first_address};
+        word = command;
+        ring_in_valid = 1'b1;
+        expect_kind = (first_edge > 2) ? EXACT : IDLE;
+        expect_data = command | DONE;
+        expect_mask = '1;
+        second_word = first_data | DONE;
+        second_kind = (first_edge + 1 > 2) ? EXACT : IDLE;
+        second_expect = second_word;
+        second_mask = '1;
+        second_response = 1'b0;
+        phase = 1;
+        first_gap = 1'b1;
+        first_done = first_seq;
+      end else if (rise_edges + 1 > first_edge) begin
+        fail($sformatf("request for clk_ring edge %0d after the release missed, at edge %0d", first_edge,
+                       rise_edges + 1));
+        first_done = first_seq;
+      end else begin
+        word = $urandom;
+      end
     end else if (phase == 1) begin
       word = second_word;
       ring_in_valid = 1'b1;
@@ -162,7 +205,10 @@ module fcib_tb_ring (
       expect_data = second_expect;
       expect_mask = second_mask;
       expect_response = second_response;
-      phase = probing ? 2 : 0;
+      // an idle word follows, since a node that took the data word for a command
+      // takes the next word as its data
+      phase = (probing || first_gap) ? 2 : 0;
+      first_gap = 1'b0;
       if (probing && strict_probe) begin
         probing = 1'b0;
         probe_done = probe_started;

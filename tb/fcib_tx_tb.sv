@@ -31,6 +31,11 @@ module fcib_tx_tb;
   localparam logic [7:0] OP_RING_PROBE = 8'h17;
   localparam logic [7:0] OP_ORDER = 8'h18;
   localparam logic [7:0] OP_FC_TAKEN = 8'h19;
+  localparam logic [7:0] OP_POWER_ON = 8'h1A;
+  localparam logic [7:0] OP_PULSE = 8'h1B;
+  localparam logic [7:0] OP_FIRST = 8'h1C;
+  localparam logic [7:0] OP_RING_AFTER_UP = 8'h1D;
+  localparam logic [7:0] OP_RING_FIRST = 8'h1E;
 
   // the shortest rst_n pulse that runs the whole sequence from a known state, and
   // the minimum rst_ring_n
@@ -166,6 +171,11 @@ module fcib_tx_tb;
   int order_first;
   int order_count;
   int order_seq;
+  int first_seq;
+  logic first_write;
+  logic [7:0] first_address;
+  logic [31:0] first_data;
+  int first_edge;
 
   // bench results
   int packets_matched;
@@ -182,6 +192,7 @@ module fcib_tx_tb;
   int response_seq;
   logic [31:0] response_data;
   int probe_done;
+  int first_done;
   int fc_errors;
   int link_errors;
   int ib_errors;
@@ -316,6 +327,12 @@ module fcib_tx_tb;
     .foreign(foreign),
     .probe_seq(probe_seq),
     .probe_done(probe_done),
+    .first_seq(first_seq),
+    .first_write(first_write),
+    .first_address(first_address),
+    .first_data(first_data),
+    .first_edge(first_edge),
+    .first_done(first_done),
     .errors(ring_errors)
   );
 
@@ -392,18 +409,25 @@ module fcib_tx_tb;
   // the link sends credits that must be lost up to the last cycle before ib_up rises
   assign lost_credits = core_reset;
 
+  logic first_fc_taken;
+  logic first_dsc_taken;
+
   fcib_tb_reset u_reset (
     .clk_f(clk_f),
     .test_mode(test_mode),
     .rst_n(rst_n),
     .fc_clk(fc_clk),
     .dsc_clk(dsc_clk),
+    .fc_valid(fc_valid),
     .fc_ready(fc_ready),
+    .dsc_in_valid(dsc_in_valid),
     .dsc_in_ready(dsc_in_ready),
     .dsc_out_valid(dsc_out_valid),
     .ib_valid(ib_valid),
     .ib_up(ib_up),
     .done_seq(reset_done),
+    .first_fc_taken(first_fc_taken),
+    .first_dsc_taken(first_dsc_taken),
     .errors(reset_errors)
   );
 
@@ -503,6 +527,51 @@ module fcib_tx_tb;
       #(RING_RESET_NS);
       rst_ring_n = 1'b1;
     end
+  endtask
+
+  // exact pulses: rst_n low across exactly core_cycles rising clk_f edges, rst_ring_n
+  // low for ring_ps; order 0 starts both together, 1 starts rst_ring_n as rst_n
+  // rises and 2 starts rst_n as rst_ring_n rises
+  real last_rise_ns;
+
+  always @(posedge clk_f) last_rise_ns = $realtime;
+
+  task automatic core_pulse(int core_cycles);
+    real fraction_ns;
+    fraction_ns = $realtime - last_rise_ns;
+    assert_core_reset();
+    repeat (core_cycles) @(posedge clk_f);
+    #(fraction_ns);
+    release_core_reset();
+  endtask
+
+  task automatic ring_pulse(int ring_ps);
+    rst_ring_n = 1'b0;
+    #(real'(ring_ps) / 1000.0);
+    rst_ring_n = 1'b1;
+  endtask
+
+  task automatic pulse(int kind, int phase_spec, int order, int core_cycles, int ring_ps);
+    int phase;
+    logic late;
+    phase = (phase_spec[7:0] == 8'hFF) ? int'($urandom % 4) : int'(phase_spec[7:0]);
+    late = phase_spec[8];
+    @(posedge dsc_clk);
+    repeat (phase) @(posedge clk_f);
+    #(period_ns * ((late ? 0.55 : 0.05) + 0.4 * real'($urandom % 1000) / 1000.0));
+    $display("pulse %0d order %0d at %0.3f ns, %0s half of clk_f cycle %0d after a dsc_clk edge", kind, order,
+             $realtime, late ? "second" : "first", phase);
+
+    if (kind == 3 && order == 2) ring_pulse(ring_ps);
+    fork
+      begin
+        if (kind[0]) core_pulse(core_cycles);
+      end
+      begin
+        if (kind[1] && (kind != 3 || order == 0)) ring_pulse(ring_ps);
+      end
+    join
+    if (kind == 3 && order == 1) ring_pulse(ring_ps);
   endtask
 
   task automatic run_script();
@@ -611,6 +680,30 @@ module fcib_tx_tb;
           end
         end
         OP_RESET: do_reset(int'(a), int'(b), int'(d));
+        OP_POWER_ON: ;
+        OP_PULSE: pulse(int'(a), int'(b), int'(c[31:24]), int'(c[23:0]), int'(d));
+        OP_FIRST: begin
+          if (a[0] && !first_fc_taken) fail("no frame taken at the first fc_ready after the reset");
+          if (a[1] && !first_dsc_taken) fail("no descriptor taken at the first dsc_in_ready after the reset");
+        end
+        OP_RING_AFTER_UP: begin
+          while (core_reset) @(negedge clk_f);
+          repeat (int'(d)) @(negedge ring_clock);
+          ring_access(1'b1, a[7:0], b, 1'b0, '0, '0);
+        end
+        OP_RING_FIRST: begin
+          first_write = c[0];
+          first_address = a[7:0];
+          first_data = b;
+          first_edge = int'(d);
+          first_seq++;
+          waited = 0;
+          while (first_done != first_seq && waited < 2000) begin
+            @(negedge clk_f);
+            waited++;
+          end
+          if (first_done != first_seq) fail("ring request after the ring reset not sent");
+        end
         OP_RELEASE: begin
           if (a[0]) begin
             off_edge(1'($urandom));
@@ -738,18 +831,41 @@ module fcib_tx_tb;
     order_first = 0;
     order_count = 0;
     order_seq = 0;
+    first_seq = 0;
+    first_write = 1'b0;
+    first_address = '0;
+    first_data = '0;
+    first_edge = 0;
     test_mode = (test == "testmode");
     scan_en = 1'b0;
     scan_in = '0;
 
-    // both resets low from the start, rst_n long enough for the whole sequence
+    // both resets low from the start, rst_n long enough for the whole sequence, or
+    // across as many clk_f and clk_ring edges as the script's first step gives
     rst_n = 1'b0;
     rst_ring_n = 1'b0;
-    #(60.0 * period_ns);
-    off_edge(1'($urandom));
-    release_core_reset();
-    #(RING_RESET_NS);
-    rst_ring_n = 1'b1;
+    if (script[0][127:120] == OP_POWER_ON) begin
+      fork
+        begin
+          repeat (int'(script[0][95:64])) @(posedge clk_f);
+          #(period_ns * (0.05 + 0.9 * real'($urandom % 1000) / 1000.0));
+          release_core_reset();
+        end
+        begin
+          repeat (int'(script[0][63:32])) @(posedge clk_ring);
+          #(10.0 * (0.05 + 0.9 * real'($urandom % 1000) / 1000.0));
+          rst_ring_n = 1'b1;
+        end
+      join
+      $display("power-on: rst_n low across %0d clk_f edges, rst_ring_n across %0d clk_ring edges",
+               int'(script[0][95:64]), int'(script[0][63:32]));
+    end else begin
+      #(60.0 * period_ns);
+      off_edge(1'($urandom));
+      release_core_reset();
+      #(RING_RESET_NS);
+      rst_ring_n = 1'b1;
+    end
 
     while (core_reset) @(negedge clk_f);
     wait_cycles(40);
