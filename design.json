@@ -81,7 +81,7 @@
       "+test=queues",
       "+test=testmode",
       "+test=resets +seed=1",
-      "+test=resets +seed=2"
+      "+test=reset_timing +seed=2 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",

@@ -38,6 +38,11 @@ OP_RELEASE = 0x16
 OP_RING_PROBE = 0x17
 OP_ORDER = 0x18
 OP_FC_TAKEN = 0x19
+OP_POWER_ON = 0x1A
+OP_PULSE = 0x1B
+OP_FIRST = 0x1C
+OP_RING_AFTER_UP = 0x1D
+OP_RING_FIRST = 0x1E
 
 # link-layer credit modes
 CREDIT_NORMAL = 0
@@ -56,6 +61,19 @@ RESET_CORE = 1
 RESET_RING = 2
 RESET_BOTH = 3
 PHASE_RANDOM = 0xFF
+PHASE_LATE = 0x100
+
+# when rst_ring_n starts in a pulse of both resets
+ORDER_TOGETHER = 0
+ORDER_RING_AFTER = 1
+ORDER_CORE_AFTER = 2
+
+# shortest resets of the interface: rst_n from a known and from an unknown state,
+# and rst_ring_n
+CORE_MIN_CYCLES = 4
+POWER_ON_MIN_CYCLES = 32
+RING_MIN_CYCLES = 4
+RING_MIN_PS = 40000
 
 # ring registers
 REG_ID = 0x00
@@ -233,12 +251,33 @@ class Case:
         if length_ps is None:
             length_ps = 4300 if kind == RESET_CORE else 40000
         self.op(OP_RESET, a=kind, b=0 if hold else length_ps, d=phase)
+        self._reset_model(kind)
+
+    def _reset_model(self, kind):
         if kind & RESET_RING:
             self.ring = {"enable": 0, "slid": 0, "pkey": 0xFFFF}
         if kind & RESET_CORE:
             self.engine = m.Engine(slid=self.ring["slid"], pkey=self.ring["pkey"])
             self.taken_packets = 0
             self.taken_douts = 0
+
+    def power_on(self, core_cycles, ring_cycles):
+        assert not self.script, "the power-on lengths are the script's first step"
+        self.op(OP_POWER_ON, b=core_cycles, c=ring_cycles)
+
+    def pulse(self, kind, phase=PHASE_RANDOM, order=ORDER_TOGETHER, core_cycles=CORE_MIN_CYCLES,
+              ring_ps=RING_MIN_PS):
+        self.op(OP_PULSE, a=kind, b=phase, c=(order << 24) | core_cycles, d=ring_ps)
+        self._reset_model(kind)
+
+    def first_taken(self, fc=True, dsc=True):
+        self.op(OP_FIRST, a=int(fc) | (int(dsc) << 1))
+
+    def ring_write_after_up(self, address, value, ring_cycles):
+        self.op(OP_RING_AFTER_UP, a=address, b=value, d=ring_cycles)
+
+    def ring_first(self, address, value, edge, write=True):
+        self.op(OP_RING_FIRST, a=address, b=value, c=int(write), d=edge)
 
     def release(self, kind):
         self.op(OP_RELEASE, a=kind)
@@ -1219,6 +1258,114 @@ def case_resets(case):
     case.end()
 
 
+def case_reset_timing(case):
+    # both resets at their minimum from power-up, falling together
+    case.power_on(POWER_ON_MIN_CYCLES, RING_MIN_CYCLES)
+    bring_up(case, slid=0x0717, pkey=0x8007)
+    slid, pkey = 0x0717, 0x8007
+    generation = 0
+
+    def setup_traffic():
+        nonlocal generation
+        generation += 1
+        qp = Qp(case, 0, 1, depth=2, dqpn=0x300000 | (generation << 8))
+        qp.setup()
+        Qp(case, 1, 2, depth=1, dqpn=0x310000 | (generation << 8)).setup()
+        exchange = Exch(case, 0x40 + generation % 64, qp, 0, 1 << 20)
+        exchange.setup()
+        return exchange
+
+    # frames in and packets out at 256 MTU, a status frame whose words cross to
+    # dsc_out, and a SEND crossing from dsc_in
+    def traffic(exchange, step):
+        full_rate_frames(case, [exchange], 3, 2048)
+        exchange.response(size=48 + 16 * step, port=step % 8)
+        case.desc(m.send(1, random_bytes(case, 128)))
+
+    # a status frame and the next set-up wait at the closed ports
+    def waiting(step):
+        status = m.fc_frame(m.R_CTL_RSP, m.TYPE_FCP, 0x3700 | step, payload=random_bytes(case, 40),
+                            rx_id=0x5500 | step)
+        case.frame(status, port=step % 8)
+        return setup_traffic()
+
+    exchange = setup_traffic()
+    case.settle()
+
+    # rst_n at its minimum in each clk_f cycle of a clk_q period, in either half of
+    # the cycle, with transfers crossing both ways; the link holds back credits so
+    # that a block sent on a credit that should have been lost is seen
+    case.credits(CREDIT_SLOW, 3)
+    for step in range(8):
+        traffic(exchange, step)
+        case.wait(60 + 9 * step)
+        case.pulse(RESET_CORE, phase=(step % 4) | (PHASE_LATE if step >= 4 else 0))
+        case.cut()
+        exchange = waiting(step)
+        case.settle()
+        case.first_taken()
+        exchange.data(1024)
+        case.drain()
+
+    # a ring write in the clk_ring cycles around the engine leaving reset
+    for delay in range(4):
+        traffic(exchange, delay)
+        case.wait(80)
+        case.pulse(RESET_CORE)
+        case.cut()
+        slid = 0x0720 + delay
+        case.ring_write_after_up(REG_SLID, slid, delay)
+        case.ring["slid"] = slid
+        case.copy_done()
+        case.engine.slid = slid
+        case.header((slid, pkey))
+        exchange = setup_traffic()
+        case.settle()
+        exchange.data(700)
+        case.drain()
+
+    # rst_ring_n at its minimum while SENDs pass, with a SLID write that reaches the
+    # node on the last edge in reset and on the first out of it
+    for edge in (2, 3):
+        written = 0x0740 + edge
+        case.header((slid, pkey), (0, 0xFFFF), (written, 0xFFFF))
+        for _ in range(3):
+            case.desc(m.send(1, random_bytes(case, 200)))
+        case.wait(30)
+        case.pulse(RESET_RING)
+        case.ring_first(REG_SLID, written, edge)
+        case.copy_done()
+        case.drain()
+        case.ring_read(REG_SLID, written if edge > 2 else 0, 0xFFFF)
+        case.ring_read(REG_CONTROL, 0, 0x1)
+        slid, pkey = 0x0750 + edge, 0x8050 + edge
+        case.configure(enable=1, slid=slid, pkey=pkey)
+        exchange.data(500)
+        case.drain()
+
+    # both resets at their minimum: together, and back to back in either order
+    for order in (ORDER_TOGETHER, ORDER_RING_AFTER, ORDER_CORE_AFTER):
+        traffic(exchange, order)
+        case.wait(70)
+        case.pulse(RESET_BOTH, order=order)
+        case.cut()
+        exchange = waiting(8 + order)
+        case.op(OP_RING_PROBE)
+        slid, pkey = 0x0760 + order, 0x8060 + order
+        bring_up(case, slid=slid, pkey=pkey)
+        case.credits(CREDIT_SLOW, 3)
+        case.settle()
+        case.first_taken(dsc=order != ORDER_RING_AFTER)
+        exchange.data(1500)
+        case.drain()
+
+    case.credits(CREDIT_NORMAL)
+    full_rate_frames(case, [exchange], 4, 2048)
+    case.drain()
+    case.snapshot()
+    case.end()
+
+
 CASES = {
     "workload": case_workload,
     "mtu": case_mtu,
@@ -1231,6 +1378,7 @@ CASES = {
     "ring": case_ring,
     "testmode": case_testmode,
     "resets": case_resets,
+    "reset_timing": case_reset_timing,
 }
 
 
