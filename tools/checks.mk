@@ -12,7 +12,7 @@ CHECK_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(call check_lib,$(group),L
   $(call check_lib,INVBUF,RVT) \
   $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeregfile_64x64,$(CHECK_LIB_DIR)/$(macro).lib)
 
-.PHONY: equivalence equivalence-place equivalence-stitch equivalence-detail equivalence-final xcheck xcheck-rtl xcheck-synth xcheck-final scancheck scancheck-final
+.PHONY: equivalence equivalence-place equivalence-stitch equivalence-detail equivalence-final xcheck xcheck-rtl xcheck-synth xcheck-final scancheck scancheck-final randomstart
 
 # a layout checkpoint as a netlist: $(call check_netlist,STAGE,OUTPUT,PORTS TO REMOVE)
 define check_netlist
@@ -147,3 +147,24 @@ scancheck-final: final $(SIM_DIR)/cells.v
 xcheck-final: final $(SIM_DIR)/cells.v
 	$(call check_netlist,6_final,$(SIM_DIR)/final_x.v,)
 	$(call xcheck_run,final,$(SIM_DIR)/final_x.v)
+
+# the reset runs of the bench, each from random two-state starts of the design
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+RANDOM_STARTS ?= 1 2 3
+RANDOM_RUNS = reset_timing:2 resets:1
+
+randomstart: $(SIM_DIR)/cells.v
+	@failed=0; \
+	for start in $(RANDOM_STARTS); do for run in $(RANDOM_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; log=$(SIM_DIR)/randomstart_$${test}_$$start.log; \
+	  poppy sim --threads $(CHECK_THREADS) --top fcib_tx_tb --seed $$start \
+	    --two-state=random:$$start --two-state-module $(CHECK_TOP) \
+	    $(RTL_FILES) $(CHECK_MODELS) $(BENCH_FILES) -v $(SIM_DIR)/cells.v +test=$$test +seed=$$seed > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+	    echo "randomstart $$test, start $$start: BENCH PASS"; \
+	  else \
+	    grep -m 5 -i "error" $$log; echo "randomstart $$test, start $$start: failed (exit $$status), log in $$log"; failed=1; \
+	  fi; \
+	done; done; \
+	exit $$failed
