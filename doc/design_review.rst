@@ -78,8 +78,8 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - Divider released first; domain resets held 16 clk_f cycles more and
        released on one clk_q edge; handshakes fall on the first edge of
        their clock after the synchronised reset.
-     - resets (each reset alone and both, at minimum length, first-cycle
-       access): passes
+     - resets (each reset alone and both), reset_timing (at minimum length,
+       first-cycle access, each clk_f cycle of a clk_q period): passes
    * - DR-9
      - An MTU change between two queued frames reused a PSN, which the
        responder drops as a duplicate.

@@ -485,6 +485,97 @@ are not scanned. There are 16 chains balanced within 5%, stitched by
 placement within each clock tree, with a lockup latch (DLLx1) where a chain
 passes from one tree to another. Clock gates are ICGs with SE on scan_en.
 
+Reset tests
+~~~~~~~~~~~
+
+Each reset is tested alone and in mid-traffic, with an access in the first
+cycle after it ends, at its minimum length alone and with the other, from a
+random start state, and asserted in each clk_f cycle of a transfer between
+clk_f and a divided clock. The table names the bench run of each cell by its
+plusargs. Every run named passes on the RTL in Verilator as sign-off runs the
+bench (``signoff run --only bench``), and the runs from a random start also
+pass in the simulator (``make randomstart``). Sign-off's gate-level
+simulation runs every bench run from three random starts and from all ones,
+on the synthesized and the routed netlist. It was not run with
+reset_timing.
+
+reset_timing holds each reset low for its minimum exactly: rst_n across 4
+clk_f edges from a known state and across 32 at power-up, and rst_ring_n for
+40 ns, which spans 4 clk_ring edges (4 edges from time 0 at power-up). L
+below is the clk_q edge at which the domains leave reset and ib_up rises.
+The figures of L are from the run of reset_timing in that sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - case
+     - rst_n
+     - rst_ring_n
+   * - alone
+     - ``+test=resets +seed=1``: a pulse of 5 to 6 clk_f cycles, a new set-up
+       and checked traffic after it. ``+test=testmode``: with the
+       synchronisers bypassed. Passes.
+     - ``+test=resets +seed=1``: a 40 ns pulse during a configuration copy.
+       ``+test=ring``: held low while the engine keeps its last copy.
+       ``+test=testmode``. Passes.
+   * - in mid-traffic
+     - ``+test=resets +seed=1``: 16 frames of 2,048 bytes at the full
+       ingress rate, a packet cut without ib_eop. ``+test=reset_timing
+       +seed=2``: fifteen pulses with frames in, packets out and descriptors
+       both ways. Passes.
+     - ``+test=resets +seed=1``: frames while the link drains slowly.
+       ``+test=reset_timing +seed=2``: SENDs passing. Passes.
+   * - access in the first cycle after the reset
+     - ``+test=reset_timing +seed=2``: after each of eleven pulses a frame
+       and a set-up wait at the closed ports, and the run fails unless the
+       frame, and after ten of them the descriptor, is taken at the first
+       edge at which fc_ready and dsc_in_ready are 1.
+       dsc_in_ready is first 1 at L+4, so the descriptor is taken at L+8;
+       fc_ready follows the copy of CONTROL.enable at L+50 to L+54 (L+114 to
+       L+150 after both resets). A SLID write reaches the ring 0 to 3
+       clk_ring cycles after ib_up rises, and every later header carries it.
+       In every run the link returns its whole buffer in the first cycle of
+       ib_up and sends credits that must be lost in every cycle before it.
+       Passes.
+     - ``+test=reset_timing +seed=2``: a SLID write reaches the node at the
+       second clk_ring edge after rst_ring_n rises, still in reset, and is
+       refused whole, and at the third, the first out of reset, and is
+       served. Descriptors and credits pass across the ring reset. Frames
+       wait until CONTROL.enable is written again (``+test=resets
+       +seed=1``, ``+test=ring``), where the edge of the first frame is not
+       checked. Passes.
+   * - minimum length, alone
+     - ``+test=reset_timing +seed=2``: twelve pulses of 4 clk_f edges.
+       Passes.
+     - ``+test=resets +seed=1`` (the pulse alone) and ``+test=reset_timing
+       +seed=2`` (two pulses alone): 40 ns. Passes.
+   * - minimum length, together
+     - ``+test=reset_timing +seed=2``: both from time 0 at power-up, then in
+       traffic both falling together, rst_ring_n falling as rst_n rises, and
+       rst_n falling as rst_ring_n rises. Passes.
+     - As for rst_n, in the same run. Passes.
+   * - from a random start state
+     - ``+test=reset_timing +seed=2 +verilator+rand+reset+2`` starts every
+       register and memory from a random value under the 32-cycle power-up
+       reset. ``make randomstart`` runs reset_timing and resets from three
+       random starts of fcib_tx each. Passes.
+     - As for rst_n, with the 4-cycle power-up rst_ring_n. Passes.
+   * - in each clk_f cycle of a transfer between clk_f and clk_h or clk_q
+     - ``+test=reset_timing +seed=2``: rst_n falls in each of the four clk_f
+       cycles after a dsc_clk edge, once in the first half of the cycle and
+       once in the second, so that the handshakes close at S8, S7, S6 and
+       S9. Frames cross from clk_h to clk_f, packets leave on clk_f, the
+       words of a status frame cross from clk_f to dsc_out and a SEND comes
+       in on clk_q. ``+test=resets +seed=1`` covers the four cycles with a
+       frame and a SEND in transfer. Passes.
+     - Does not apply, because rst_ring_n clears only the clk_ring domain.
+       Its crossings to clk_q are the copy and snapshot handshakes, which
+       ``+test=resets +seed=1`` and ``+test=ring`` interrupt at one point
+       each. No run sweeps rst_ring_n over the clk_q cycles of a copy.
+
+No cell is a listed miss.
+
 Floorplan
 ---------
 
