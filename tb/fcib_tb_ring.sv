@@ -170,8 +170,10 @@ module fcib_tb_ring (
     expect_kind = IDLE;
     expect_response = 1'b0;
     if (in_reset) begin
+      // a request not yet sent when the reset falls is dropped, as a ring master would
+      request_done = request_seq;
       phase = 0;
-        probing = 1'b0;
+      probing = 1'b0;
       if (ring_cycle - fall_cycle < 3) expect_kind = ANY;
     end else if (phase == 0 && first_seq != first_done) begin
       // one request whose command word reaches the node at edge first_edge after the

@@ -36,6 +36,7 @@ module fcib_tx_tb;
   localparam logic [7:0] OP_FIRST = 8'h1C;
   localparam logic [7:0] OP_RING_AFTER_UP = 8'h1D;
   localparam logic [7:0] OP_RING_FIRST = 8'h1E;
+  localparam logic [7:0] OP_RING_SEND = 8'h1F;
 
   // the shortest rst_n pulse that runs the whole sequence from a known state, and
   // the minimum rst_ring_n
@@ -470,9 +471,8 @@ module fcib_tx_tb;
     repeat (count) @(negedge clk_f);
   endtask
 
-  task automatic ring_access(logic write, logic [7:0] address, logic [31:0] value,
-                             logic check, logic [31:0] expect_value, logic [31:0] mask);
-    int waited;
+  task automatic ring_send(logic write, logic [7:0] address, logic [31:0] value,
+                           logic check, logic [31:0] expect_value, logic [31:0] mask);
     request_write = write;
     request_address = address;
     request_data = value;
@@ -480,6 +480,12 @@ module fcib_tx_tb;
     request_expect = expect_value;
     request_mask = mask;
     request_seq++;
+  endtask
+
+  task automatic ring_access(logic write, logic [7:0] address, logic [31:0] value,
+                             logic check, logic [31:0] expect_value, logic [31:0] mask);
+    int waited;
+    ring_send(write, address, value, check, expect_value, mask);
     waited = 0;
     while (response_seq != request_seq) begin
       @(negedge clk_f);
@@ -691,6 +697,7 @@ module fcib_tx_tb;
           repeat (int'(d)) @(negedge ring_clock);
           ring_access(1'b1, a[7:0], b, 1'b0, '0, '0);
         end
+        OP_RING_SEND: ring_send(1'b1, a[7:0], b, 1'b0, '0, '0);
         OP_RING_FIRST: begin
           first_write = c[0];
           first_address = a[7:0];

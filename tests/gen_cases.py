@@ -43,6 +43,7 @@ OP_PULSE = 0x1B
 OP_FIRST = 0x1C
 OP_RING_AFTER_UP = 0x1D
 OP_RING_FIRST = 0x1E
+OP_RING_SEND = 0x1F
 
 # link-layer credit modes
 CREDIT_NORMAL = 0
@@ -275,6 +276,10 @@ class Case:
 
     def ring_write_after_up(self, address, value, ring_cycles):
         self.op(OP_RING_AFTER_UP, a=address, b=value, d=ring_cycles)
+
+    def ring_send(self, address, value):
+        """A ring write that the script does not wait for."""
+        self.op(OP_RING_SEND, a=address, b=value)
 
     def ring_first(self, address, value, edge, write=True):
         self.op(OP_RING_FIRST, a=address, b=value, c=int(write), d=edge)
@@ -1342,6 +1347,22 @@ def case_reset_timing(case):
         case.configure(enable=1, slid=slid, pkey=pkey)
         exchange.data(500)
         case.drain()
+
+    # rst_ring_n falling at points across the configuration copy that a SLID write
+    # starts, while SENDs pass: the engine takes the whole copy or none of it. A
+    # write that the reset overtakes is dropped by the bench.
+    for step in range(12):
+        written = 0x0770 + step
+        case.header((slid, pkey), (written, pkey), (0, 0xFFFF))
+        for _ in range(2):
+            case.desc(m.send(1, random_bytes(case, 160)))
+        case.ring_send(REG_SLID, written)
+        case.wait(5 * step)
+        case.pulse(RESET_RING, phase=step % 4)
+        case.copy_done()
+        case.drain()
+        slid, pkey = 0x0780 + step, 0x8080 + step
+        case.configure(enable=1, slid=slid, pkey=pkey)
 
     # both resets at their minimum: together, and back to back in either order
     for order in (ORDER_TOGETHER, ORDER_RING_AFTER, ORDER_CORE_AFTER):
