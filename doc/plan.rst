@@ -513,8 +513,8 @@ The figures of L are from the run of reset_timing in that sign-off run.
      - rst_n
      - rst_ring_n
    * - alone
-     - ``+test=resets +seed=1``: a pulse of 5 to 6 clk_f cycles, a new set-up
-       and checked traffic after it. ``+test=testmode``: with the
+     - ``+test=resets +seed=1``: a pulse of about 5 ns, a new set-up and
+       checked traffic after it. ``+test=testmode``: with the
        synchronisers bypassed. Passes.
      - ``+test=resets +seed=1``: a 40 ns pulse during a configuration copy.
        ``+test=ring``: held low while the engine keeps its last copy.
@@ -532,7 +532,7 @@ The figures of L are from the run of reset_timing in that sign-off run.
        frame, and after ten of them the descriptor, is taken at the first
        edge at which fc_ready and dsc_in_ready are 1.
        dsc_in_ready is first 1 at L+4, so the descriptor is taken at L+8;
-       fc_ready follows the copy of CONTROL.enable at L+50 to L+54 (L+114 to
+       fc_ready follows the copy of CONTROL.enable at L+50 to L+54 (L+118 to
        L+150 after both resets). A SLID write reaches the ring 0 to 3
        clk_ring cycles after ib_up rises, and every later header carries it.
        In every run the link returns its whole buffer in the first cycle of
@@ -549,7 +549,7 @@ The figures of L are from the run of reset_timing in that sign-off run.
      - ``+test=reset_timing +seed=2``: twelve pulses of 4 clk_f edges.
        Passes.
      - ``+test=resets +seed=1`` (the pulse alone) and ``+test=reset_timing
-       +seed=2`` (two pulses alone): 40 ns. Passes.
+       +seed=2`` (fourteen pulses alone): 40 ns. Passes.
    * - minimum length, together
      - ``+test=reset_timing +seed=2``: both from time 0 at power-up, then in
        traffic both falling together, rst_ring_n falling as rst_n rises, and
@@ -569,10 +569,14 @@ The figures of L are from the run of reset_timing in that sign-off run.
        words of a status frame cross from clk_f to dsc_out and a SEND comes
        in on clk_q. ``+test=resets +seed=1`` covers the four cycles with a
        frame and a SEND in transfer. Passes.
-     - Does not apply, because rst_ring_n clears only the clk_ring domain.
-       Its crossings to clk_q are the copy and snapshot handshakes, which
-       ``+test=resets +seed=1`` and ``+test=ring`` interrupt at one point
-       each. No run sweeps rst_ring_n over the clk_q cycles of a copy.
+     - rst_ring_n clears only the clk_ring domain, whose crossings to clk_q
+       are the copy and snapshot handshakes. ``+test=reset_timing +seed=2``
+       starts a copy with a SLID write and lets rst_ring_n fall at twelve
+       points 5 clk_f cycles apart, which place the ring reset before the
+       request rises, while it is open before and after the engine takes
+       it, and while the acknowledge returns. Every packet header of the
+       SENDs that pass meanwhile carries the old values, the written SLID
+       or the reset values, never a mix. Passes.
 
 No cell is a listed miss.
 
