@@ -496,8 +496,10 @@ plusargs. Every run named passes on the RTL in Verilator as sign-off runs the
 bench (``signoff run --only bench``), and the runs from a random start also
 pass in the simulator (``make randomstart``). Sign-off's gate-level
 simulation runs every bench run from three random starts and from all ones,
-on the synthesized and the routed netlist. It was not run with
-reset_timing.
+on the synthesized and the routed netlist. On the synthesized netlist all
+twelve runs, reset_timing among them, passed from each of these starts
+(``signoff run --only gatesim``). The routed netlist was not built for this
+table, so its half of that check did not run.
 
 reset_timing holds each reset low for its minimum exactly: rst_n across 4
 clk_f edges from a known state and across 32 at power-up, and rst_ring_n for
