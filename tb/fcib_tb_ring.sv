@@ -107,8 +107,8 @@ module fcib_tb_ring (
     return {word[31:30], word[29:24] - 6'd1, word[23:0]};
   endfunction
 
-  // clk_ring edges since rst_ring_n rose at the pin; the node leaves reset after the
-  // second, through its two-stage synchroniser
+  // clk_ring edges since rst_ring_n rose at the pin, through the second of which the
+  // node's two-stage synchroniser still holds it in reset
   always @(posedge clk_ring) begin
     if (!rst_ring_n) rise_edges = 0;
     else rise_edges++;
@@ -176,8 +176,8 @@ module fcib_tb_ring (
       probing = 1'b0;
       if (ring_cycle - fall_cycle < 3) expect_kind = ANY;
     end else if (phase == 0 && first_seq != first_done) begin
-      // one request whose command word reaches the node at edge first_edge after the
-      // release: refused whole before the third edge, served from it
+      // one request timed to reach the node at edge first_edge after the release,
+      // which the node must refuse whole before the third edge and serve from it on
       if (rise_edges + 1 == first_edge) begin
         command = {first_write, 1'b0, 6'd0, 16'($urandom), first_address};
         word = command;

@@ -535,9 +535,10 @@ module fcib_tx_tb;
     end
   endtask
 
-  // exact pulses: rst_n low across exactly core_cycles rising clk_f edges, rst_ring_n
-  // low for ring_ps; order 0 starts both together, 1 starts rst_ring_n as rst_n
-  // rises and 2 starts rst_n as rst_ring_n rises
+  // exact pulses
+  // rst_n stays low across exactly core_cycles rising clk_f edges and rst_ring_n for
+  // ring_ps. Order 0 starts both together, 1 starts rst_ring_n as rst_n rises, and 2
+  // starts rst_n as rst_ring_n rises.
   real last_rise_ns;
 
   always @(posedge clk_f) last_rise_ns = $realtime;
