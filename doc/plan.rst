@@ -561,7 +561,10 @@ The figures of L are from the run of reset_timing in that sign-off run.
      - ``+test=reset_timing +seed=2 +verilator+rand+reset+2`` starts every
        register and memory from a random value under the 32-cycle power-up
        reset. ``make randomstart`` runs reset_timing and resets from three
-       random starts of fcib_tx each. Passes.
+       random starts of fcib_tx each. From an unknown start in four states,
+       ``make xcheck-rtl XCHECK_RESET_MARGIN=0`` holds both resets for
+       exactly their minimum, and no control output is unknown afterwards.
+       Passes.
      - As for rst_n, with the 4-cycle power-up rst_ring_n. Passes.
    * - in each clk_f cycle of a transfer between clk_f and clk_h or clk_q
      - ``+test=reset_timing +seed=2``: rst_n falls in each of the four clk_f
