@@ -1,14 +1,35 @@
 source flow/common.tcl
+source flow/harness_ports.tcl
 
-# one corner a session
+# one corner and one mode a session
 # With several corners loaded, the fast model takes the slow corner's clock
 # to output, which hides hold misses at the parent.
 set kit_corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set corner_typical TT
 set corners [dict get {SS slow FF fast TT typical} $kit_corner]
 set main_corner [expr {$corners eq "slow"}]
+set functional [expr {$mode eq "func"}]
 set views_dir $::env(VIEWS_DIR)
-file mkdir $views_dir
+set check_dir $::env(VIEWS_CHECK_DIR)
+file mkdir $views_dir $check_dir
+set model_name [expr {$functional ? "${design_top}_$kit_corner" : "${design_top}_${mode}_$kit_corner"}]
+
+# The writers stamp their own name and version on the first line. The views
+# that are committed say instead what wrote them, so that a rebuilt view
+# compares equal whatever the tool's version.
+proc stamp_view {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set stamp "written by make views from the routed layout"
+  if {![regsub {^(\S+\s*)generated-by:[^\n]*?(\s*\*/)?\n} $text "\\1$stamp\\2\n" text]} {
+    error "views: $file does not begin with the writer's stamp"
+  }
+  set handle [open $file w]
+  puts -nonewline $handle $text
+  close $handle
+}
 
 set_thread_count $::env(VIEWS_THREADS)
 read_libraries
@@ -16,7 +37,7 @@ read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 
 # abstract and netlist, written ahead of extraction, which drops the router's patches
-if {$main_corner} {
+if {$main_corner && $functional} {
   # M1 to M7 closed beyond 1 um from the edge, M8 and M9 only at the straps
   set lef_file $views_dir/$design_top.lef
   write_abstract_lef -edge_detail 1 $lef_file.full
@@ -131,6 +152,7 @@ if {$main_corner} {
   close $input
   close $output
   file delete $lef_file.full
+  stamp_view $lef_file
 
   set physical_masters {}
   foreach library [[ord::get_db] getLibs] {
@@ -143,12 +165,12 @@ if {$main_corner} {
   write_verilog -remove_cells $physical_masters $views_dir/$design_top.v
 }
 
-# functional mode
+# constraints of the mode
 # The drivers of the inputs are held back while the model is written,
 # because write_timing_model counts a port's driving cell into every arc
 # from it. They are set again ahead of write_sdc.
 set clock_tree_built 1
-set design_sdc constraints/func.sdc
+set design_sdc constraints/$mode.sdc
 set driving_cells {}
 rename set_driving_cell set_driving_cell_now
 proc set_driving_cell {args} {
@@ -159,19 +181,32 @@ rename set_driving_cell ""
 rename set_driving_cell_now set_driving_cell
 
 # parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/${design_top}_$kit_corner.spef
-read_spef $views_dir/${design_top}_$kit_corner.spef
+# The shift sessions read the functional session's extraction of the same corner.
+set spef_file $views_dir/${design_top}_$kit_corner.spef
+if {$functional} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+}
+read_spef $spef_file
 
 report_worst_slack -max
 report_worst_slack -min
 
-write_timing_model -library_name ${design_top}_$kit_corner $views_dir/${design_top}_$kit_corner.lib
+write_timing_model -library_name $model_name $views_dir/$model_name.lib
+stamp_view $views_dir/$model_name.lib
 
 # constraints for integration, drivers included
+foreach driving_cell $driving_cells {
+  set_driving_cell {*}$driving_cell
+}
 if {$main_corner} {
-  foreach driving_cell $driving_cells {
-    set_driving_cell {*}$driving_cell
-  }
-  write_sdc $views_dir/$design_top.sdc
+  set sdc_file [expr {$functional ? "$views_dir/$design_top.sdc" : "$views_dir/${design_top}_$mode.sdc"}]
+  write_sdc $sdc_file
+  stamp_view $sdc_file
+}
+
+# the block's own port timing, which the model is checked against
+if {$kit_corner ne $corner_typical} {
+  report_port_timing $check_dir/block_${mode}_$kit_corner.txt $kit_corner $mode [get_ports *] \
+    [dict create fc_clk clk_h_fwd dsc_clk clk_q_fwd]
 }
