@@ -6,6 +6,7 @@ import csv
 import fnmatch
 import os
 import re
+import subprocess
 import sys
 
 FAMILY = ("clk_f", "clk_h", "clk_q")
@@ -145,6 +146,18 @@ def explain(groups, rows, corner, path, failures):
     return reasons
 
 
+def run_name(given):
+    # a run named on the command line, else the commit at which the layout was measured
+    if given:
+        return f"of run {given}"
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True, text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        return None
+    return f"of the layout measured at commit {commit}" + (" with local changes" if changed else "")
+
+
 def figure(value):
     return "none" if value is None else f"{value:.1f}"
 
@@ -164,9 +177,13 @@ def main():
     parser.add_argument("--corners", default="SS,FF", help="corners that must be given")
     parser.add_argument("--reasons", required=True, help="CSV of launch, capture, endpoint patterns and reason")
     parser.add_argument("--out", required=True, help="reStructuredText table to write")
+    parser.add_argument("--run", default=os.environ.get("MEASURE_RUN", ""), help="name of the run (default: $MEASURE_RUN)")
     args = parser.parse_args()
 
     failures = Failures()
+    run = run_name(args.run)
+    if run is None:
+        failures.add("no run name given and no commit found")
     reports = dict(item.split("=", 1) for item in args.report if "=" in item)
     corners = args.corners.split(",")
     for corner in corners:
@@ -226,14 +243,15 @@ def main():
 
     title = "Paths among the synchronous clocks"
     lines = [title, "=" * len(title), "",
-             "Worst setup and hold slack in ps of the paths between different clocks of clk_f, clk_h and clk_q, "
-             f"at {', '.join(tables) or 'no corner'}, mode func.", ""]
+             f"Worst setup and hold slack in ps of the paths between different clocks of clk_f, clk_h and clk_q {run}, "
+             f"at {', '.join(tables) or 'no corner'}, mode func, written by make measure. Each group of endpoints "
+             "is given with the reason for its paths.", ""]
     lines += rst_table("by launch and capture clock", header, pair_rows)
     lines += rst_table("by group of endpoints", group_header, group_rows)
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines))
-    print(f"crossing_table: {len(keys)} groups of endpoints, table in {args.out}")
+    print(f"crossing_table: {len(keys)} groups of endpoints {run}, table in {args.out}")
 
     if failures.items:
         print(f"crossing_table: {len(failures.items)} failed")
