@@ -3,8 +3,10 @@ Integration notes
 
 fcib_tx is delivered as a hard block for the storage-fabric router, which
 places four copies, each beside its InfiniBand link layer. This page lists
-what the parent must provide and what it can rely on. Ports and behaviour are
-specified in ``interface.rst``.
+what the parent must provide and what it can rely on. Ports and behaviour
+are specified in the interface specification, *fcib_tx interface*, and the
+implementation in *fcib_tx plan*. Figures that come from a layout name
+their run.
 
 Outline and placement
 ---------------------
@@ -14,7 +16,7 @@ height, is left for the IB link layer, whose ``ib_`` pins face the two notch
 edges. The FC ingress pins are on the west edge, and the descriptor, ring,
 test, clock and reset pins are on the south edge. The abstract is one LEF
 whose outline is the bounding box of the L, with the notch free of
-obstructions on every layer (see Hand-off views).
+obstructions on every layer (see Abstract).
 
 Signals use M1 to M7 inside the block. Supply straps on M8 and M9 are the
 block's power pins and are fed from the parent's grid. The parent may route
@@ -23,80 +25,380 @@ over the block only on M8 and M9, between the block's straps.
 Clocks
 ------
 
-clk_f enters on the south edge and must come from the parent's clock tree
-with its insertion delay known to the parent, so that the ``ib_`` port timing
-can be closed against the link layer. clk_h and clk_q are made inside the
-block and leave as fc_clk and dsc_clk. The FC MAC cluster must time its ``fc_``
-interface against fc_clk, and the SRP command processor its ``dsc_`` interface
-against dsc_clk, each with the budgets of ``interface.rst``. Both forwarded
-clocks stop low while rst_n is held and restart together. clk_ring is
-asynchronous to everything else.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 80
+
+   * - pin
+     - dir
+     - clock
+   * - clk_f
+     - in
+     - main clock, 1,062.5 MHz (941.176 ps), from the parent's clock tree;
+       the 100 MHz shift clock in scan test
+   * - clk_ring
+     - in
+     - register ring clock, 100 MHz, asynchronous to clk_f
+   * - fc_clk
+     - out
+     - clk_h, clk_f divided by 2, forwarded to the FC MAC cluster
+   * - dsc_clk
+     - out
+     - clk_q, clk_f divided by 4, forwarded to the SRP command processor
+
+clk_h and clk_q are made by divider flops clocked by clk_f. fc_clk rises
+after every second rising edge of clk_f, and dsc_clk after every fourth,
+always together with fc_clk. The delay from the clk_f pin to each
+forwarded clock pin is an arc of the timing model. On run r09 it is 352 to 401 ps to fc_clk and
+284 to 323 ps to dsc_clk at SS (early to late, with the block's derates),
+and 219 to 248 ps and 172 to 195 ps at FF. Inside, the forwarded clocks are
+tapped from their trees at the depth of the port registers, and fc_clk is
+set 80 ps after the mean clock arrival of its port registers at SS, so that
+the ``fc_`` inputs meet hold without delay cells.
+
+Both forwarded clocks stop low while rst_n is held and restart together on
+the same clk_f edge (Reset). In scan test (test_mode = 1) they carry the
+clk_f pin's clock undivided.
+
+The ``ib_`` and ``ring_`` budgets count from the mean clock arrival at the
+block's port registers, and the ``fc_`` and ``dsc_`` budgets from the
+forwarded clock pins (*fcib_tx interface*, section Timing at the ports). The
+parent's tree must therefore clock the link layer's registers at the
+arrival of the block's ``ib_`` port registers. The model gives the block's
+insertion delay as the ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+clk_f and clk_ring, and the parent must propagate its clocks.
 
 Reset
 -----
 
-rst_n and rst_ring_n may be asserted and released at any time; both are
-synchronised inside. The neighbours of fcib_tx are not reset with it: the FC
-MAC and the command processor see their handshake held low, and the link
-layer must watch ib_up, discard a partial packet when it falls, and return
-credits for its whole free buffer space when it rises.
+rst_n and rst_ring_n may be asserted and released at any time. Each is
+synchronised inside for both assertion and release, so every output changes
+only on an edge of its own clock.
 
-Link layer credits
-------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 58
 
-A credit is 64 bytes of the link layer's receive buffer. fcib_tx takes 3
-clk_f cycles from a credit at its pin to the block that it releases, so a
-buffer that covers the link layer's own return time plus 5 clk_f cycles at
-one beat a cycle keeps the port at full rate.
+   * - reset
+     - minimum low time
+     - what it does
+   * - rst_n
+     - 32 clk_f cycles (34 ns)
+     - clears the clk_f, clk_h and clk_q domains: every queue, valid bit,
+       credit and count of the engine; memory contents stay but are never
+       read again without a new set-up
+   * - rst_ring_n
+     - 4 clk_ring cycles (40 ns)
+     - clears the ring node and its registers to their reset values
+
+Counting clk_f edges from the first edge S1 that sees rst_n fall, every port
+handshake falls on a clk_q edge between S6 and S9: fc_ready, dsc_in_ready,
+dsc_out_valid, ib_valid and ib_up. A packet that was being sent is cut
+without ib_eop, and a descriptor or frame in transfer is lost. The divided
+clocks run on for 16 clk_f cycles with the domains in reset and stop low
+between S25 and S28. When rst_n rises, counting anew from the first clk_f
+edge that sees it high, fc_clk and dsc_clk restart together at S5, and the
+three domains leave reset on the clk_q edge S25, where ib_up rises. fc_ready and
+dsc_in_ready may rise on the edges of their clocks from then on. The
+sequence, with its cases of a short pulse and of power-up, is in *fcib_tx
+interface*, section Reset.
+
+A reset of the engine alone leaves the ring node as it is, and the node
+copies its configuration into the engine again after the engine leaves
+reset. rst_ring_n alone resets the ring registers and copies their reset
+values into the engine, which keeps running. The neighbours of fcib_tx are
+not reset with it. The FC MAC cluster and the command processor see their
+forwarded clock stop and start, and their handshakes stay low throughout.
+
+In test mode both synchronisers are bypassed and rst_n acts on the next
+clk_f edge.
+
+Link layer: ib_up and credits
+-----------------------------
+
+ib_up is 1 while the egress is out of reset and counting credits. When
+ib_up falls the link layer must discard any partial packet. When it rises
+the credit count of fcib_tx is 0, and the link layer must return credits
+for all the free space of its receive buffer. Credits returned while ib_up
+is 0 are lost.
+
+A credit is 64 bytes of the link layer's receive buffer, and ib_crd_inc
+returns 0 to 15 of them in each clk_f cycle. Each block of two beats costs
+one credit, and a packet may pause only at a block boundary. A credit at
+the pin in cycle *n* can release a block whose first beat is at the pin in
+cycle *n* + 3. A buffer that covers the link layer's own return time plus
+5 clk_f cycles at one beat a cycle therefore keeps the port at full rate.
+The packet format and the credit rules are in *fcib_tx interface*, sections
+InfiniBand packets and Egress and credits.
+
+Descriptor and ring ports
+-------------------------
+
+Both descriptor ports are valid/ready interfaces of 128-bit words at
+dsc_clk. A word transfers on a rising edge at which valid and ready are
+both 1, and valid stays 1 with its data unchanged until then. On dsc_in the
+first word's bits 127:124 give its type, and a SEND or an EXCH_SETUP takes
+further words on the next transfers. dsc_in_ready falls only in reset and
+while the engine's descriptor queue is full. On dsc_out the block sends
+SETUP_DONE, SEND_DONE, FRAME_OUT and ERROR descriptors, and the words of a
+FRAME_OUT leave without another descriptor between them. dsc_out_ready is
+the one input that is not captured by a register at its pin: it loads the
+dsc_out registers directly, within the ``dsc_`` budget. The command
+processor holds 8 SEND credits after reset. Types, fields and error codes
+are in *fcib_tx interface*, sections Descriptors in (dsc_in), Descriptors
+out (dsc_out), Queue pairs and Exchanges.
+
+The register ring passes 32-bit words from ring_in to ring_out with one
+clk_ring cycle of delay. A request is a command word followed by a data
+word on the next cycle, and the node whose hop count is 0 serves it and
+sets done. A write to CONTROL, SLID or PKEY is copied into the engine under
+a handshake, and CONTROL.enable gates fc_ready, which is 0 after reset until
+enable is written. Registers and their reset values are in *fcib_tx
+interface*, section Register ring.
 
 Power
 -----
 
-The static IR drop limit of 3% applies to the block's own grid, from its
-M9 pins. The parent's grid drop adds to it, so the parent's share has to be
-budgeted separately. Macro power is counted as 3.0 mW for each
-fakeram_256x64 and 1.0 mW for each other macro.
+The specification limits the static IR drop to 3% of each rail, and in a
+hierarchy that limit is shared between the levels, since their drops add.
+Sign-off of run r09 measured the block's own grid, fed at its M9 pins, at
+2.65% on VDD and 1.85% on VSS (150 mW of the workload at TT, 0.70 V). The
+parent's grid, from its bumps to the block's M9 pins, is left 0.35%
+(2.4 mV) on VDD and 1.15% (8.0 mV) on VSS. These figures are estimates,
+because the memories' power is counted as 3.0 mW for each fakeram_256x64
+and 1.0 mW for each other memory, as the specification gives it, and not
+from a view of the memory.
+
+Memories
+--------
+
+The block holds 22 memories of the kit: 20 fakeram_256x64 (staging and
+exchange context), one fakeram7_256x34 (message slots) and one
+fakeregfile_64x64 (per-QP words). Their timing views are typical only, and
+the block times them at every corner with a 10% derate on their cell
+delays. The kit has no layout for them, so they are empty cells in the
+GDS, and sign-off's DRC and LVS took them as black boxes with their LEF
+pins. The following figures rest on these views
+and are estimates:
+
+* the slack of every path that starts or ends at a memory, inside the block;
+* the memories' clock lead of 58 to 68 ps over their input flops (run r09);
+* the block's power and the IR drop above.
+
+No port path passes a memory, because every port is registered beside its
+pin, so the models' port timing does not rest on these views.
+
+DRC
+---
+
+Sign-off's DRC runs the kit's deck on 130 of the die's 650 windows with
+each seed. On run r09 the first draw and a second (``--seed 2``) found no
+violation, and 62,923 markers in 15 rules that stock blocks break too were
+not judged. The windows judged on the release layout are stated here at
+release. The windows that no draw took are unjudged.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views from the routed database into
-``build/fcib_tx/views``, with one layout session and one corner for each model.
+``build/fcib_tx/views``, each model in a layout session of its own mode and
+corner. The LEF and the functional models are also committed in ``views/``,
+and sign-off compares them with the rebuilt ones.
 
-=================  =========================================================
-File               Content
-=================  =========================================================
-fcib_tx.gds        routed layout, merged with the cells' and memories' GDS
-fcib_tx.lef        abstract with pins, M8 and M9 supply straps, obstructions
-fcib_tx_SS.lib     functional-mode model at SS, 0.63 V, 100 C
-fcib_tx_FF.lib     functional-mode model at FF, 0.77 V, 0 C
-fcib_tx_TT.lib     functional-mode model at TT, 0.70 V, 25 C
-fcib_tx_SS.spef    routed parasitics, the same in ``_FF`` and ``_TT``
-fcib_tx.v          routed netlist without fill cells, taps or supplies
-fcib_tx.sdc        functional constraints of the block in one file
-=================  =========================================================
+=======================  ====================================================
+File                     Content
+=======================  ====================================================
+fcib_tx.gds              routed layout, merged with the cells' GDS; the
+                         memories are empty cells
+fcib_tx.lef              abstract with pins, M8 and M9 supply straps,
+                         obstructions
+fcib_tx_SS.lib           functional model at SS, 0.63 V, 100 C
+fcib_tx_FF.lib           functional model at FF, 0.77 V, 0 C
+fcib_tx_TT.lib           functional model at TT, 0.70 V, 25 C
+fcib_tx_shift_SS.lib     scan shift model at SS
+fcib_tx_shift_FF.lib     scan shift model at FF
+fcib_tx_SS.spef          routed parasitics, the same in ``_FF`` and ``_TT``
+fcib_tx.v                routed netlist without fill cells, taps or supplies
+fcib_tx.sdc              the block's functional constraints in one file
+fcib_tx_shift.sdc        the block's scan shift constraints in one file
+=======================  ====================================================
 
-The LEF outline is the bounding box of the L, as the kit has no overlap layer
-to shape it, so a placer will not use the notch. The obstructions follow the L:
-M1 to M7 are closed but for a 1 um band inside the outer edges, M8 and M9 only
-at the straps, and the notch is free on all layers up to the ``ib_`` pins.
+Abstract
+~~~~~~~~
 
-Every model arc is related to clk_f or clk_ring. The parent defines fc_clk and
-dsc_clk as clk_f divided by 2 and 4, and gives the ``fc_`` and ``dsc_`` ports,
-which are on clk_h and clk_q inside, N-cycle paths (N = 2 and 4): -setup N -end
-and -hold N-1 -end on inputs, -start on outputs. The arcs include the block's
-clock tree, whose insertion delay is given as ``min_clock_tree_path`` and
-``max_clock_tree_path``, so the parent must propagate its clocks. An output arc
-appears twice, with the early delay in the group that has an sdf_cond. The
-ports' drivers were left out, so arcs start at the pin. test_mode, scan_en and
-the constant ib_bytes[1:0] have none.
+The LEF outline is the bounding box of the L, as the kit has no overlap
+layer to shape it, so a placer will not use the notch. The obstructions
+follow the L. M1 to M7 are closed but for a 1 um band inside the outer
+edges, whose metal, the pins included, stands as obstruction, and M8 and M9
+are closed only at the straps. The notch is free on all layers, and so is
+the strip of up to 0.1 um between it and the ``ib_`` pins, which stand a
+little inside its edges.
 
-``fcib_tx.sdc`` is written at SS and sources nothing. It holds the clocks,
-test_mode and scan_en at 0, the derates, the port budgets with their drivers
-and loads, and the reset and ring exceptions. Ports on clk_f and clk_ring count
-from a register near the mean clock arrival (-reference_pin). It names internal
-pins, so it times the netlist with the SPEF, not the model.
+Timing models
+~~~~~~~~~~~~~
 
-The crossing table of paths among clk_f, clk_h and clk_q is written by
-``make measure`` to ``build/fcib_tx/measure/crossing_table.rst``, and its
-reasons are in ``doc/crossing_paths.csv``.
+Each model holds the block's port timing at one corner, written with one
+corner loaded, since with several the fast model takes the slow clock to
+output. Every arc is related to clk_f or clk_ring. The arcs include the
+block's clock tree and start at the pin, without the drivers of the
+block's SDC. They are written without derates, and the parent's own 5%
+derate applies to them. An output arc appears twice, with the early delay
+in the group that has an sdf_cond. test_mode, scan_en and the constant
+ib_bytes[1:0] have no arcs, and rst_n and rst_ring_n have only a setup arc,
+the block's bound of one period of their clock into the first synchroniser
+stage.
+
+The ``fc_`` and ``dsc_`` ports are on clk_h and clk_q inside, but their arcs
+are related to clk_f. A Liberty arc relates to an input pin. OpenSTA reads
+an arc related to the output fc_clk only with a warning (Warning 1212,
+timing group from output port), and the delay to fc_clk depends on the
+parent's load on that pin, which such an arc cannot carry. The parent
+therefore defines fc_clk and dsc_clk on the block's pins and times these
+ports as 2-cycle and 4-cycle paths against clk_f, with the lines under
+Parent constraints.
+
+The shift models are written from the shift-mode constraints, with
+test_mode and scan_en at 1 and every register clocked from the clk_f pin
+at 100 MHz, so that the forwarded clocks carry clk_f undivided. They hold
+the scan ports' timing, and every other port's in that mode.
+
+Constraints
+~~~~~~~~~~~
+
+``fcib_tx.sdc`` and ``fcib_tx_shift.sdc`` are the block's own constraints of
+each mode, written at SS from the routed database, and they source nothing.
+The functional one holds the clocks with clk_h and clk_q on their bypass
+muxes, test_mode and scan_en at 0, the derates, the port budgets with their
+drivers and loads, and the reset and ring exceptions. The shift one holds
+the clk_f pin at 100 MHz as the only clock, with the forwarded clocks on it
+undivided, test_mode and scan_en at 1, and every port at 0 to 5,000 ps.
+Ports count from a register near the mean clock arrival (-reference_pin),
+so both name inner pins and time the netlist with a SPEF, not the model.
+
+The parent uses them in two ways. To time the block alone as it was signed
+off, it reads ``fcib_tx.v``, the SPEF of a corner and one of the SDCs. To
+time the block flat inside the parent (read_spef -path), it takes the
+block's clock definitions and exceptions from the SDC of the mode, with the
+instance path put before each inner pin, and leaves out the port delays,
+drivers and loads, which its own neighbours replace.
+
+Parent constraints
+------------------
+
+With the models, the parent adds the lines below to its own SDC, after
+its clocks. In them ``tx`` holds the instance path of fcib_tx, and
+``main_clock`` the parent's clock at its clk_f pin. ``make views-check``
+times each model in a parent harness with exactly these lines.
+
+Functional mode:
+
+.. code:: tcl
+   :name: parent-func
+
+   # forwarded clocks
+   create_generated_clock -name fc_clk -source [get_pins $tx/clk_f] -divide_by 2 [get_pins $tx/fc_clk]
+   create_generated_clock -name dsc_clk -source [get_pins $tx/clk_f] -divide_by 4 [get_pins $tx/dsc_clk]
+   set_propagated_clock [get_clocks {fc_clk dsc_clk}]
+   set_clock_uncertainty -setup 55 [get_clocks fc_clk]
+   set_clock_uncertainty -setup 110 [get_clocks dsc_clk]
+   set_clock_uncertainty -hold 8 [get_clocks {fc_clk dsc_clk}]
+
+   # functional mode
+   set_case_analysis 0 [get_pins $tx/test_mode]
+   set_case_analysis 0 [get_pins $tx/scan_en]
+
+   # fc_ ports: clk_h inside, clk_f in the model
+   set fc_inputs [get_pins $tx/fc_* -filter "direction == input"]
+   set_multicycle_path -setup 2 -end -to $fc_inputs
+   set_multicycle_path -hold 1 -end -to $fc_inputs
+   set_clock_uncertainty -setup 55 -from [get_clocks fc_clk] -to $main_clock
+   set_clock_uncertainty -hold 8 -from [get_clocks fc_clk] -to $main_clock
+   set_multicycle_path -setup 2 -start -through [get_pins $tx/fc_ready]
+   set_multicycle_path -hold 1 -start -through [get_pins $tx/fc_ready]
+
+   # dsc_ ports: clk_q inside, clk_f in the model
+   set dsc_inputs [get_pins $tx/dsc_* -filter "direction == input"]
+   set dsc_outputs [get_pins [list $tx/dsc_in_ready $tx/dsc_out_valid $tx/dsc_out_data*]]
+   set_multicycle_path -setup 4 -end -to $dsc_inputs
+   set_multicycle_path -hold 3 -end -to $dsc_inputs
+   set_clock_uncertainty -setup 110 -from [get_clocks dsc_clk] -to $main_clock
+   set_clock_uncertainty -hold 8 -from [get_clocks dsc_clk] -to $main_clock
+   set_multicycle_path -setup 4 -start -through $dsc_outputs
+   set_multicycle_path -hold 3 -start -through $dsc_outputs
+
+Scan shift, with the parent's clk_f at 100 MHz:
+
+.. code:: tcl
+   :name: parent-shift
+
+   # forwarded clocks
+   create_generated_clock -name fc_clk -source [get_pins $tx/clk_f] -divide_by 1 [get_pins $tx/fc_clk]
+   create_generated_clock -name dsc_clk -source [get_pins $tx/clk_f] -divide_by 1 [get_pins $tx/dsc_clk]
+   set_propagated_clock [get_clocks {fc_clk dsc_clk}]
+
+   # shift mode
+   set_case_analysis 1 [get_pins $tx/test_mode]
+   set_case_analysis 1 [get_pins $tx/scan_en]
+
+The multicycle paths count edges of clk_f, which the model relates these
+ports to. An ``fc_`` input launched on an fc_clk edge is captured inside
+on the next fc_clk edge, two clk_f periods later, and held against the
+same edge. A ``dsc_`` port likewise spans four. The inter-clock
+uncertainty restores the setup uncertainty of clk_h and clk_q, which
+capture these inputs inside. The block's neighbours then meet the budgets
+of *fcib_tx interface*, section Timing at the ports. In shift mode every
+port is on clk_f at 100 MHz, 0 to 5,000 ps from the mean clock arrival at
+its port registers, the scan ports included, and needs no exception.
+
+rst_n and rst_ring_n are asynchronous. A parent that drives them from a
+register of another clock declares that path asynchronous, and clk_ring is
+asynchronous to clk_f at the parent as well. The model has no path from
+one port to another.
+
+Checks of the views
+-------------------
+
+``make views-check`` runs three checks on the views of ``make views``, and
+each of them fails on a missing or unread report:
+
+* the SDCs source nothing and name no path of the machine;
+* ``scripts/check_view_lef.py`` compares the LEF's outline and its pins
+  (name, layer, position and direction) with the routed DEF, and checks
+  that no obstruction lies in the notch or between the notch and an
+  ``ib_`` pin;
+* ``scripts/check_view_timing.py`` compares the models at SS and FF with
+  the block's own timing.
+
+The block's side is the block's own SDC of the mode on the routed database
+with the SPEF of the corner, timed in the session that writes the model.
+The model's side is a parent harness that holds the model as one cell and
+each of its pins on a port, with the block's drivers and loads, clocks with
+the block's uncertainty, a 5% derate and the lines above. For each port it
+compares the latest and the earliest arrival that the setup and hold
+checks allow at the pin, or an output's latest and earliest arrival, in ps
+from the launching clock edge. These do not depend on the external delays,
+which count from other references in the two sessions. The forwarded
+clocks' arrival at their pins is compared too. In functional mode the
+``fc_``, ``ib_``, ``dsc_`` and ``ring_`` ports are compared, and in shift
+mode every port but test_mode and scan_en.
+
+The tolerance is 2 ps. Beyond it there is one difference with its reason.
+The ``fc_`` and ``dsc_`` inputs are tighter in the model than in the block,
+by up to 7.0 ps at SS and 4.0 ps at FF on run r09. Inside, the forwarded
+clock and the port registers' clock share the path from the clk_f pin
+through the divider flop, and the block's timing credits the common-path
+pessimism on it. The model relates these ports to the clk_f pin, so the
+parent cannot credit it. The difference is pessimistic, and the check
+accepts it only in that direction and up to 10 ps. Every other figure of
+run r09 agreed within 1.2 ps. The TT model is not compared.
+
+Crossing table
+--------------
+
+``make measure`` writes the table of paths among clk_f, clk_h and clk_q to
+``build/fcib_tx/measure/crossing_table.rst``, named by its run
+(``MEASURE_RUN``). It gives the worst setup and hold slack at SS and FF for
+each launch and capture clock and for each group of endpoints, with the
+reason of each group. The reasons are kept in ``doc/crossing_paths.csv``,
+and a group without one fails the table. The table of each recorded run is
+kept with its record in ``runs/``.
