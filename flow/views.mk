@@ -1,4 +1,4 @@
-.PHONY: views views-check views-timing views-lef views-sdc
+.PHONY: views views-check views-timing views-lef views-sdc views-update signoff-views
 
 VIEWS_DIR ?= $(BUILD)/views
 VIEWS_CHECK_DIR ?= $(BUILD)/views_check
@@ -92,3 +92,19 @@ views-check:
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || status=1; \
 	done; \
 	echo "views-check: $$([ $$status = 0 ] && echo passed || echo FAILED)"; exit $$status
+
+# the committed views, with the run that they come from
+VIEWS_COMMITTED = fcib_tx.lef fcib_tx_SS.lib fcib_tx_FF.lib fcib_tx_TT.lib
+
+views-update: views
+	@if [ -z "$(VIEWS_RUN)" ]; then echo "views-update: name the run, as in VIEWS_RUN=r10"; exit 1; fi
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	sed -i 's/^Views of run: .*/Views of run: $(VIEWS_RUN)./' views/README.rst
+	@grep -q '^Views of run: $(VIEWS_RUN)\.$$' views/README.rst || { echo "views-update: views/README.rst names no run"; exit 1; }
+
+# Sign-off compares the committed views with rebuilt ones, so make signoff
+# writes them after the layout. A failure here leaves sign-off to report it.
+signoff: signoff-views
+
+signoff-views: layout
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views || echo "make signoff: views failed"

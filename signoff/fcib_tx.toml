@@ -99,3 +99,20 @@ from = ["u_ring.u_node.config_hold_pkey"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out has no function in func mode; shift mode clocks every chain from the clk_f pin"
+
+# committed hand-off views, against those that make views writes from the layout
+[[rebuilt]]
+committed = "views/fcib_tx.lef"
+built = "build/fcib_tx/views/fcib_tx.lef"
+
+[[rebuilt]]
+committed = "views/fcib_tx_SS.lib"
+built = "build/fcib_tx/views/fcib_tx_SS.lib"
+
+[[rebuilt]]
+committed = "views/fcib_tx_FF.lib"
+built = "build/fcib_tx/views/fcib_tx_FF.lib"
+
+[[rebuilt]]
+committed = "views/fcib_tx_TT.lib"
+built = "build/fcib_tx/views/fcib_tx_TT.lib"
