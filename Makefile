@@ -123,7 +123,7 @@ include flow/views.mk
 # The whole sign-off of the routed layout, then the project's own checks.
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff/fcib_tx
-OWN_CHECKS = measure equivalence-final scancheck-final xcheck-final
+OWN_CHECKS = measure views-check equivalence-final scancheck-final xcheck-final
 
 signoff: layout
 	@failed=""; \
