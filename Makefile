@@ -111,6 +111,7 @@ clean-flow:
 include tools/checks.mk
 include flow/measure.mk
 include flow/views.mk
+include flow/hold.mk
 
 .PHONY: model check-stitched ci signoff
 

@@ -1,0 +1,30 @@
+# Hold buffers of a routed layout by endpoint class and by stage, and the
+# flow's hold slack of every endpoint against sign-off's. They read the
+# stage databases of BUILD as they are and rebuild no stage.
+
+HOLD_DIR ?= $(BUILD)/hold
+HOLD_THREADS ?= 4
+HOLD_STAGE := 5_2_route
+HOLD_EARLIER := 3_3_repair 4_1_cts 4_2_timing 5_1_grt
+HOLD_SIGNOFF ?= $(SIGNOFF_OUT)/timing
+HOLD_FILES := $(HOLD_DIR)/$(HOLD_STAGE).netlist.tsv $(HOLD_DIR)/$(HOLD_STAGE).hold.tsv
+
+.PHONY: hold-report hold-correlation
+
+# A failed session leaves no output behind, so that no table reads a part.
+$(HOLD_FILES) &: $(BUILD)/$(HOLD_STAGE).odb flow/hold_report.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
+	@mkdir -p $(HOLD_DIR)
+	@rm -f $(HOLD_FILES)
+	@echo "hold: flow/hold_report.tcl on $(BUILD)/$(HOLD_STAGE).odb, log in $(HOLD_DIR)/hold_report.log"
+	@if ! HOLD_DIR=$(HOLD_DIR) HOLD_STAGE=$(HOLD_STAGE) HOLD_THREADS=$(HOLD_THREADS) $(PNR) flow/hold_report.tcl > $(HOLD_DIR)/hold_report.log 2>&1; then \
+	  tail -20 $(HOLD_DIR)/hold_report.log; rm -f $(HOLD_FILES); exit 1; \
+	fi
+
+hold-report: $(HOLD_FILES)
+	python3 scripts/hold_buffers.py --netlist $(HOLD_DIR)/$(HOLD_STAGE).netlist.tsv --slacks $(HOLD_DIR)/$(HOLD_STAGE).hold.tsv \
+	  $(foreach stage,$(HOLD_EARLIER),--stage $(stage)=$(BUILD)/$(stage).def) --final $(HOLD_STAGE) \
+	  --buffers $(HOLD_DIR)/hold_buffers.tsv --table $(HOLD_DIR)/hold_buffers.rst
+
+hold-correlation: hold-report
+	python3 scripts/hold_correlation.py --netlist $(HOLD_DIR)/$(HOLD_STAGE).netlist.tsv --slacks $(HOLD_DIR)/$(HOLD_STAGE).hold.tsv \
+	  --signoff $(HOLD_SIGNOFF) --out $(HOLD_DIR)/hold_correlation.rst

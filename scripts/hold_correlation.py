@@ -1,0 +1,145 @@
+#!/usr/bin/env python3
+"""The flow's hold slack of each endpoint at its last repair against sign-off's, for each mode and corner."""
+
+import argparse
+import collections
+import math
+import os
+
+import hold_buffers
+
+MODES = ("func", "shift")
+CORNERS = ("SS", "TT", "FF")
+
+
+def read_signoff(path):
+    """Hold slack (ps) and startpoint of each endpoint in one of sign-off's sta.tsv files."""
+    slacks = {}
+    worst = None
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"FAIL  cannot read {path} ({error.strerror})")
+    for number, line in enumerate(lines, 1):
+        fields = line.split("\t")
+        if fields[0] == "worst" and len(fields) == 3 and fields[1] == "min":
+            worst = float(fields[2]) * 1000.0
+            continue
+        if fields[0] != "slack" or fields[1] != "min":
+            continue
+        if len(fields) != 7 or fields[2] not in ("hold", "output hold"):
+            raise SystemExit(f"FAIL  {path}:{number} not understood: {line[:120]}")
+        try:
+            slack = float(fields[4]) * 1000.0
+        except ValueError:
+            raise SystemExit(f"FAIL  {path}:{number} has no slack: {line[:120]}")
+        end = hold_buffers.split_pin(fields[5])
+        if end not in slacks or slack < slacks[end][0]:
+            slacks[end] = (slack, hold_buffers.split_pin(fields[6]))
+    if not slacks or worst is None:
+        raise SystemExit(f"FAIL  {path} has no hold slacks or no worst hold line")
+    if abs(min(value[0] for value in slacks.values()) - worst) > 0.001:
+        raise SystemExit(f"FAIL  {path}: the least endpoint slack is not the worst hold line's {worst:.3f} ps")
+    return slacks
+
+
+def percentile(values, share):
+    ordered = sorted(values)
+    return ordered[min(len(ordered) - 1, max(0, math.ceil(share * len(ordered)) - 1))]
+
+
+def table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines.extend(f"     - {cell}" for cell in row[1:])
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True, help="netlist of the routed stage, from flow/hold_report.tcl")
+    parser.add_argument("--slacks", required=True, help="flow hold slacks of the same stage")
+    parser.add_argument("--signoff", required=True, help="sign-off's timing folder, with MODE/CORNER/sta.tsv")
+    parser.add_argument("--below", type=float, default=60.0, help="sign-off hold slack (ps) under which endpoints count")
+    parser.add_argument("--out", required=True, help="reStructuredText written")
+    args = parser.parse_args()
+
+    netlist = hold_buffers.Netlist(args.netlist)
+    flow, _ = hold_buffers.read_slacks(args.slacks, "both")
+    domains = {}
+    failures = []
+    text = []
+    differences = []
+    summary = []
+    by_class = collections.defaultdict(list)
+    ring_rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            signoff = read_signoff(os.path.join(args.signoff, mode, corner, "sta.tsv"))
+            close = {end: value for end, value in signoff.items() if value[0] < args.below}
+            untimed = collections.Counter()
+            values = []
+            for end, (slack, start) in close.items():
+                try:
+                    found = hold_buffers.classify(netlist, start, end, domains)
+                except (hold_buffers.Unclassified, KeyError) as error:
+                    failures.append(f"{mode} {corner} {'/'.join(end)}: {error}")
+                    continue
+                if found == "ring":
+                    ring_rows.append((mode, corner, slack, end, start, flow.get(end, (None,))[0]))
+                    continue
+                if end not in flow:
+                    untimed[found] += 1
+                    continue
+                difference = flow[end][0] - slack
+                values.append(difference)
+                by_class[(mode, corner, found)].append(difference)
+                differences.append((mode, corner, difference, slack, flow[end][0], found, end, start))
+            if not values:
+                failures.append(f"{mode} {corner}: no endpoint under {args.below} ps that the flow times")
+                continue
+            worst = max(values)
+            summary.append([mode, corner, f"{len(values):,}", f"{min(value[0] for value in signoff.values()):+.1f}",
+                            f"{sum(values) / len(values):+.1f}", f"{percentile(values, 0.99):+.1f}", f"{worst:+.1f}",
+                            f"{min(values):+.1f}", ", ".join(f"{name} {count}" for name, count in sorted(untimed.items())) or "none"])
+    if failures:
+        for line in failures[:20]:
+            print("FAIL  " + line)
+        raise SystemExit(f"FAIL  {len(failures)} endpoints or corners not compared")
+
+    text.append(f"Flow hold slack at the route stage less sign-off's, over the endpoints whose sign-off hold slack is under {args.below:g} ps (ps; positive is optimistic)\n")
+    text.append(table(["mode", "corner", "endpoints", "sign-off WNS", "mean", "99th percentile", "most optimistic",
+                       "most pessimistic", "not timed by the flow"], summary))
+    rows = []
+    for (mode, corner, found), values in sorted(by_class.items()):
+        rows.append([mode, corner, found, f"{len(values):,}", f"{sum(values) / len(values):+.1f}",
+                     f"{percentile(values, 0.99):+.1f}", f"{max(values):+.1f}", f"{min(values):+.1f}"])
+    text.append("\nBy class\n")
+    text.append(table(["mode", "corner", "class", "endpoints", "mean", "99th percentile", "most optimistic", "most pessimistic"], rows))
+    rows = []
+    for mode, corner, difference, slack, flow_slack, found, end, start in sorted(differences, key=lambda row: -row[2])[:25]:
+        rows.append([mode, corner, f"{difference:+.1f}", f"{slack:.1f}", f"{flow_slack:.1f}", found,
+                     "/".join(end), "/".join(item for item in start if item != "PIN")])
+    text.append("\nMost optimistic endpoints\n")
+    text.append(table(["mode", "corner", "difference", "sign-off", "flow", "class", "endpoint", "startpoint"], rows))
+    rows = []
+    for mode, corner, slack, end, start, flow_slack in sorted(ring_rows, key=lambda row: row[2])[:25]:
+        rows.append([mode, corner, f"{slack:.1f}", "untimed" if flow_slack is None else f"{flow_slack:.1f}",
+                     "/".join(end), "/".join(item for item in start if item != "PIN")])
+    counts = collections.Counter((row[0], row[1]) for row in ring_rows)
+    text.append(f"\nRing crossings under {args.below:g} ps at sign-off, which the flow does not time for hold "
+                f"({', '.join(f'{mode} {corner} {count}' for (mode, corner), count in sorted(counts.items())) or 'none'})\n")
+    text.append(table(["mode", "corner", "sign-off", "flow", "endpoint", "startpoint"], rows) if rows else "none\n")
+
+    with open(args.out, "w") as out:
+        out.write("\n".join(text))
+    with open(os.path.splitext(args.out)[0] + ".tsv", "w") as out:
+        out.write("mode\tcorner\tdifference_ps\tsignoff_ps\tflow_ps\tclass\tendpoint\tstartpoint\n")
+        for mode, corner, difference, slack, flow_slack, found, end, start in differences:
+            out.write(f"{mode}\t{corner}\t{difference:.2f}\t{slack:.2f}\t{flow_slack:.2f}\t{found}\t{'/'.join(end)}\t{'/'.join(start)}\n")
+    print("\n".join(text))
+
+
+if __name__ == "__main__":
+    main()
