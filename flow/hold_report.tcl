@@ -93,5 +93,28 @@ foreach inst [$block getInsts] {
   incr count
 }
 puts "hold: $count hold buffers feed logic"
+
+# clock arrival at a sample of the registers, in functional mode
+set_case_analysis 0 [get_ports test_mode]
+set pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {![string match {fake*} [get_property [get_cells -of $pin] ref_name]]} {
+    lappend pins $pin
+  }
+}
+set step [expr {max(1, [llength $pins] / 1200)}]
+for {set index 0} {$index < [llength $pins]} {incr index $step} {
+  set pin [lindex $pins $index]
+  foreach corner $corners {
+    with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+    set found [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text]
+    if {[llength $found] != 4} {
+      error "no single clock arrival at [get_full_name $pin] in $corner:\n$text"
+    }
+    lassign $found -> clock early late
+    puts $out [join [list arrival $corner $clock [get_full_name $pin] $early $late] \t]
+  }
+}
+unset_case_analysis [get_ports test_mode]
 close $out
 puts "hold: flow hold slacks of $stage in $hold_dir/$stage.hold.tsv"

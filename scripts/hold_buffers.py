@@ -257,7 +257,7 @@ def read_slacks(path, label="both"):
     for number, line in enumerate(lines, 1):
         fields = line.split("\t")
         try:
-            if fields[0] == "rules":
+            if fields[0] == "rules" or (fields[0] == "arrival" and len(fields) == 6):
                 continue
             if fields[0] == "through" and len(fields) == 5:
                 through[fields[1]].append((float(fields[2]), split_pin(fields[3]), split_pin(fields[4])))

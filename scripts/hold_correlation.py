@@ -43,6 +43,39 @@ def read_signoff(path):
     return slacks
 
 
+def read_arrivals(path):
+    """Midpoint of the early and late clock arrival (ps) at the sampled registers, for each flow corner."""
+    arrivals = collections.defaultdict(dict)
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] != "arrival":
+            continue
+        try:
+            _, corner, clock, pin, early, late = fields
+            arrivals[corner][pin] = (clock, (float(early) + float(late)) / 2.0)
+        except ValueError:
+            raise SystemExit(f"FAIL  {path}:{number} not understood: {line[:120]}")
+    if not arrivals:
+        raise SystemExit(f"FAIL  {path} has no clock arrivals")
+    return arrivals
+
+
+def read_sinks(path):
+    """Clock arrival (ps) of each clock sink in one of sign-off's sta.tsv files."""
+    sinks = {}
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] != "sink":
+            continue
+        try:
+            sinks[(fields[1], fields[2])] = float(fields[3]) * 1000.0
+        except (ValueError, IndexError):
+            raise SystemExit(f"FAIL  {path}:{number} not understood: {line[:120]}")
+    if not sinks:
+        raise SystemExit(f"FAIL  {path} has no clock sinks")
+    return sinks
+
+
 def percentile(values, share):
     ordered = sorted(values)
     return ordered[min(len(ordered) - 1, max(0, math.ceil(share * len(ordered)) - 1))]
@@ -130,7 +163,25 @@ def main():
     counts = collections.Counter((row[0], row[1]) for row in ring_rows)
     text.append(f"\nRing crossings under {args.below:g} ps at sign-off, which the flow does not time for hold "
                 f"({', '.join(f'{mode} {corner} {count}' for (mode, corner), count in sorted(counts.items())) or 'none'})\n")
-    text.append(table(["mode", "corner", "sign-off", "flow", "endpoint", "startpoint"], rows) if rows else "none\n")
+    text.append(table(["mode", "corner", "sign-off", "flow, other paths", "endpoint", "startpoint"], rows) if rows else "none\n")
+
+    # clock arrival in func mode, the flow's slow and fast corner against SS and FF
+    rows = []
+    arrivals = read_arrivals(args.slacks)
+    for flow_corner, corner in (("slow", "SS"), ("fast", "FF")):
+        if flow_corner not in arrivals:
+            raise SystemExit(f"FAIL  {args.slacks} has no clock arrivals at the {flow_corner} corner")
+        sinks = read_sinks(os.path.join(args.signoff, "func", corner, "sta.tsv"))
+        by_clock = collections.defaultdict(list)
+        for pin, (clock, arrival) in arrivals[flow_corner].items():
+            if (clock, pin) not in sinks:
+                raise SystemExit(f"FAIL  sign-off's func {corner} has no sink {pin} of {clock}")
+            by_clock[clock].append(arrival - sinks[(clock, pin)])
+        for clock, values in sorted(by_clock.items()):
+            rows.append([corner, clock, f"{len(values)}", f"{sum(values) / len(values):+.1f}",
+                         f"{min(values):+.1f}", f"{max(values):+.1f}"])
+    text.append("\nClock arrival at sampled registers in func mode, the flow's corner less sign-off's (ps)\n")
+    text.append(table(["corner", "clock", "registers", "mean", "least", "most"], rows))
 
     with open(args.out, "w") as out:
         out.write("\n".join(text))
