@@ -76,6 +76,15 @@ def read_sinks(path):
     return sinks
 
 
+def port_domains(netlist, start, end, domains):
+    """Clocks of the registers at either end of a port path."""
+    found = set()
+    for inst, _ in (start, end):
+        if inst not in ("PIN", "constant") and netlist.kind(inst) == "register":
+            found.add(hold_buffers.clock_domain(netlist, inst, domains))
+    return found
+
+
 def percentile(values, share):
     ordered = sorted(values)
     return ordered[min(len(ordered) - 1, max(0, math.ceil(share * len(ordered)) - 1))]
@@ -116,6 +125,8 @@ def main():
             for end, (slack, start) in close.items():
                 try:
                     found = hold_buffers.classify(netlist, start, end, domains)
+                    if found == "ports" and "clk_ring" in port_domains(netlist, start, end, domains):
+                        found = "ports of clk_ring"
                 except (hold_buffers.Unclassified, KeyError) as error:
                     failures.append(f"{mode} {corner} {'/'.join(end)}: {error}")
                     continue
