@@ -161,6 +161,18 @@ def main():
                      f"{percentile(values, 0.99):+.1f}", f"{max(values):+.1f}", f"{min(values):+.1f}"])
     text.append("\nBy class\n")
     text.append(table(["mode", "corner", "class", "endpoints", "mean", "99th percentile", "most optimistic", "most pessimistic"], rows))
+    # the margin must cover the optimism of endpoints that the repair can leave near it
+    rows = []
+    bands = [(0, 10), (10, 15), (15, 20), (20, 25), (25, 30), (30, 40), (40, 60), (60, None)]
+    for mode in MODES:
+        for low, high in bands:
+            values = [row[2] for row in differences if row[0] == mode and row[1] == "FF" and row[5] != "ports of clk_ring"
+                      and low <= row[4] and (high is None or row[4] < high)]
+            if values:
+                rows.append([mode, f"{low} to {high}" if high else f"{low} and over", f"{len(values):,}",
+                             f"{percentile(values, 0.99):+.1f}", f"{max(values):+.1f}"])
+    text.append("\nAt FF by the flow's own slack, without the ports of clk_ring\n")
+    text.append(table(["mode", "flow slack (ps)", "endpoints", "99th percentile", "most optimistic"], rows))
     rows = []
     for mode, corner, difference, slack, flow_slack, found, end, start in sorted(differences, key=lambda row: -row[2])[:25]:
         rows.append([mode, corner, f"{difference:+.1f}", f"{slack:.1f}", f"{flow_slack:.1f}", found,

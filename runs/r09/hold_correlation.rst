@@ -285,15 +285,68 @@ synchronisers had their delay chains, at 3.5 ps
 the clk_ring reset synchroniser is timed in shift mode only, at 12.6 ps at
 FF in r09.
 
-Hold at FF after the last repair is therefore set by the flow's own figure,
-less at most 7.9 ps on every endpoint that the flow times in the mode that
-sign-off uses, and less 14 ps on the ring's output ports in shift mode. The
-endpoints that the repair leaves nearest its margin are almost all scan
-inputs (4,925 of the 5,054 endpoints of r09 within 5 ps of the margin),
-whose optimism there is at most 3.3 ps.
+The optimism grows with the flow's own slack, so the endpoints that
+differ most are far from the margin. Every endpoint more than 5 ps
+optimistic has 32 ps or more of flow slack. At FF, without the ports of
+clk_ring (ps):
 
-Not compared: r08 (its endpoint slacks were not computed), TT against a
-flow corner (the flow has none), and what the flow's earlier repairs saw.
+.. list-table::
+   :header-rows: 1
+
+   * - flow slack (ps)
+     - endpoints, r07
+     - r07, 99th percentile / most optimistic
+     - endpoints, r09
+     - r09, 99th percentile / most optimistic
+   * - 0 to 10
+     - 15
+     - +0.3 / +0.3
+     - 0
+     -
+   * - 10 to 15
+     - 2,292
+     - +1.3 / +2.6
+     - 0
+     -
+   * - 15 to 20
+     - 7,784
+     - +1.3 / +4.1
+     - 5,058
+     - +1.2 / +3.3
+   * - 20 to 25
+     - 4,291
+     - +1.9 / +4.0
+     - 5,056
+     - +2.0 / +3.8
+   * - 25 to 30
+     - 3,174
+     - +2.6 / +4.7
+     - 6,840
+     - +2.1 / +4.6
+   * - 30 to 40
+     - 7,807
+     - +4.5 / +6.7
+     - 8,435
+     - +3.9 / +5.5
+   * - 40 to 60
+     - 5,914
+     - +5.4 / +7.9
+     - 5,923
+     - +5.6 / +7.0
+   * - 60 and over
+     - 115
+     - +6.9 / +7.0
+     - 103
+     - +6.7 / +6.8
+
+The counts are those of shift mode, func differs by a few endpoints and
+not at all in the figures below 20 ps. The endpoints that the repair leaves
+nearest its margin are almost all scan inputs (4,925 of r09's 5,054 func
+endpoints under 20 ps).
+
+Not compared: r08, whose endpoint slacks were not computed, since r07 and
+r09 bracket it in margin and layout; TT against a flow corner (the flow has
+none); and what the flow's earlier repairs saw.
 The flow's last repair prices 3,822 nets exactly and reads the others
 quickly, where this measurement extracts every net exactly, and both give
 the same least slack.
