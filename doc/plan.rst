@@ -442,26 +442,65 @@ Constraints
 Sign-off times each mode alone: constraints/func.sdc holds test_mode and
 scan_en at 0, and constraints/shift.sdc holds both at 1 and runs the clk_f
 pin at 100 MHz as the only clock. The flow reads constraints/fcib_tx.sdc
-instead, which leaves test_mode and scan_en free, so that hold is repaired on
-functional and shift paths in one session. It sets two switches that the
-sign-off files leave off:
+instead, which leaves test_mode and scan_en free, so that setup and hold are
+repaired on functional and shift paths in one session. It takes clk_h and
+clk_q from the divider flops' clock pins (switch ``divider_as_source``), so
+that their latency follows the divider alone and not the bypass mux as well.
+Sign-off's timer does not finish with a register's clock pin as the source,
+so func.sdc takes the clk_f pin.
 
-.. list-table::
+Two paths have a shift-mode hold check that the flow's session cannot give.
+In shift the ring registers take clk_f through their bypass, so the paths
+between clk_ring and the core clocks, false for hold in the functional
+constraints, become paths within one clock, and rst_n is timed against the
+clk_f pin. A shift stage after the tree stage and another after detailed
+routing therefore read constraints/shift.sdc alone and repair hold under it,
+with the same margin as every other path. The flow's own constraints keep
+rst_n free of a hold check.
+
+Hold margin
+~~~~~~~~~~~
+
+The flow repairs hold on both corners at once and sign-off times one corner
+at a time, so the margin of the flow's last repair must cover the difference
+between the two on the same endpoint. It was measured on r07 (margin 5 ps)
+and r09 (margin 15 ps) over every endpoint whose sign-off hold slack was
+under 60 ps, with the flow's slack taken on the routed database as its last
+repair sees it (``runs/r09/hold_correlation.rst``):
+
+.. list-table:: Flow hold slack less sign-off hold slack, r07 and r09
    :header-rows: 1
 
-   * - switch
-     - effect in the flow
-     - reason
-   * - divider_as_source
-     - clk_h and clk_q take the divider flops' clock pins as source
-     - their latency then follows the divider alone and not the bypass mux
-       as well; sign-off's timer does not finish with a register's clock pin
-       as the source, so func.sdc takes the clk_f pin
-   * - shift_hold
-     - rst_n keeps a hold check against clk_f, from the registers' mean
-       clock arrival
-     - in shift mode rst_n is timed against the clk_f pin, and the flow must
-       repair that hold too
+   * - corner
+     - endpoints below 20 ps of flow slack, most optimistic
+     - all endpoints, most optimistic
+     - margin
+   * - SS
+     - pessimistic by 9.8 ps or more
+     - pessimistic by 9.8 ps or more
+     - 0
+   * - TT
+     - pessimistic by 2.5 ps or more
+     - pessimistic by 2.5 ps or more
+     - 0
+   * - FF
+     - 4.1 ps (r07), 3.3 ps (r09)
+     - 7.9 ps, on memory inputs and clk_q to clk_f crossings
+     - 6 ps
+
+Both modes give the same figures, since both are timed on the same trees,
+but for the ring_out ports in shift mode, which the flow times against
+clk_ring. They are up to 13.8 ps optimistic and kept 29 ps or more at
+sign-off.
+The difference grows with slack: every endpoint more than 5 ps optimistic has
+32 ps of flow slack or more, so it can never end near the margin. The margin
+is the worst optimism below 20 ps of flow slack, 4.1 ps, with 2 ps for the
+change of that figure between the two runs, and it holds for the worse
+corner, FF. The 15 ps of r08 and r09 added 5,232 hold buffers over r07,
+5,019 of them on scan inputs between neighbours of one tree, and sign-off
+hold rose only by the added margin. A parent's clock moves every register
+of the block by the same amount, since the block has one clk_f pin, so it
+asks for no margin here.
 
 The clock tree stage reads run-time copies of the memory views that give
 each memory clock pin an insertion of 90 ps. The tree builder balances a sink
