@@ -147,3 +147,5 @@ scancheck-final: final $(SIM_DIR)/cells.v
 xcheck-final: final $(SIM_DIR)/cells.v
 	$(call check_netlist,6_final,$(SIM_DIR)/final_x.v,)
 	$(call xcheck_run,final,$(SIM_DIR)/final_x.v)
+
+include tools/mutants.mk
