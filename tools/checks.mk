@@ -168,3 +168,5 @@ randomstart: $(SIM_DIR)/cells.v
 	  fi; \
 	done; done; \
 	exit $$failed
+
+include tools/mutants.mk
