@@ -152,6 +152,28 @@ where zero-delay simulation shows no difference, so no bench run can catch
 this mutant. It is listed as a survivor with this cause. A simulation of
 the routed netlist with delays would show it, which sign-off does not run.
 
+A monitor of the transfer rule
+------------------------------
+
+A bench-side monitor was written to check the transfer rule on the clk_f
+registers that the RTL's assertions name (u_pkt's pdsc_valid, pdsc_data,
+pdsc_last and job_ready, u_stg's frame record, swr_ready and stg_room) and
+to check queue_count against the record pushes and pops. Its inputs were
+connected to the design's internal signals from the bench. Sign-off's design
+check refuses a bench that reaches inside the design, and it failed on
+exactly those connections:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 12 s
+           fail bench/inside: 15 places where the bench reaches inside the design: tb/fcib_tx_tb.sv:344 dut.rst_f, ...
+
+The same check passes 14 of 14 without the monitor. The monitor was
+therefore not kept, and it was not run on the real RTL or on a mutant. The
+phases and the registers it needs are not seen at the ports, so a bench
+that keeps to sign-off's rules cannot check the transfer rule directly, and
+mutants 5 and 93 stay survivors.
+
 Sign-off on this branch
 -----------------------
 
@@ -190,3 +212,5 @@ Open
   specification defines no transfer in test mode.
 * A proof of mutant 5 on staging and the engine together, with the
   message-order RAM as logic, was not run.
+* A check of the transfer rule from the bench is refused by sign-off's
+  design check, as described above.
