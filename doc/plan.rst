@@ -661,8 +661,9 @@ synthesis, 68,658 after placement and 80,868 after routing, besides the 22
 macros. The requirements' figure of about 48,000 placed cells was an
 estimate made before the RTL. The widths and pipeline depths of the RTL give
 about 58,500 cells after synthesis, as derived below, and the planned size
-is therefore that of r09: about 60,000 cells after synthesis, 69,000 placed
-and 81,000 routed.
+is therefore about 60,000 cells after synthesis and 69,000 placed. Run r10,
+which repairs hold with the margin derived under Constraints and with the
+kit's delay cells, routes 75,167 cells, against 80,868 in r09.
 
 The kit has no flop with an enable, and the flop that synthesis maps to,
 DFFHQN, has an inverted output only. A register bit therefore costs the flop
@@ -1085,6 +1086,8 @@ registers that they feed, 2,613 hold buffers sit at the u_ing pin
 registers behind the ``fc_`` inputs, 1,360 at u_stg's ingress beat, which
 takes clk_h data into clk_f, and 1,040 at u_pkt's job slot, which takes
 clk_q data. In the routed design they are 15% of the cells.
+r10 holds 6,305 hold buffers in 75,167 cells (8.4%), by class and stage in
+the run record of r10.
 
 Clock gates on the wide enabled registers would save most of their hold
 muxes, and they are area recovery for after the release.

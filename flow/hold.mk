@@ -4,8 +4,8 @@
 
 HOLD_DIR ?= $(BUILD)/hold
 HOLD_THREADS ?= 4
-HOLD_STAGE := 5_2_route
-HOLD_EARLIER := 3_3_repair 4_1_cts 4_2_timing 5_1_grt
+HOLD_STAGE ?= 5_3_shift
+HOLD_EARLIER ?= 3_3_repair 4_1_cts 4_2_timing 4_3_shift 5_1_grt 5_2_route
 HOLD_SIGNOFF ?= $(SIGNOFF_OUT)/timing
 HOLD_FILES := $(HOLD_DIR)/$(HOLD_STAGE).netlist.tsv $(HOLD_DIR)/$(HOLD_STAGE).hold.tsv
 

@@ -111,6 +111,16 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 0
      - 60,301 / 68,658
      - 54.1% routed
+   * - r10
+     - 5aca744
+     - whole sign-off, SIGNOFF PASS; release run
+     - +80 (func SS)
+     - 0
+     - +9.2 (func FF), +8.3 (shift FF)
+     - 0
+     - 0
+     - 60,301 / 68,658 (75,167 routed)
+     - 53.0% routed
 
 Records of the runs that decided something:
 
@@ -121,3 +131,5 @@ Records of the runs that decided something:
    r03_num_qp
    r04_first_route
    r05_first_signoff
+   r10_hold_closure
+   r10_mutants

@@ -14,7 +14,8 @@ The table was made by
 
 .. code-block:: text
 
-   make hold-report BUILD=<r09 build folder> HOLD_DIR=build/r09/hold
+   make hold-report BUILD=<r09 build folder> HOLD_DIR=build/r09/hold \
+     HOLD_STAGE=5_2_route HOLD_EARLIER='3_3_repair 4_1_cts 4_2_timing 5_1_grt'
 
 which runs ``flow/hold_report.tcl`` on ``5_2_route.odb`` with both corners,
 ``constraints/fcib_tx.sdc`` and wires extracted with the kit's rules, then

@@ -20,7 +20,8 @@ recorded). Then
 
 .. code-block:: text
 
-   make hold-correlation BUILD=<build folder> HOLD_DIR=build/<run>/hold HOLD_SIGNOFF=<sign-off folder>/timing
+   make hold-correlation BUILD=<build folder> HOLD_DIR=build/<run>/hold HOLD_SIGNOFF=<sign-off folder>/timing \
+     HOLD_STAGE=5_2_route HOLD_EARLIER='3_3_repair 4_1_cts 4_2_timing 5_1_grt'
 
 takes the flow's slack less sign-off's over the endpoints whose sign-off
 hold slack is under 60 ps. A positive difference means that the flow sees
