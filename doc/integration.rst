@@ -49,9 +49,9 @@ Clocks
 clk_h and clk_q are made by divider flops clocked by clk_f. fc_clk rises
 after every second rising edge of clk_f, and dsc_clk after every fourth,
 always together with fc_clk. The delay from the clk_f pin to each
-forwarded clock pin is an arc of the timing model. On run r09 it is 352 to 401 ps to fc_clk and
-284 to 323 ps to dsc_clk at SS (early to late, with the block's derates),
-and 219 to 248 ps and 172 to 195 ps at FF. Inside, the forwarded clocks are
+forwarded clock pin is an arc of the timing model. On run r10 it is 351 to 400 ps to fc_clk and
+284 to 322 ps to dsc_clk at SS (early to late, with the block's derates),
+and 218 to 248 ps and 172 to 195 ps at FF. Inside, the forwarded clocks are
 tapped from their trees at the depth of the port registers, and fc_clk is
 set 80 ps after the mean clock arrival of its port registers at SS, so that
 the ``fc_`` inputs meet hold without delay cells.
@@ -161,10 +161,10 @@ Power
 
 The specification limits the static IR drop to 3% of each rail, and in a
 hierarchy that limit is shared between the levels, since their drops add.
-Sign-off of run r09 measured the block's own grid, fed at its M9 pins, at
-2.65% on VDD and 1.85% on VSS (150 mW of the workload at TT, 0.70 V). The
-parent's grid, from its bumps to the block's M9 pins, is left 0.35%
-(2.4 mV) on VDD and 1.15% (8.0 mV) on VSS. These figures are estimates,
+Sign-off of run r10 measured the block's own grid, fed at its M9 pins, at
+2.62% on VDD and 1.85% on VSS (149 mW of the workload at TT, 0.70 V). The
+parent's grid, from its bumps to the block's M9 pins, is left 0.38%
+(2.7 mV) on VDD and 1.15% (8.0 mV) on VSS. These figures are estimates,
 because the memories' power is counted as 3.0 mW for each fakeram_256x64
 and 1.0 mW for each other memory, as the specification gives it, and not
 from a view of the memory.
@@ -182,7 +182,7 @@ pins. The following figures rest on these views
 and are estimates:
 
 * the slack of every path that starts or ends at a memory, inside the block;
-* the memories' clock lead of 58 to 68 ps over their input flops (run r09);
+* the memories' clock lead of 58 to 68 ps over their input flops at SS (run r10);
 * the block's power and the IR drop above.
 
 No port path passes a memory, because every port is registered beside its
@@ -384,13 +384,13 @@ mode every port but test_mode and scan_en.
 
 The tolerance is 2 ps. Beyond it there is one difference with its reason.
 The ``fc_`` and ``dsc_`` inputs are tighter in the model than in the block,
-by up to 7.0 ps at SS and 4.0 ps at FF on run r09. Inside, the forwarded
+by up to 7.1 ps at SS and 4.7 ps at FF on run r10. Inside, the forwarded
 clock and the port registers' clock share the path from the clk_f pin
 through the divider flop, and the block's timing credits the common-path
 pessimism on it. The model relates these ports to the clk_f pin, so the
 parent cannot credit it. The difference is pessimistic, and the check
 accepts it only in that direction and up to 10 ps. Every other figure of
-run r09 agreed within 1.2 ps. The TT model is not compared.
+run r10 agreed within 1.6 ps. The TT model is not compared.
 
 Crossing table
 --------------
