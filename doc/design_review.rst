@@ -43,7 +43,7 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
        synchronously and both clocks rise on one clk_f edge.
      - four-state reset simulation (``make xcheck``, ``make xcheck-final``):
        passes; port timing against the forwarded clocks in the whole
-       sign-off (r09): passes
+       sign-off (r10): passes
    * - DR-4
      - After four RDMA WRITEs the SRP response must follow as a SEND with the
        next PSN on the same QP; nothing could send it.
@@ -94,9 +94,9 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - SLVT clock cells from the tree builder's buffer list, M5 clock wires,
        LVT flops, 700 ps logic stages.
      - ``make measure`` on the routed layout at SS and FF with extracted
-       wires (r09): insertion 335, 335 and 336 ps for clk_f, clk_h and clk_q
-       at SS; register skew at most 27 ps and crossing registers within 27
-       ps; SLVT 0.67% of 80,868 cells; passes
+       wires (r10): insertion 335, 335 and 333 ps for clk_f, clk_h and clk_q
+       at SS; register skew at most 29 ps and crossing registers within 29
+       ps; SLVT 0.72% of 75,167 cells; passes
    * - DR-11
      - Scan, hold buffers and tree growth add 9,000 to 15,000 cells after
        synthesis, so NUM_QP chosen from the synthesized count overshoots.
@@ -106,21 +106,23 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
        bound of 32 since r03. r09 holds 60,301 cells after synthesis,
        68,658 placed and 80,868 routed, a growth of 20,567 cells of which
        11,973 are hold buffers. The plan's size, derived by unit and part
-       with the growth by cause, is now that of r09 (closed)
+       with the growth by cause, is now that of r09; r10 routes 75,167
+       cells with 6,305 hold buffers (closed)
    * - DR-12
      - Scan flops and routing growth put the first outline at 57 to 60%.
      - medium
      - Outline of 245 by 240 um, corrected on the first routed trial.
      - utilisation script on the routed design: 57.1% at 245 by 240 um
-       (r05), 54.1% at 253 by 248 um (r09); passes
+       (r05), 54.1% at 253 by 248 um (r09), 53.0% (r10); passes
    * - DR-13
      - With scan_en tied to 1 in the shift SDC, no edge passes the clock
        gates, so shift hold behind them is never repaired.
      - medium
      - The flow's SDC leaves scan_en and test_mode free; sign-off's modes set
        them.
-     - sign-off shift-mode hold on the routed layout (r09): +26.9, +16.9
-       and +9.6 ps at SS, TT and FF; passes
+     - sign-off shift-mode hold on the routed layout (r10): +20.5, +12.1
+       and +8.3 ps at SS, TT and FF, with shift hold now repaired by the
+       flow's shift stages; passes
 
 .. list-table:: Second reading
    :header-rows: 1
@@ -152,7 +154,8 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - high
      - Reset assertion is synchronised too; handshakes fall in their port
        registers on their own clock edge.
-     - resets: passes; sign-off timing of every output from a clock (r09)
+     - resets, reset_timing: passes; sign-off timing of every output from a
+       clock (r10)
    * - R2-4
      - Messages after a pending QP set-up were sent to the old destination,
        and under steady traffic the set-up never took effect.
