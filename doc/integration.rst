@@ -192,10 +192,10 @@ DRC
 ---
 
 Sign-off's DRC runs the kit's deck on 130 of the die's 650 windows with
-each seed. On run r09 the first draw and a second (``--seed 2``) found no
-violation, and 62,923 markers in 15 rules that stock blocks break too were
-not judged. The windows judged on the release layout are stated here at
-release. The windows that no draw took are unjudged.
+each seed. On the release layout (run r10) three draws found no violation
+and took 235 windows together, 36% of the die. Up to 64,740 markers in
+rules that stock blocks break too were not judged. The other 415 windows
+are unjudged, and the parent's own DRC of the merged GDS must cover them.
 
 Hand-off views
 --------------

@@ -204,6 +204,13 @@ flow estimates the tree's wires on M5 before routing, and the global routes
 move the clock arrivals enough to open that many endpoints under the margin.
 That is left for after the release.
 
+The release run, ``signoff run signoff/fcib_tx.toml --release`` on commit
+13a55dd of the same clone (``runs/signoff.csv`` of the run above added),
+ended in SIGNOFF PASS with 30 checks passed and record 18 of 18
+(``runs/r10/release.txt``). Two more DRC draws (``--seed 3`` and ``4``)
+found no violation, and the three draws took 235 of the 650 windows
+(``runs/r10/drc_draws.rst``).
+
 Own checks of r10, run from the same clone: ``make measure`` passed every
 limit, ``make views-check`` passed 92 groups within 2 ps or explained, and
 the equivalence, scan shift and four-state checks of the routed netlist are

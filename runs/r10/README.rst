@@ -14,6 +14,9 @@ made relative.
      - written by
    * - ``signoff.txt``
      - ``signoff run signoff/fcib_tx.toml --record``, the console summary
+   * - ``release.txt``
+     - ``signoff run signoff/fcib_tx.toml --release`` on commit 13a55dd,
+       the console summary
    * - ``measure.txt``
      - ``make measure`` (``scripts/clock_tree_check.py``,
        ``scripts/crossing_table.py``, ``scripts/utilisation.py``,
