@@ -4,7 +4,7 @@
     "rtl/fcib_pkg.sv",
     "rtl/fcib_sync.sv",
     "rtl/fcib_ckmux.sv",
-    "rtl/fcib_icg.sv",
+    "rtl/fcib_cg.sv",
     "rtl/fcib_sram_256x64.sv",
     "rtl/fcib_sram_256x34.sv",
     "rtl/fcib_rf_64x64.sv",

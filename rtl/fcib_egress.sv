@@ -1,5 +1,6 @@
 module fcib_egress (
   input  logic clk_f,
+  input  logic scan_en,
   input  logic rst_f,
 
   input  logic pb_valid,

@@ -2,6 +2,7 @@ module fcib_ingress
   import fcib_pkg::*;
 (
   input  logic         clk_h,
+  input  logic         scan_en,
   input  logic         rst_h,
   input  logic         hq_phase,
   input  logic         cfg_enable,

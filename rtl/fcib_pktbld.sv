@@ -2,6 +2,7 @@ module fcib_pktbld
   import fcib_pkg::*;
 (
   input  logic clk_f,
+  input  logic scan_en,
   input  logic rst_f,
   input  logic [1:0] q_phase,
   input  logic [15:0] cfg_slid,

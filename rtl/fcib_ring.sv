@@ -1,5 +1,6 @@
 module fcib_ring (
   input  logic        clk_ring,
+  input  logic        scan_en,
   input  logic        rst_ring_n,
   input  logic        test_mode,
   input  logic        clk_q,

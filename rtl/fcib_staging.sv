@@ -2,6 +2,7 @@ module fcib_staging
   import fcib_pkg::*;
 (
   input  logic         clk_f,
+  input  logic         scan_en,
   input  logic         rst_f,
   input  logic         h_phase,
   input  logic [1:0]   q_phase,

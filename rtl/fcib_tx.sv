@@ -170,6 +170,7 @@ module fcib_tx #(
   );
 
   fcib_ingress u_ing (
+    .scan_en       (scan_en),
     .clk_h        (clk_h),
     .rst_h        (rst_h),
     .hq_phase     (hq_phase),
@@ -211,6 +212,7 @@ module fcib_tx #(
   );
 
   fcib_staging u_stg (
+    .scan_en       (scan_en),
     .clk_f      (clk_f),
     .rst_f      (rst_f),
     .h_phase    (h_phase),
@@ -246,6 +248,7 @@ module fcib_tx #(
   fcib_xqe #(
     .NUM_QP (NUM_QP)
   ) u_xqe (
+    .scan_en       (scan_en),
     .clk_q         (clk_q),
     .rst_q         (rst_q),
     .hdr_valid     (hdr_valid),
@@ -305,6 +308,7 @@ module fcib_tx #(
   );
 
   fcib_pktbld u_pkt (
+    .scan_en       (scan_en),
     .clk_f       (clk_f),
     .rst_f       (rst_f),
     .q_phase     (q_phase),
@@ -348,6 +352,7 @@ module fcib_tx #(
   );
 
   fcib_egress u_egr (
+    .scan_en       (scan_en),
     .clk_f         (clk_f),
     .rst_f         (rst_f),
     .pb_valid      (pb_valid),
@@ -367,6 +372,7 @@ module fcib_tx #(
   );
 
   fcib_ring u_ring (
+    .scan_en       (scan_en),
     .clk_ring       (clk_ring_tree),
     .rst_ring_n     (rst_ring_n),
     .test_mode      (test_mode),

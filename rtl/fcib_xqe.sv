@@ -4,6 +4,7 @@ module fcib_xqe
   parameter int NUM_QP = 64
 ) (
   input  logic         clk_q,
+  input  logic         scan_en,
   input  logic         rst_q,
 
   input  logic         hdr_valid,
