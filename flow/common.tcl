@@ -16,7 +16,12 @@ proc read_libraries {} {
     foreach use {logic clock port_driver} {
       set flavour [flavour_tag [set ::${use}_flavour]]
       foreach group [set ::${use}_lib_groups] {
-        lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_*.lib*]] 0]
+        set file [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_*.lib*]] 0]
+        # the clock tree stage reads run-time copies of the clock gates' views
+        if {$use eq "clock" && $group eq "SEQ" && [info exists ::clock_lib_dir]} {
+          set file $::clock_lib_dir/[file tail $file]
+        }
+        lappend files $file
       }
     }
     # the clock tree stage reads run-time copies of the memory views
@@ -105,6 +110,17 @@ proc open_stage {stage {sdc ""}} {
   source $platform_dir/setRC.tcl
   # clock wires are estimated on M5, where the tree is routed
   set_wire_rc -clock -layer M5
+}
+
+# The shift constraints hold scan_en at 1, and a clock gate whose SE pin is
+# held at 1 passes no clock edge in the timer, which would leave every gated
+# flop untimed in shift. The port is freed again and the scan flops' own
+# SE pins are held instead, so the gates pass the clock as in silicon.
+proc time_gated_shift {} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_enables [get_pins -of [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
+  set_case_analysis 1 $scan_enables
+  puts "shift: scan_en freed at the clock gates, held at [llength $scan_enables] scan flops"
 }
 
 # The router's markers, counted afresh, and opens or loops in the wiring.

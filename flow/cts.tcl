@@ -28,6 +28,46 @@ foreach master $macro_masters {
   close $copy
 }
 
+# clock gates with an insertion delay
+# A gate's clock pin is a sink of the tree, and its flops hang behind it.
+# Run-time copies of the clock cells' views give each gate's clock pin the
+# delay from it to its flops, so that the tree clocks the gate that much
+# ahead of the other leaves' flops and the gated flops come out level with
+# them: the gate stands in for a leaf buffer.
+set clock_lib_dir $build_dir/lib
+foreach corner $corners {
+  set kit_corner [set corner_$corner]
+  set file [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_[flavour_tag $clock_flavour]_${kit_corner}_nldm_*.lib*]] 0]
+  set source [open $file]
+  set text [read $source]
+  close $source
+  set insertion [dict get $clock_gate_insertion $kit_corner]
+  set parts [split [string map [list "\n  cell (" "\x01"] $text] "\x01"]
+  set count 0
+  for {set index 1} {$index < [llength $parts]} {incr index} {
+    set part [lindex $parts $index]
+    if {[regexp {^(ICG\w+)\)} $part -> cell] && [dict exists $insertion $cell]} {
+      set delay [dict get $insertion $cell]
+      set paths ""
+      foreach type {max_clock_tree_path min_clock_tree_path} {
+        append paths "\n      timing() {\n        timing_type : $type ;\n        timing_sense : positive_unate ;\n"
+        append paths "        cell_rise(scalar) { values (\"$delay\") ; }\n        cell_fall(scalar) { values (\"$delay\") ; }\n      }"
+      }
+      if {![regsub {(pin \(CLK\) \{)} $part "\\1$paths" part]} {
+        error "no clock pin in the view of $cell"
+      }
+      lset parts $index $part
+      incr count
+    }
+  }
+  if {$count != [dict size $insertion]} {
+    error "$count of [dict size $insertion] clock gates found in [file tail $file]"
+  }
+  set copy [open $clock_lib_dir/[file tail $file] w]
+  puts -nonewline $copy [join $parts "\n  cell ("]
+  close $copy
+}
+
 open_stage 3_4_detail
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_routing_layer_min-$routing_layer_max

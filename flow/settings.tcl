@@ -29,7 +29,7 @@ set corner_fast FF
 # flavour is used for logic. The SLVT clock cells are those that the RTL
 # names, and RVT is read only for the ports' driving cell.
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_SL *_ASAP7_75t_R}
-set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHL* *_ASAP7_75t_SL *_ASAP7_75t_R}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* *_ASAP7_75t_SL *_ASAP7_75t_R}
 
 # floorplan
 set die_width 253.0
@@ -77,6 +77,20 @@ set scan_skip {
   *u_rst*_sync.* {*_sync.stage\[0\]*}
   u_clkrst.h_n$* u_clkrst.q_n$* u_clkrst.resetting$* u_clkrst.stopped$* u_clkrst.waking$*
   u_clkrst.hold_line* u_clkrst.wake_line* u_clkrst.rst_?$*
+}
+
+# clock gates
+# A gate drives up to the flop count given here at each size, which keeps
+# its output slew near 45 ps at the slow corner with about 0.75 fF of pin
+# and wire a flop (derived in the plan, Clock gates). Only the RTL's gates
+# are ICGs: synthesis never maps logic to them.
+set clock_gate_sizes {5 ICGx1_ASAP7_75t_SL 10 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL 21 ICGx4_ASAP7_75t_SL 1000 ICGx5_ASAP7_75t_SL}
+
+# Delay from a gate's clock pin to its flops (ps), by size and corner, which
+# the tree builder takes as the gate's insertion delay.
+set clock_gate_insertion {
+  SS {ICGx1_ASAP7_75t_SL 45 ICGx2_ASAP7_75t_SL 45 ICGx3_ASAP7_75t_SL 45 ICGx4_ASAP7_75t_SL 45 ICGx5_ASAP7_75t_SL 45}
+  FF {ICGx1_ASAP7_75t_SL 28 ICGx2_ASAP7_75t_SL 28 ICGx3_ASAP7_75t_SL 28 ICGx4_ASAP7_75t_SL 28 ICGx5_ASAP7_75t_SL 28}
 }
 
 # placement

@@ -8,6 +8,7 @@ source flow/common.tcl
 # every other path. Setup in shift has the 100 MHz period and is not at risk.
 set clock_tree_built 1
 open_stage 4_2_timing constraints/shift.sdc
+time_gated_shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min

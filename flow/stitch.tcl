@@ -4,6 +4,73 @@ open_stage 3_1_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# clock gate slices by location
+# The slices of one gate share its clock, enable and scan enable, so any
+# flop of the group may hang on any of them. The group's flops are cut into
+# compact clusters by recursive bisection, one cluster a slice, and each
+# slice's gate moves to the middle of its cluster, where it stands in for
+# the cluster's leaf buffer.
+proc bisect {flops count} {
+  if {$count == 1} {
+    return [list $flops]
+  }
+  set xs [lmap flop $flops {lindex $flop 0}]
+  set ys [lmap flop $flops {lindex $flop 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $flops]
+  set first [expr {$count / 2}]
+  set cut [expr {round(double([llength $sorted]) * $first / $count)}]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+    [bisect [lrange $sorted $cut end] [expr {$count - $first}]]]
+}
+
+set groups {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {![regexp {^(.*)\.g_slice} [$inst getName] -> group]} {
+      error "clock gate [$inst getName] is not a slice of a gate group"
+    }
+    dict lappend groups $group $inst
+  }
+}
+set moved 0
+dict for {group gates} $groups {
+  set flops {}
+  foreach gate $gates {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {![string match SDF* [[$load getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+        error "clock gate [$gate getName] drives [$load getName], which is no scan flop"
+      }
+      lassign [$load getLocation] x y
+      lappend flops [list $x $y $iterm]
+    }
+  }
+  set clusters [bisect $flops [llength $gates]]
+  foreach gate $gates cluster $clusters {
+    set net [[$gate findITerm GCLK] getNet]
+    set x 0
+    set y 0
+    foreach flop $cluster {
+      lassign $flop fx fy iterm
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+        incr moved
+      }
+      incr x $fx
+      incr y $fy
+    }
+    set count [llength $cluster]
+    $gate setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $gate setPlacementStatus PLACED
+  }
+}
+puts "stitch: [dict size $groups] gate groups, [llength [concat {*}[dict values $groups]]] gates, $moved flops moved to another slice"
+
 # The clock tree of a flop is named by the cell or port at its root: the
 # clock pin is followed back through buffers, inverters and clock gates.
 proc clock_root {inst} {
@@ -30,23 +97,48 @@ proc location {inst} {
 }
 
 # scan flops by tree, each tree in bands of rows, snaking east and west
+# Flops behind one gate follow each other, and the gate takes the place
+# of its middle in the snake, so that neighbours on a chain share a gate.
 set band_height [ord::microns_to_dbu $scan_band_height]
+proc snake {x y} {
+  global band_height
+  set band [expr {$y / $band_height}]
+  return [list $band [expr {$band % 2 ? -$x : $x}]]
+}
+
 set trees {}
+set gated {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    set band [expr {$y / $band_height}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    dict lappend trees [clock_root $inst] [list $band $along $inst]
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend gated [[$driver getInst] getName] [list {*}[snake $x $y] $inst]
+    } else {
+      dict lappend trees [clock_root $inst] [list {*}[snake $x $y] [list $inst]]
+    }
   }
+}
+dict for {gate flops} $gated {
+  set inst [$block findInst $gate]
+  lassign [$inst getLocation] x y
+  set members {}
+  foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $flops]] {
+    lappend members [lindex $flop 2]
+  }
+  dict lappend trees [clock_root [lindex $members 0]] [list {*}[snake $x $y] $members]
 }
 set order {}
 foreach root [lsort [dict keys $trees]] {
-  set flops [lsort -integer -index 1 [dict get $trees $root]]
-  foreach flop [lsort -integer -index 0 $flops] {
-    lappend order [list $root [lindex $flop 2]]
+  set items [lsort -integer -index 0 [lsort -integer -index 1 [dict get $trees $root]]]
+  set count 0
+  foreach item $items {
+    foreach inst [lindex $item 2] {
+      lappend order [list $root $inst]
+      incr count
+    }
   }
-  puts "stitch: tree $root has [llength $flops] scan flops"
+  puts "stitch: tree $root has $count scan flops in [llength $items] places"
 }
 
 # Chains take equal shares of that order. Where a chain passes from one
