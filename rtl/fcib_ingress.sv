@@ -212,14 +212,16 @@ module fcib_ingress
     end
   end
 
-  always_ff @(posedge clk_h) begin
-    if (active) begin
-      beat_count <= (beat_index == 6'(BEAT_LIMIT)) ? beat_index : beat_index + 6'd1;
-      frame_strip <= strip_now;
-      frame_unsupported <= unsupported_now;
-      frame_forward <= forward_now & ~bad_now;
-      frame_oversize <= oversize_any;
-    end
+  // frame registers
+  logic [0:0] gclk_frame;
+  fcib_cg #(.SLICES(1)) u_cg_frame (.clk(clk_h), .en(active), .se(scan_en), .gclk(gclk_frame));
+
+  always_ff @(posedge gclk_frame[0]) begin
+    beat_count <= (beat_index == 6'(BEAT_LIMIT)) ? beat_index : beat_index + 6'd1;
+    frame_strip <= strip_now;
+    frame_unsupported <= unsupported_now;
+    frame_forward <= forward_now & ~bad_now;
+    frame_oversize <= oversize_any;
   end
 
   // beats to staging
@@ -287,27 +289,68 @@ module fcib_ingress
   logic [31:0] record_xfer_len [RECORDS];
   logic [11:0] record_bytes [RECORDS];
 
-  always_ff @(posedge clk_h) begin
-    if (first) begin
-      record_kind[record_tail] <= kind_now;
-      record_port[record_tail] <= pin_port;
-      record_r_ctl[record_tail] <= r_ctl;
-      record_type[record_tail] <= fc_type;
-      record_f_ctl[record_tail] <= {pin_data[79:72], pin_data[87:80], pin_data[95:88]};
-      record_seq_id[record_tail] <= pin_data[103:96];
-      record_seq_cnt[record_tail] <= {pin_data[119:112], pin_data[127:120]};
-      record_ox_id[record_tail] <= {pin_data[135:128], pin_data[143:136]};
-      record_rx_id[record_tail] <= {pin_data[151:144], pin_data[159:152]};
-      record_param[record_tail] <= {pin_data[167:160], pin_data[175:168], pin_data[183:176], pin_data[191:184]};
+  logic xfer_now;
+
+  assign xfer_now = first | (active & (beat_index == {4'd0, strip_now[7:6]}));
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_record
+    logic       header_load;
+    logic       xfer_load;
+    logic       result_load;
+    logic [4:0] gclk_record_header;
+    logic [1:0] gclk_record_xfer;
+    logic [0:0] gclk_record_result;
+
+    assign header_load = first & (record_tail == 2'(r));
+    assign xfer_load = xfer_now & (record_tail == 2'(r));
+    assign result_load = last & (record_tail == 2'(r));
+
+    // header fields
+    fcib_cg #(.SLICES(5)) u_cg_record_header (.clk(clk_h), .en(header_load), .se(scan_en), .gclk(gclk_record_header));
+
+    always_ff @(posedge gclk_record_header[0]) begin
+      record_kind[r] <= kind_now;
+      record_port[r] <= pin_port;
+      record_r_ctl[r] <= r_ctl;
+      record_type[r] <= fc_type;
     end
-    if (first || (active && beat_index == {4'd0, strip_now[7:6]})) begin
-      record_xfer_ro[record_tail] <= {head_bytes[7:0], head_bytes[15:8], head_bytes[23:16], head_bytes[31:24]};
-      record_xfer_len[record_tail] <= {head_bytes[39:32], head_bytes[47:40], head_bytes[55:48], head_bytes[63:56]};
+
+    always_ff @(posedge gclk_record_header[1]) begin
+      record_f_ctl[r] <= {pin_data[79:72], pin_data[87:80], pin_data[95:88]};
     end
-    if (last) begin
-      record_err[record_tail] <= error_now;
-      record_stored[record_tail] <= send_beat;
-      record_bytes[record_tail] <= payload_now;
+
+    always_ff @(posedge gclk_record_header[2]) begin
+      record_seq_id[r] <= pin_data[103:96];
+      record_seq_cnt[r] <= {pin_data[119:112], pin_data[127:120]};
+    end
+
+    always_ff @(posedge gclk_record_header[3]) begin
+      record_ox_id[r] <= {pin_data[135:128], pin_data[143:136]};
+      record_rx_id[r] <= {pin_data[151:144], pin_data[159:152]};
+    end
+
+    always_ff @(posedge gclk_record_header[4]) begin
+      record_param[r] <= {pin_data[167:160], pin_data[175:168], pin_data[183:176], pin_data[191:184]};
+    end
+
+    // payload bytes 0 to 7
+    fcib_cg #(.SLICES(2)) u_cg_record_xfer (.clk(clk_h), .en(xfer_load), .se(scan_en), .gclk(gclk_record_xfer));
+
+    always_ff @(posedge gclk_record_xfer[0]) begin
+      record_xfer_ro[r] <= {head_bytes[7:0], head_bytes[15:8], head_bytes[23:16], head_bytes[31:24]};
+    end
+
+    always_ff @(posedge gclk_record_xfer[1]) begin
+      record_xfer_len[r] <= {head_bytes[39:32], head_bytes[47:40], head_bytes[55:48], head_bytes[63:56]};
+    end
+
+    // frame result
+    fcib_cg #(.SLICES(1)) u_cg_record_result (.clk(clk_h), .en(result_load), .se(scan_en), .gclk(gclk_record_result));
+
+    always_ff @(posedge gclk_record_result[0]) begin
+      record_err[r] <= error_now;
+      record_stored[r] <= send_beat;
+      record_bytes[r] <= payload_now;
     end
   end
 
