@@ -65,18 +65,22 @@ module fcib_staging
   logic          beat_abort;
   logic [511:64] previous_data;
 
-  always_ff @(posedge clk_f) begin
-    if (h_phase) begin
-      beat_data <= ing_data;
-      beat_sof <= ing_sof;
-      beat_eof <= ing_eof;
-      beat_bytes <= ing_bytes;
-      beat_strip <= ing_strip;
-      beat_abort <= ing_abort;
+  logic [16:0] gclk_beat;
+
+  fcib_cg #(.SLICES(17)) u_cg_beat (.clk(clk_f), .en(h_phase), .se(scan_en), .gclk(gclk_beat));
+
+  for (genvar s = 0; s < 16; s++) begin : g_beat_data
+    always_ff @(posedge gclk_beat[s]) begin
+      beat_data[32*s +: 32] <= ing_data[32*s +: 32];
     end
-    if (beat_valid) begin
-      previous_data <= beat_data[511:64];
-    end
+  end
+
+  always_ff @(posedge gclk_beat[16]) begin
+    beat_sof <= ing_sof;
+    beat_eof <= ing_eof;
+    beat_bytes <= ing_bytes;
+    beat_strip <= ing_strip;
+    beat_abort <= ing_abort;
   end
 
   always_ff @(posedge clk_f) begin
@@ -142,11 +146,23 @@ module fcib_staging
   assign emit_row = {need_page ? new_page : page_current, word_count[1]};
   assign emit_pair = word_count[0];
 
-  always_ff @(posedge clk_f) begin
-    if (beat_valid) begin
-      frame_strip <= strip_now;
-      beat_index <= index_now;
+  // previous beat and frame position, loaded with every beat
+  logic [14:0] gclk_previous;
+
+  fcib_cg #(.SLICES(15)) u_cg_previous (.clk(clk_f), .en(beat_valid), .se(scan_en), .gclk(gclk_previous));
+
+  for (genvar s = 0; s < 14; s++) begin : g_previous_data
+    always_ff @(posedge gclk_previous[s]) begin
+      previous_data[64 + 32*s +: 32] <= beat_data[64 + 32*s +: 32];
     end
+  end
+
+  always_ff @(posedge gclk_previous[14]) begin
+    frame_strip <= strip_now;
+    beat_index <= index_now;
+  end
+
+  always_ff @(posedge clk_f) begin
     if (beat_valid && beat_sof) begin
       word_count <= 6'd0;
       pages_taken <= 4'd0;
@@ -198,6 +214,7 @@ module fcib_staging
 
   fcib_stg_pages u_pages (
     .clk_f      (clk_f),
+    .scan_en    (scan_en),
     .rst_f      (rst_f),
     .allocate   (need_page),
     .new_page   (new_page),
@@ -233,19 +250,26 @@ module fcib_staging
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (finish) begin
-      record_page <= (need_page && word_count == 6'd0) ? new_page : page_head;
-      record_bytes <= {beat_index, 6'd0} + {5'd0, beat_bytes} - {4'd0, frame_strip};
-    end
+  logic [0:0] gclk_record;
+
+  fcib_cg #(.SLICES(1)) u_cg_record (.clk(clk_f), .en(finish), .se(scan_en), .gclk(gclk_record));
+
+  always_ff @(posedge gclk_record[0]) begin
+    record_page <= (need_page && word_count == 6'd0) ? new_page : page_head;
+    record_bytes <= {beat_index, 6'd0} + {5'd0, beat_bytes} - {4'd0, frame_strip};
   end
 
   assign queue_pop = q_change & (~frec_valid | frec_taken) & (queue_count != 4'd0);
 
-  always_ff @(posedge clk_f) begin
-    if (record_push) begin
-      queue_page[queue_tail] <= record_page;
-      queue_bytes[queue_tail] <= record_bytes;
+  // record queue, one gate an entry
+  for (genvar i = 0; i < RECORD_DEPTH; i++) begin : g_queue
+    logic [0:0] gclk_queue;
+
+    fcib_cg #(.SLICES(1)) u_cg_queue (.clk(clk_f), .en(record_push && queue_tail == 3'(i)), .se(scan_en), .gclk(gclk_queue));
+
+    always_ff @(posedge gclk_queue[0]) begin
+      queue_page[i] <= record_page;
+      queue_bytes[i] <= record_bytes;
     end
   end
 
@@ -278,11 +302,13 @@ module fcib_staging
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (queue_pop) begin
-      frec_page <= queue_page[queue_head];
-      frec_bytes <= queue_bytes[queue_head];
-    end
+  logic [0:0] gclk_frec;
+
+  fcib_cg #(.SLICES(1)) u_cg_frec (.clk(clk_f), .en(queue_pop), .se(scan_en), .gclk(gclk_frec));
+
+  always_ff @(posedge gclk_frec[0]) begin
+    frec_page <= queue_page[queue_head];
+    frec_bytes <= queue_bytes[queue_head];
   end
 
   frame_record_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || {frec_valid, frec_page, frec_bytes} === $past({frec_valid, frec_page, frec_bytes}));
@@ -390,6 +416,7 @@ module fcib_staging
 
   fcib_stg_reader u_reader (
     .clk_f        (clk_f),
+    .scan_en      (scan_en),
     .rst_f        (rst_f),
     .read_pair    (~write_pair),
     .push_busy    (splice),
@@ -441,13 +468,22 @@ module fcib_staging
       always_ff @(posedge clk_f) begin
         ram_we <= write_pair == PAIR[0];
         ram_addr <= (write_pair == PAIR[0]) ? write_row : read_row;
-        if (load_word[PAIR]) begin
-          ram_wdata <= word[256 * HALF + 64 * c +: 64];
-        end else if (load_send[PAIR]) begin
-          ram_wdata <= send_data[64 * c +: 64];
+      end
+
+      // write data and read capture
+      logic [1:0] gclk_ram_wdata;
+      logic [1:0] gclk_ram_read;
+
+      fcib_cg #(.SLICES(2)) u_cg_ram_wdata (.clk(clk_f), .en(load_word[PAIR] | load_send[PAIR]), .se(scan_en), .gclk(gclk_ram_wdata));
+      fcib_cg #(.SLICES(2)) u_cg_ram_read (.clk(clk_f), .en(capture_load[PAIR]), .se(scan_en), .gclk(gclk_ram_read));
+
+      for (genvar s = 0; s < 2; s++) begin : g_half
+        always_ff @(posedge gclk_ram_wdata[s]) begin
+          ram_wdata[32*s +: 32] <= load_word[PAIR] ? word[256 * HALF + 64 * c + 32*s +: 32] : send_data[64 * c + 32*s +: 32];
         end
-        if (capture_load[PAIR]) begin
-          ram_read <= ram_rdata;
+
+        always_ff @(posedge gclk_ram_read[s]) begin
+          ram_read[32*s +: 32] <= ram_rdata[32*s +: 32];
         end
       end
 

@@ -2,6 +2,7 @@ module fcib_stg_pages
   import fcib_pkg::*;
 (
   input  logic       clk_f,
+  input  logic       scan_en,
   input  logic       rst_f,
 
   input  logic       allocate,
@@ -43,17 +44,25 @@ module fcib_stg_pages
   assign list_kept = list_count - {6'd0, list_take};
   assign pushed = push ? {3'd0, push_count} : 7'd0;
 
-  always_ff @(posedge clk_f) begin
+  logic [0:0] gclk_fresh;
+
+  fcib_cg #(.SLICES(1)) u_cg_fresh (.clk(clk_f), .en(rst_f | (allocate & fresh_left)), .se(scan_en), .gclk(gclk_fresh));
+
+  always_ff @(posedge gclk_fresh[0]) begin
     if (rst_f) begin
       fresh <= 7'd0;
       fresh_left <= 1'b1;
+    end else begin
+      fresh <= fresh + 7'd1;
+      fresh_left <= fresh != 7'(INGRESS_PAGES - 1);
+    end
+  end
+
+  always_ff @(posedge clk_f) begin
+    if (rst_f) begin
       list_count <= 7'd0;
       free_count <= 7'(INGRESS_PAGES);
     end else begin
-      if (allocate && fresh_left) begin
-        fresh <= fresh + 7'd1;
-        fresh_left <= fresh != 7'(INGRESS_PAGES - 1);
-      end
       list_count <= list_kept + pushed;
       free_count <= free_count - {6'd0, allocate} + pushed;
     end

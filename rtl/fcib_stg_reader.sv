@@ -2,6 +2,7 @@ module fcib_stg_reader
   import fcib_pkg::*;
 (
   input  logic          clk_f,
+  input  logic          scan_en,
   input  logic          rst_f,
 
   input  logic          read_pair,
@@ -56,6 +57,7 @@ module fcib_stg_reader
   logic       drop_step;
   logic       walk_done;
   logic       start;
+  logic       walk_step;
 
   // reads in flight and the two capture registers
   logic       flight1_valid;
@@ -108,12 +110,14 @@ module fcib_stg_reader
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (rq_valid && rq_ready) begin
-      request_page <= rq_page;
-      request_bytes <= rq_bytes;
-      request_drop <= rq_drop;
-    end
+  logic [0:0] gclk_request;
+
+  fcib_cg #(.SLICES(1)) u_cg_request (.clk(clk_f), .en(rq_valid & rq_ready), .se(scan_en), .gclk(gclk_request));
+
+  always_ff @(posedge gclk_request[0]) begin
+    request_page <= rq_page;
+    request_bytes <= rq_bytes;
+    request_drop <= rq_drop;
   end
 
   always_ff @(posedge clk_f) begin
@@ -126,22 +130,31 @@ module fcib_stg_reader
     end
   end
 
+  assign walk_step = (read_issue & page_end & ~word_final) | (drop_step & pages_left != 4'd0);
+
+  // request fields and chain position
+  logic [0:0] gclk_walk_start;
+  logic [0:0] gclk_walk_page;
+
+  fcib_cg #(.SLICES(1)) u_cg_walk_start (.clk(clk_f), .en(start), .se(scan_en), .gclk(gclk_walk_start));
+  fcib_cg #(.SLICES(1)) u_cg_walk_page (.clk(clk_f), .en(start | walk_step), .se(scan_en), .gclk(gclk_walk_page));
+
+  always_ff @(posedge gclk_walk_start[0]) begin
+    walk_drop <= request_drop;
+    word_last <= request_span[11:6];
+    last_two <= request_span[5];
+  end
+
+  always_ff @(posedge gclk_walk_page[0]) begin
+    walk_current <= start ? request_page : walk_next;
+    pages_left <= start ? request_span[11:8] : pages_left - 4'd1;
+  end
+
   always_ff @(posedge clk_f) begin
     if (start) begin
-      walk_drop <= request_drop;
-      walk_current <= request_page;
       word <= 6'd0;
-      word_last <= request_span[11:6];
-      last_two <= request_span[5];
-      pages_left <= request_span[11:8];
-    end else begin
-      if (read_issue) begin
-        word <= word + 6'd1;
-      end
-      if ((read_issue && page_end && !word_final) || (drop_step && pages_left != 4'd0)) begin
-        walk_current <= walk_next;
-        pages_left <= pages_left - 4'd1;
-      end
+    end else if (read_issue) begin
+      word <= word + 6'd1;
     end
   end
 
