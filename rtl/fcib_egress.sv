@@ -36,6 +36,7 @@ module fcib_egress (
     .DEPTH(HEAD_DEPTH)
   ) u_head (
     .clk_f(clk_f),
+    .scan_en(scan_en),
     .rst_f(rst_f),
     .in_valid(pb_valid),
     .in_ready(pb_ready),
@@ -122,9 +123,13 @@ module fcib_egress (
   // the counter pulse is the port's own eop register
   assign ev_packet_out = ib_eop;
 
-  always_ff @(posedge clk_f) begin
-    if (pop) begin
-      ib_data <= head_entry[0][255:0];
+  logic [7:0] gclk_ib_data;
+
+  fcib_cg #(.SLICES(8)) u_cg_ib_data (.clk(clk_f), .en(pop), .se(scan_en), .gclk(gclk_ib_data));
+
+  for (genvar s = 0; s < 8; s++) begin : g_ib_data
+    always_ff @(posedge gclk_ib_data[s]) begin
+      ib_data[32*s +: 32] <= head_entry[0][32*s +: 32];
     end
   end
 

@@ -1,5 +1,6 @@
 module fcib_icrc (
   input  logic clk_f,
+  input  logic scan_en,
   input  logic load,
   input  logic [255:0] data,
   input  logic update,
@@ -94,12 +95,16 @@ module fcib_icrc (
   logic [7:0][31:0] retreated;
   logic [2:0] zero_words;
 
+  logic gclk_data_part;
+  logic gclk_state;
+
+  fcib_cg u_cg_data_part (.clk(clk_f), .en(load), .se(scan_en), .gclk(gclk_data_part));
+  fcib_cg u_cg_state (.clk(clk_f), .en(update), .se(scan_en), .gclk(gclk_state));
+
   // data term, one beat ahead of the state
-  always_ff @(posedge clk_f) begin
-    if (load) begin
-      for (int row = 0; row < 32; row++) begin
-        data_part[row] <= ^(data & DATA_ROWS[row]);
-      end
+  always_ff @(posedge gclk_data_part) begin
+    for (int row = 0; row < 32; row++) begin
+      data_part[row] <= ^(data & DATA_ROWS[row]);
     end
   end
 
@@ -109,10 +114,8 @@ module fcib_icrc (
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (update) begin
-      state <= (start ? START_VALUE : state_part) ^ data_part;
-    end
+  always_ff @(posedge gclk_state) begin
+    state <= (start ? START_VALUE : state_part) ^ data_part;
   end
 
   // the last beat was hashed with zeros after its end word: take them back

@@ -3,6 +3,7 @@ module fcib_pkt_fifo #(
   parameter int DEPTH = 4
 ) (
   input  logic clk_f,
+  input  logic scan_en,
   input  logic rst_f,
   input  logic in_valid,
   output logic in_ready,
@@ -11,6 +12,8 @@ module fcib_pkt_fifo #(
   output logic [DEPTH-1:0] entry_valid,
   output logic [DEPTH-1:0][WIDTH-1:0] entry_data
 );
+
+  localparam int SLICES = (WIDTH + 31) / 32;
 
   // entries shift toward 0, so the head is always entry 0
   logic push;
@@ -42,19 +45,29 @@ module fcib_pkt_fifo #(
     end
   end
 
-  for (genvar index = 0; index < DEPTH - 1; index++) begin : g_entry
-    always_ff @(posedge clk_f) begin
-      if (place[index]) begin
-        entry_data[index] <= in_data;
-      end else if (pop) begin
-        entry_data[index] <= entry_data[index + 1];
-      end
-    end
-  end
+  // each entry is gated in even slices of its columns
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic load;
+    logic [WIDTH-1:0] entry_next;
+    logic [SLICES-1:0] gclk_entry;
 
-  always_ff @(posedge clk_f) begin
-    if (place[DEPTH-1]) begin
-      entry_data[DEPTH-1] <= in_data;
+    if (index < DEPTH - 1) begin : g_shift
+      assign load = place[index] | pop;
+      assign entry_next = place[index] ? in_data : entry_data[index + 1];
+    end else begin : g_tail
+      assign load = place[index];
+      assign entry_next = in_data;
+    end
+
+    fcib_cg #(.SLICES(SLICES)) u_cg_entry (.clk(clk_f), .en(load), .se(scan_en), .gclk(gclk_entry));
+
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int FIRST = s * WIDTH / SLICES;
+      localparam int LAST = (s + 1) * WIDTH / SLICES - 1;
+
+      always_ff @(posedge gclk_entry[s]) begin
+        entry_data[index][LAST:FIRST] <= entry_next[LAST:FIRST];
+      end
     end
   end
 

@@ -50,6 +50,13 @@ module fcib_pktbld
 );
 
   localparam int PAYLOAD_DEPTH = 2;
+  localparam int BEAT_SLICES = 9;
+
+  // first byte of slice s when a register's bytes are shared as evenly as
+  // possible among its gate's slices
+  function automatic int slice_byte(input int bytes, input int slices, input int s);
+    return s * (bytes / slices) + (s < bytes % slices ? s : bytes % slices);
+  endfunction
 
   logic q_edge;
   logic q_change;
@@ -103,6 +110,8 @@ module fcib_pktbld
   job_ready_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || job_ready === $past(job_ready));
 
   // a job of no bytes has no pages to read or free
+  // The slot keeps its hold mux. Its load enable needs job_valid, a clk_q
+  // register, and a gate's enable may come from clk_f registers only.
   always_ff @(posedge clk_f) begin
     if (job_take) begin
       next_kind <= job_kind;
@@ -177,28 +186,62 @@ module fcib_pktbld
     end
   end
 
+  // job fields
+  logic [9:0] gclk_cur_job;
+
+  fcib_cg #(.SLICES(10)) u_cg_cur_job (.clk(clk_f), .en(next_move), .se(scan_en), .gclk(gclk_cur_job));
+
+  for (genvar s = 0; s < 4; s++) begin : g_cur_word
+    always_ff @(posedge gclk_cur_job[s]) begin
+      cur_word[32*s +: 32] <= next_word[32*s +: 32];
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : g_cur_va
+    always_ff @(posedge gclk_cur_job[4 + s]) begin
+      cur_va[32*s +: 32] <= next_va[32*s +: 32];
+    end
+  end
+
+  always_ff @(posedge gclk_cur_job[6]) begin
+    cur_rkey <= next_rkey;
+  end
+
+  always_ff @(posedge gclk_cur_job[7]) begin
+    cur_dma_len <= next_dma_len;
+  end
+
+  always_ff @(posedge gclk_cur_job[8]) begin
+    cur_dqpn <= next_dqpn;
+  end
+
+  always_ff @(posedge gclk_cur_job[9]) begin
+    cur_kind <= next_kind;
+    cur_mtu_pages <= next_mtu_bytes[12:8];
+    cur_sl <= next_sl;
+    cur_dlid <= next_dlid;
+  end
+
+  // packet steps
+  logic [1:0] gclk_cur_step;
+
+  fcib_cg #(.SLICES(2)) u_cg_cur_step (.clk(clk_f), .en(next_move | pkt_load), .se(scan_en), .gclk(gclk_cur_step));
+
   // a READ request carries no payload, so its remainder is 0
-  always_ff @(posedge clk_f) begin
+  always_ff @(posedge gclk_cur_step[0]) begin
     if (next_move) begin
-      cur_kind <= next_kind;
       cur_rem <= next_kind == JOB_READ ? '0 : next_bytes;
-      cur_psn <= next_psn;
-      cur_mtu_pages <= next_mtu_bytes[12:8];
       cur_first <= 1'b1;
       cur_last <= next_kind != JOB_WRITE || {1'b0, next_bytes} <= next_mtu_bytes;
-      cur_dlid <= next_dlid;
-      cur_dqpn <= next_dqpn;
-      cur_sl <= next_sl;
-      cur_va <= next_va;
-      cur_rkey <= next_rkey;
-      cur_dma_len <= next_dma_len;
-      cur_word <= next_word;
-    end else if (pkt_load) begin
+    end else begin
       cur_rem <= cur_rem - cur_mtu_bytes[11:0];
-      cur_psn <= cur_psn + 24'd1;
       cur_first <= 1'b0;
       cur_last <= 14'(cur_rem) <= 14'(cur_mtu_bytes) << 1;
     end
+  end
+
+  always_ff @(posedge gclk_cur_step[1]) begin
+    cur_psn <= next_move ? next_psn : cur_psn + 24'd1;
   end
 
   // packet shape
@@ -271,28 +314,53 @@ module fcib_pktbld
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (pkt_load) begin
-      pkt_long <= cut_long;
-      pkt_beats <= cut_beats[7:0];
-      pkt_pay_beats <= 8'((cut_payload + 13'd31) >> 5);
-      pkt_take_first <= !cut_long && cut_payload != '0;
-      pkt_end_bytes <= cut_data_end[4:1];
-      pkt_send <= cur_kind == JOB_SEND;
-      pkt_sl <= cur_sl;
-      pkt_dlid <= cur_dlid;
-      pkt_length <= cut_total[12:2];
-      pkt_slid <= cfg_slid;
-      pkt_opcode <= cut_opcode;
-      pkt_pad <= 2'(cut_padded - cut_payload);
-      pkt_pkey <= cfg_pkey;
-      pkt_dqpn <= cur_dqpn;
-      pkt_ack <= cur_last;
-      pkt_psn <= cur_psn;
-      pkt_va <= cur_va;
-      pkt_rkey <= cur_rkey;
-      pkt_dma_len <= cur_dma_len;
+  logic [8:0] gclk_pkt;
+
+  fcib_cg #(.SLICES(9)) u_cg_pkt (.clk(clk_f), .en(pkt_load), .se(scan_en), .gclk(gclk_pkt));
+
+  for (genvar s = 0; s < 2; s++) begin : g_pkt_va
+    always_ff @(posedge gclk_pkt[s]) begin
+      pkt_va[32*s +: 32] <= cur_va[32*s +: 32];
     end
+  end
+
+  always_ff @(posedge gclk_pkt[2]) begin
+    pkt_rkey <= cur_rkey;
+  end
+
+  always_ff @(posedge gclk_pkt[3]) begin
+    pkt_dma_len <= cur_dma_len;
+  end
+
+  always_ff @(posedge gclk_pkt[4]) begin
+    pkt_psn <= cur_psn;
+    pkt_ack <= cur_last;
+    pkt_opcode <= cut_opcode;
+    pkt_pad <= 2'(cut_padded - cut_payload);
+  end
+
+  always_ff @(posedge gclk_pkt[5]) begin
+    pkt_dqpn <= cur_dqpn;
+    pkt_sl <= cur_sl;
+  end
+
+  always_ff @(posedge gclk_pkt[6]) begin
+    pkt_slid <= cfg_slid;
+    pkt_pkey <= cfg_pkey;
+  end
+
+  always_ff @(posedge gclk_pkt[7]) begin
+    pkt_dlid <= cur_dlid;
+    pkt_length <= cut_total[12:2];
+  end
+
+  always_ff @(posedge gclk_pkt[8]) begin
+    pkt_long <= cut_long;
+    pkt_beats <= cut_beats[7:0];
+    pkt_pay_beats <= 8'((cut_payload + 13'd31) >> 5);
+    pkt_take_first <= !cut_long && cut_payload != '0;
+    pkt_end_bytes <= cut_data_end[4:1];
+    pkt_send <= cur_kind == JOB_SEND;
   end
 
   // LRH, BTH and RETH, byte 0 first
@@ -347,6 +415,7 @@ module fcib_pktbld
     .DEPTH(PAYLOAD_DEPTH)
   ) u_payload (
     .clk_f(clk_f),
+    .scan_en(scan_en),
     .rst_f(rst_f),
     .in_valid(rd_valid),
     .in_ready(rd_ready),
@@ -440,27 +509,37 @@ module fcib_pktbld
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (fire) begin
-      align_left <= left - 8'd1;
-      if (start) begin
-        align_pay <= pkt_pay_beats - 8'(pkt_take_first);
-        align_long <= pkt_long;
-        align_end_bytes <= {pkt_end_bytes, pkt_pad[0]};
-        align_eop_words <= pkt_length[2:0];
-        align_send <= pkt_send;
-      end else begin
-        align_pay <= align_pay - 8'(need);
-      end
-    end
+  logic gclk_align_count;
+  logic gclk_align_shape;
+
+  fcib_cg u_cg_align_count (.clk(clk_f), .en(fire), .se(scan_en), .gclk(gclk_align_count));
+  fcib_cg u_cg_align_shape (.clk(clk_f), .en(fire & start), .se(scan_en), .gclk(gclk_align_shape));
+
+  always_ff @(posedge gclk_align_count) begin
+    align_left <= left - 8'd1;
+    align_pay <= start ? pkt_pay_beats - 8'(pkt_take_first) : align_pay - 8'(need);
+  end
+
+  always_ff @(posedge gclk_align_shape) begin
+    align_long <= pkt_long;
+    align_end_bytes <= {pkt_end_bytes, pkt_pad[0]};
+    align_eop_words <= pkt_length[2:0];
+    align_send <= pkt_send;
   end
 
   // only bytes 12 to 31 of a source beat reach the next output beat
-  always_ff @(posedge clk_f) begin
-    if (fire && start && pkt_long) begin
-      align_tail <= header[35:16];
-    end else if (fire && need) begin
-      align_tail <= head[31:12];
+  logic tail_header;
+  logic [19:0][7:0] tail_next;
+  logic [4:0] gclk_align_tail;
+
+  assign tail_header = start & pkt_long;
+  assign tail_next = tail_header ? header[35:16] : head[31:12];
+
+  fcib_cg #(.SLICES(5)) u_cg_align_tail (.clk(clk_f), .en(fire & (tail_header | need)), .se(scan_en), .gclk(gclk_align_tail));
+
+  for (genvar s = 0; s < 5; s++) begin : g_align_tail
+    always_ff @(posedge gclk_align_tail[s]) begin
+      align_tail[4*s +: 4] <= tail_next[4*s +: 4];
     end
   end
 
@@ -482,15 +561,27 @@ module fcib_pktbld
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (fire) begin
-      beat1_data <= beat;
-      beat1_sop <= start;
-      beat1_eop <= eop;
-      beat1_end_word <= end_word;
-      beat1_hashed <= ~(eop & end_early);
-      beat1_send <= align_active ? align_send : pkt_send;
+  // the flags of each beat stage ride in its last slice, which holds the
+  // fewest data bits
+  logic [BEAT_SLICES-1:0] gclk_beat1;
+
+  fcib_cg #(.SLICES(BEAT_SLICES)) u_cg_beat1 (.clk(clk_f), .en(fire), .se(scan_en), .gclk(gclk_beat1));
+
+  for (genvar s = 0; s < BEAT_SLICES; s++) begin : g_beat1
+    localparam int FIRST = 8 * slice_byte(32, BEAT_SLICES, s);
+    localparam int LAST = 8 * slice_byte(32, BEAT_SLICES, s + 1) - 1;
+
+    always_ff @(posedge gclk_beat1[s]) begin
+      beat1_data[LAST:FIRST] <= beat[LAST:FIRST];
     end
+  end
+
+  always_ff @(posedge gclk_beat1[BEAT_SLICES-1]) begin
+    beat1_sop <= start;
+    beat1_eop <= eop;
+    beat1_end_word <= end_word;
+    beat1_hashed <= ~(eop & end_early);
+    beat1_send <= align_active ? align_send : pkt_send;
   end
 
   // stages 2 and 3: ICRC data term, then state
@@ -512,6 +603,7 @@ module fcib_pktbld
 
   fcib_icrc u_icrc (
     .clk_f(clk_f),
+    .scan_en(scan_en),
     .load(advance),
     .data(beat1_data),
     .update(advance & beat2_valid & beat2_hashed),
@@ -530,20 +622,38 @@ module fcib_pktbld
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (advance) begin
-      beat2_data <= beat1_data;
-      beat2_sop <= beat1_sop;
-      beat2_eop <= beat1_eop;
-      beat2_end_word <= beat1_end_word;
-      beat2_hashed <= beat1_hashed;
-      beat2_send <= beat1_send;
-      beat3_data <= beat2_data;
-      beat3_sop <= beat2_sop;
-      beat3_eop <= beat2_eop;
-      beat3_end_word <= beat2_end_word;
-      beat3_send <= beat2_send;
+  logic [BEAT_SLICES-1:0] gclk_beat2;
+  logic [BEAT_SLICES-1:0] gclk_beat3;
+
+  fcib_cg #(.SLICES(BEAT_SLICES)) u_cg_beat2 (.clk(clk_f), .en(advance), .se(scan_en), .gclk(gclk_beat2));
+  fcib_cg #(.SLICES(BEAT_SLICES)) u_cg_beat3 (.clk(clk_f), .en(advance), .se(scan_en), .gclk(gclk_beat3));
+
+  for (genvar s = 0; s < BEAT_SLICES; s++) begin : g_beat23
+    localparam int FIRST = 8 * slice_byte(32, BEAT_SLICES, s);
+    localparam int LAST = 8 * slice_byte(32, BEAT_SLICES, s + 1) - 1;
+
+    always_ff @(posedge gclk_beat2[s]) begin
+      beat2_data[LAST:FIRST] <= beat1_data[LAST:FIRST];
     end
+
+    always_ff @(posedge gclk_beat3[s]) begin
+      beat3_data[LAST:FIRST] <= beat2_data[LAST:FIRST];
+    end
+  end
+
+  always_ff @(posedge gclk_beat2[BEAT_SLICES-1]) begin
+    beat2_sop <= beat1_sop;
+    beat2_eop <= beat1_eop;
+    beat2_end_word <= beat1_end_word;
+    beat2_hashed <= beat1_hashed;
+    beat2_send <= beat1_send;
+  end
+
+  always_ff @(posedge gclk_beat3[BEAT_SLICES-1]) begin
+    beat3_sop <= beat2_sop;
+    beat3_eop <= beat2_eop;
+    beat3_end_word <= beat2_end_word;
+    beat3_send <= beat2_send;
   end
 
   // packet beat out, ICRC in place
@@ -551,6 +661,7 @@ module fcib_pktbld
   logic pb_send;
   logic [2:0] pb_words;
   logic [7:0][31:0] closed_beat;
+  logic [255:0] pb_next;
 
   assign advance = ~pb_valid | pb_ready;
 
@@ -567,6 +678,8 @@ module fcib_pktbld
     end
   end
 
+  assign pb_next = closed_beat;
+
   always_ff @(posedge clk_f) begin
     if (rst_f) begin
       pb_valid <= 1'b0;
@@ -575,14 +688,24 @@ module fcib_pktbld
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (advance) begin
-      pb_data <= closed_beat;
-      pb_sop <= beat3_sop;
-      pb_eop <= beat3_eop;
-      pb_words <= beat3_eop ? beat3_end_word + 3'd1 : 3'd0;
-      pb_send <= beat3_send;
+  logic [BEAT_SLICES-1:0] gclk_pb;
+
+  fcib_cg #(.SLICES(BEAT_SLICES)) u_cg_pb (.clk(clk_f), .en(advance), .se(scan_en), .gclk(gclk_pb));
+
+  for (genvar s = 0; s < BEAT_SLICES; s++) begin : g_pb
+    localparam int FIRST = 8 * slice_byte(32, BEAT_SLICES, s);
+    localparam int LAST = 8 * slice_byte(32, BEAT_SLICES, s + 1) - 1;
+
+    always_ff @(posedge gclk_pb[s]) begin
+      pb_data[LAST:FIRST] <= pb_next[LAST:FIRST];
     end
+  end
+
+  always_ff @(posedge gclk_pb[BEAT_SLICES-1]) begin
+    pb_sop <= beat3_sop;
+    pb_eop <= beat3_eop;
+    pb_words <= beat3_eop ? beat3_end_word + 3'd1 : 3'd0;
+    pb_send <= beat3_send;
   end
 
   // SEND_DONE after the packet is handed on, FRAME_OUT words of a COPY
@@ -626,14 +749,22 @@ module fcib_pktbld
   always_ff @(posedge clk_f) begin
     if (next_move) begin
       copy_head_sent <= 1'b0;
-      copy_upper <= 1'b0;
-      copy_words <= 9'((next_bytes + 12'd15) >> 4);
     end else if (copy_load) begin
       copy_head_sent <= 1'b1;
-      if (copy_head_sent) begin
-        copy_upper <= ~copy_upper;
-        copy_words <= copy_words - 9'd1;
-      end
+    end
+  end
+
+  logic gclk_copy_count;
+
+  fcib_cg u_cg_copy_count (.clk(clk_f), .en(next_move | (copy_load & copy_head_sent)), .se(scan_en), .gclk(gclk_copy_count));
+
+  always_ff @(posedge gclk_copy_count) begin
+    if (next_move) begin
+      copy_upper <= 1'b0;
+      copy_words <= 9'((next_bytes + 12'd15) >> 4);
+    end else begin
+      copy_upper <= ~copy_upper;
+      copy_words <= copy_words - 9'd1;
     end
   end
 
@@ -661,20 +792,37 @@ module fcib_pktbld
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (pkt_load && cur_kind == JOB_SEND) begin
-      send_word <= cur_word;
+  logic [3:0] gclk_send_word;
+
+  fcib_cg #(.SLICES(4)) u_cg_send_word (.clk(clk_f), .en(pkt_load & cur_kind == JOB_SEND), .se(scan_en), .gclk(gclk_send_word));
+
+  for (genvar s = 0; s < 4; s++) begin : g_send_word
+    always_ff @(posedge gclk_send_word[s]) begin
+      send_word[32*s +: 32] <= cur_word[32*s +: 32];
     end
   end
 
-  always_ff @(posedge clk_f) begin
-    if (q_change && pdsc_free && send_pending) begin
-      pdsc_data <= send_word;
-      pdsc_last <= 1'b1;
-    end else if (copy_load) begin
-      pdsc_data <= copy_head_sent ? copy_half : cur_word;
-      pdsc_last <= copy_last;
+  // descriptor words, loaded only in cycles with q_phase 0
+  logic send_load;
+  logic [127:0] pdsc_next;
+  logic [4:0] gclk_pdsc;
+
+  assign send_load = q_change & pdsc_free & send_pending;
+  assign pdsc_next = send_load ? send_word : copy_head_sent ? copy_half : cur_word;
+
+  fcib_cg #(.SLICES(5)) u_cg_pdsc (.clk(clk_f), .en(send_load | copy_load), .se(scan_en), .gclk(gclk_pdsc));
+
+  for (genvar s = 0; s < 5; s++) begin : g_pdsc
+    localparam int FIRST = 8 * slice_byte(16, 5, s);
+    localparam int LAST = 8 * slice_byte(16, 5, s + 1) - 1;
+
+    always_ff @(posedge gclk_pdsc[s]) begin
+      pdsc_data[LAST:FIRST] <= pdsc_next[LAST:FIRST];
     end
+  end
+
+  always_ff @(posedge gclk_pdsc[4]) begin
+    pdsc_last <= send_load | copy_last;
   end
 
   descriptor_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || {pdsc_valid, pdsc_data, pdsc_last} === $past({pdsc_valid, pdsc_data, pdsc_last}));

@@ -76,6 +76,7 @@ module fcib_ring (
   // clk_q side
   fcib_ring_engine u_engine (
     .clk_q              (clk_q),
+    .scan_en            (scan_en),
     .rst_q              (rst_q),
     .config_request     (config_request),
     .config_hold_enable (config_hold_enable),
@@ -95,32 +96,47 @@ module fcib_ring (
   // The snapshot command is a clk_q register that lasts one clk_q cycle. The
   // clk_h and clk_f counters copy themselves in each of their cycles under it,
   // and the last copy falls on the clk_q edge where the others copy.
-  fcib_ring_counter u_frames_in (
+  // Only the clk_q counters gate their snapshots. The clk_h and clk_f ones
+  // keep their hold mux, because a copy of the command in their own domain
+  // would move their copies by a cycle.
+  fcib_ring_counter #(
+    .GATED (1'b0)
+  ) u_frames_in (
     .clk       (clk_h),
+    .scan_en   (scan_en),
     .rst       (rst_h),
     .increment (ev_frame_in),
     .copy      (snapshot_command),
     .snapshot  (snapshot_frames_in)
   );
 
-  fcib_ring_counter u_packets_out (
+  fcib_ring_counter #(
+    .GATED (1'b0)
+  ) u_packets_out (
     .clk       (clk_f),
+    .scan_en   (scan_en),
     .rst       (rst_f),
     .increment (ev_packet_out),
     .copy      (snapshot_command),
     .snapshot  (snapshot_packets_out)
   );
 
-  fcib_ring_counter u_drops (
+  fcib_ring_counter #(
+    .GATED (1'b1)
+  ) u_drops (
     .clk       (clk_q),
+    .scan_en   (scan_en),
     .rst       (rst_q),
     .increment (ev_drop),
     .copy      (snapshot_command),
     .snapshot  (snapshot_drops)
   );
 
-  fcib_ring_counter u_errors (
+  fcib_ring_counter #(
+    .GATED (1'b1)
+  ) u_errors (
     .clk       (clk_q),
+    .scan_en   (scan_en),
     .rst       (rst_q),
     .increment (ev_error),
     .copy      (snapshot_command),

@@ -1,5 +1,8 @@
-module fcib_ring_counter (
+module fcib_ring_counter #(
+  parameter bit GATED = 1'b0
+) (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        rst,
   input  logic        increment,
   input  logic        copy,
@@ -45,10 +48,25 @@ module fcib_ring_counter (
   end
 
   // held for the ring node, which reads it only after the acknowledge
-  always_ff @(posedge clk) begin
-    if (copy) begin
+  // The snapshot has no reset, so it holds through a core reset as well, and
+  // its gate opens on copy alone. copy is a clk_q register, so only a clk_q
+  // counter may set GATED.
+  if (GATED) begin : g_gated
+    logic gclk_snapshot;
+
+    fcib_cg u_cg_snapshot (.clk(clk), .en(copy), .se(scan_en), .gclk(gclk_snapshot));
+
+    always_ff @(posedge gclk_snapshot) begin
       snapshot <= {count_high_next, count_low};
     end
+  end else begin : g_held
+    always_ff @(posedge clk) begin
+      if (copy) begin
+        snapshot <= {count_high_next, count_low};
+      end
+    end
   end
+
+  snapshot_held: assert property (@(posedge clk) !copy |=> snapshot === $past(snapshot));
 
 endmodule

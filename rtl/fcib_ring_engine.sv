@@ -1,5 +1,6 @@
 module fcib_ring_engine (
   input  logic        clk_q,
+  input  logic        scan_en,
   input  logic        rst_q,
   input  logic        config_request,
   input  logic        config_hold_enable,
@@ -44,14 +45,24 @@ module fcib_ring_engine (
 
   assign config_take = config_request_sync & ~config_ack;
 
-  always_ff @(posedge clk_q) begin
+  logic [1:0] gclk_cfg;
+
+  fcib_cg #(.SLICES(2)) u_cg_cfg (.clk(clk_q), .en(config_take | rst_q), .se(scan_en), .gclk(gclk_cfg));
+
+  always_ff @(posedge gclk_cfg[0]) begin
     if (rst_q) begin
       cfg_enable <= 1'b0;
       cfg_slid <= 16'h0000;
-      cfg_pkey <= 16'hFFFF;
-    end else if (config_take) begin
+    end else begin
       cfg_enable <= config_hold_enable;
       cfg_slid <= config_hold_slid;
+    end
+  end
+
+  always_ff @(posedge gclk_cfg[1]) begin
+    if (rst_q) begin
+      cfg_pkey <= 16'hFFFF;
+    end else begin
       cfg_pkey <= config_hold_pkey;
     end
   end
