@@ -117,6 +117,10 @@ module fcib_xqe
   logic [7:0]   read_listed;
   logic [6:0]   read_slot;
   logic         read_room;
+  logic         read_taken;
+  logic         read_returned;
+  logic [0:0]   gclk_read_fresh;
+  logic [0:0]   gclk_read_listed;
 
   // memory ports
   logic [3:0]   ctx_ce;
@@ -131,12 +135,25 @@ module fcib_xqe
   logic [7:0]   ord_addr;
   logic [33:0]  ord_rdata;
   logic [30:0]  ord_entry;
+  logic [30:0]  ord_entry_next;
+  logic         ord_load;
+  logic         ord_fill;
+  logic         ord_link;
+  logic [0:0]   gclk_ord_entry;
+  logic [0:0]   gclk_ord_next;
   logic         qps_re;
   logic         qps_we;
   logic [5:0]   qps_addr;
   logic         qps_mask_count;
   logic         qps_mask_attr;
   logic [61:0]  qps_word;
+  logic         qps_load;
+  logic         qps_setup;
+  logic         qps_attr_load;
+  logic [23:0]  qps_psn_next;
+  logic [61:28] qps_attr_next;
+  logic [0:0]   gclk_qps_psn;
+  logic [1:0]   gclk_qps_attr;
   logic [63:0]  qps_rdata;
 
   // sequencer
@@ -168,6 +185,7 @@ module fcib_xqe
   logic [7:0]   sel_tail;
   logic [7:0]   op_slot;
   logic         enqueue;
+  logic [0:0]   gclk_select;
 
   // round robin
   logic [NUM_QP-1:0] later;
@@ -197,6 +215,19 @@ module fcib_xqe
   logic         ctx_read_queued;
   logic [31:0]  ctx_next;
   logic [31:0]  ctx_offset;
+
+  // context row loads
+  logic         row_load;
+  logic         row_setup;
+  logic         row_data;
+  logic         row_xfer;
+  logic [15:0]  ctx_expected_new;
+  logic [31:0]  ctx_next_new;
+  logic [31:0]  ctx_offset_new;
+  logic [3:0]   gclk_row;
+  logic [0:0]   gclk_row_expected;
+  logic [0:0]   gclk_row_next;
+  logic [0:0]   gclk_row_offset;
 
   // message slot fields
   logic [7:0]   entry_next;
@@ -249,6 +280,21 @@ module fcib_xqe
   logic [31:0]  dispatch_length;
   logic [24:0]  dispatch_count;
   logic [63:0]  dispatch_address;
+
+  // packet job loads
+  logic         job_frame;
+  logic         job_load;
+  logic [2:0]   job_kind_next;
+  logic [6:0]   job_page_next;
+  logic [11:0]  job_bytes_next;
+  logic [6:0]   job_qp_next;
+  logic [63:0]  job_va_next;
+  logic [31:0]  job_rkey_next;
+  logic [31:0]  job_dma_len_next;
+  logic [0:0]   gclk_job_dlid;
+  logic [2:0]   gclk_job;
+  logic [1:0]   gclk_job_va;
+  logic [2:0]   gclk_job_dispatch;
 
   // results
   logic         own_room;
@@ -486,14 +532,14 @@ module fcib_xqe
   assign dispatch_step = op_class == OP_DISPATCH;
   assign select_load = (step == STEP_PICK) | (frame_step & (step == STEP_DECIDE));
 
-  always_ff @(posedge clk_q) begin
-    if (select_load) begin
-      sel_qp <= op_qp;
-      sel_valid <= qp_valid[op_qp];
-      sel_busy <= queue_busy[op_qp];
-      sel_last <= queue_head[op_qp] == queue_tail[op_qp];
-      sel_tail <= queue_tail[op_qp];
-    end
+  fcib_cg #(.SLICES(1)) u_cg_select (.clk(clk_q), .en(select_load), .se(scan_en), .gclk(gclk_select));
+
+  always_ff @(posedge gclk_select[0]) begin
+    sel_qp <= op_qp;
+    sel_valid <= qp_valid[op_qp];
+    sel_busy <= queue_busy[op_qp];
+    sel_last <= queue_head[op_qp] == queue_tail[op_qp];
+    sel_tail <= queue_tail[op_qp];
   end
 
   // sequencer
@@ -554,19 +600,33 @@ module fcib_xqe
   end
 
   // message slot register, read and then written back
-  always_ff @(posedge clk_q) begin
-    if ((step == STEP_CAPTURE) || (step == STEP_LINK && !dispatch_step)) begin
-      ord_entry <= ord_rdata[30:0];
+  // the next field also takes a returned READ slot, so it has a gate of its own
+  assign ord_load = (step == STEP_CAPTURE) | ((step == STEP_LINK) & ~dispatch_step);
+  assign ord_fill = (step == STEP_ACT) & ~dispatch_step;
+  assign ord_link = (step == STEP_APPLY) & ~dispatch_step;
+
+  always_comb begin
+    ord_entry_next = ord_rdata[30:0];
+    if (ord_fill) begin
+      ord_entry_next = {1'b0, frame_step ? frame_bytes : op_word[115:104], frame_step ? hdr_ox_id[7:0] : 8'd0, frame_step ? (frame_is_data ? MSG_WRITE : MSG_READ) : MSG_SEND, 8'd0};
     end
-    if (step == STEP_ACT && !dispatch_step) begin
-      ord_entry <= {1'b0, frame_step ? frame_bytes : op_word[115:104], frame_step ? hdr_ox_id[7:0] : 8'd0, frame_step ? (frame_is_data ? MSG_WRITE : MSG_READ) : MSG_SEND, 8'd0};
+    if (ord_link) begin
+      ord_entry_next = {entry_setup | setup_wait, ord_entry[29:8], enqueue ? op_slot : entry_next};
     end
-    if (step == STEP_APPLY && !dispatch_step) begin
-      ord_entry <= {entry_setup | setup_wait, ord_entry[29:8], enqueue ? op_slot : entry_next};
+    if (read_returned) begin
+      ord_entry_next[7:0] = {1'b1, read_list};
     end
-    if (queue_pop && dispatch_read) begin
-      ord_entry[7:0] <= {1'b1, read_list};
-    end
+  end
+
+  fcib_cg #(.SLICES(1)) u_cg_ord_entry (.clk(clk_q), .en(ord_load | ord_fill | ord_link), .se(scan_en), .gclk(gclk_ord_entry));
+  fcib_cg #(.SLICES(1)) u_cg_ord_next (.clk(clk_q), .en(ord_load | ord_fill | ord_link | read_returned), .se(scan_en), .gclk(gclk_ord_next));
+
+  always_ff @(posedge gclk_ord_entry[0]) begin
+    ord_entry[30:8] <= ord_entry_next[30:8];
+  end
+
+  always_ff @(posedge gclk_ord_next[0]) begin
+    ord_entry[7:0] <= ord_entry_next[7:0];
   end
 
   // frame checks
@@ -819,12 +879,48 @@ module fcib_xqe
   end
 
   // per-QP word
-  always_ff @(posedge clk_q) begin
-    if ((descriptor_step && step == STEP_LINK) || (dispatch_step && step == STEP_CAPTURE)) begin
-      qps_word <= qps_rdata[61:0];
+  // the open READ count and the write masks change under more conditions
+  // than the rest, and are too narrow to gate
+  assign qps_load = (descriptor_step & (step == STEP_LINK)) | (dispatch_step & (step == STEP_CAPTURE));
+  assign qps_setup = op_done & desc_setup_now;
+  assign qps_attr_load = queue_pop & entry_setup;
+
+  always_comb begin
+    qps_psn_next = qps_rdata[23:0];
+    qps_attr_next = qps_rdata[61:28];
+    if (qps_setup) begin
+      qps_psn_next = op_word[23:0];
+      qps_attr_next = {desc_sl, desc_depth, desc_mtu, desc_dqpn};
     end
-    if (op_done && desc_setup_now) begin
-      qps_word <= {desc_sl, desc_depth, desc_mtu, desc_dqpn, 4'd0, op_word[23:0]};
+    if (queue_pop) begin
+      qps_psn_next = qps_psn + dispatch_count[23:0];
+    end
+    if (qps_attr_load) begin
+      qps_attr_next = {pool_sl[pool_found], pool_depth[pool_found], pool_mtu[pool_found], pool_dqpn[pool_found]};
+    end
+  end
+
+  fcib_cg #(.SLICES(1)) u_cg_qps_psn (.clk(clk_q), .en(qps_load | qps_setup | queue_pop), .se(scan_en), .gclk(gclk_qps_psn));
+  fcib_cg #(.SLICES(2)) u_cg_qps_attr (.clk(clk_q), .en(qps_load | qps_setup | qps_attr_load), .se(scan_en), .gclk(gclk_qps_attr));
+
+  always_ff @(posedge gclk_qps_psn[0]) begin
+    qps_word[23:0] <= qps_psn_next;
+  end
+
+  always_ff @(posedge gclk_qps_attr[0]) begin
+    qps_word[51:28] <= qps_attr_next[51:28];
+  end
+
+  always_ff @(posedge gclk_qps_attr[1]) begin
+    qps_word[61:52] <= qps_attr_next[61:52];
+  end
+
+  always_ff @(posedge clk_q) begin
+    if (qps_load) begin
+      qps_word[27:24] <= qps_rdata[27:24];
+    end
+    if (qps_setup) begin
+      qps_word[27:24] <= 4'd0;
       qps_mask_count <= ~sel_valid;
       qps_mask_attr <= 1'b1;
     end
@@ -834,41 +930,85 @@ module fcib_xqe
       qps_mask_attr <= 1'b0;
     end
     if (queue_pop) begin
-      qps_word[23:0] <= qps_psn + dispatch_count[23:0];
       qps_word[27:24] <= qps_open + {3'd0, dispatch_read};
-      if (entry_setup) begin
-        qps_word[61:28] <= {pool_sl[pool_found], pool_depth[pool_found], pool_mtu[pool_found], pool_dqpn[pool_found]};
-      end
       qps_mask_count <= 1'b1;
       qps_mask_attr <= 1'b1;
     end
   end
 
   // context row, read and then written back
-  always_ff @(posedge clk_q) begin
-    if ((frame_step && step == STEP_CAPTURE) || (dispatch_step && step == STEP_LINK)) begin
-      row1 <= ctx_rdata[1];
-      row2 <= ctx_rdata[2][56:0];
-      row3 <= ctx_rdata[3];
+  // the fields that a frame or a dispatch updates have gates of their own,
+  // and the READ flag is too narrow to gate
+  assign row_load = (frame_step & (step == STEP_CAPTURE)) | (dispatch_step & (step == STEP_LINK));
+  assign row_setup = descriptor_step & (step == STEP_ACT);
+  assign row_data = frame_step & (step == STEP_ACT) & frame_data;
+  assign row_xfer = frame_step & (step == STEP_ACT) & frame_xfer;
+
+  always_comb begin
+    ctx_expected_new = ctx_rdata[2][47:32];
+    ctx_next_new = ctx_rdata[3][31:0];
+    ctx_offset_new = ctx_rdata[3][63:32];
+    if (row_data) begin
+      ctx_expected_new = ctx_expected + 16'd1;
+      ctx_next_new = ctx_next + 32'(frame_bytes);
     end
-    if (frame_step && step == STEP_ACT && frame_data) begin
-      row2[47:32] <= ctx_expected + 16'd1;
-      row3[31:0] <= ctx_next + 32'(frame_bytes);
+    if (row_xfer) begin
+      ctx_next_new = hdr_xfer_len;
+      ctx_offset_new = hdr_xfer_ro;
     end
-    if (frame_step && step == STEP_ACT && frame_xfer) begin
-      row2[56] <= 1'b1;
-      row3 <= {hdr_xfer_ro, hdr_xfer_len};
-    end
-    if (descriptor_step && step == STEP_ACT) begin
-      row1 <= {op_word[95:64], op_word[31:0]};
-      row2 <= {1'b0, op_word[108], op_word[115:109], 16'd0, op_word[63:32]};
-      row3 <= {op_word[31:0], op_word[31:0]};
-    end
-    if (queue_pop && dispatch_read) begin
-      row2[56] <= 1'b0;
+    if (row_setup) begin
+      ctx_expected_new = 16'd0;
+      ctx_next_new = op_word[31:0];
+      ctx_offset_new = op_word[31:0];
     end
     if (queue_pop && !dispatch_read) begin
-      row3[63:32] <= ctx_offset + 32'(entry_bytes);
+      ctx_offset_new = ctx_offset + 32'(entry_bytes);
+    end
+  end
+
+  fcib_cg #(.SLICES(4)) u_cg_row (.clk(clk_q), .en(row_load | row_setup), .se(scan_en), .gclk(gclk_row));
+
+  always_ff @(posedge gclk_row[0]) begin
+    row1[31:0] <= row_setup ? op_word[31:0] : ctx_rdata[1][31:0];
+  end
+
+  always_ff @(posedge gclk_row[1]) begin
+    row1[63:32] <= row_setup ? op_word[95:64] : ctx_rdata[1][63:32];
+  end
+
+  always_ff @(posedge gclk_row[2]) begin
+    row2[31:0] <= row_setup ? op_word[63:32] : ctx_rdata[2][31:0];
+  end
+
+  always_ff @(posedge gclk_row[3]) begin
+    row2[55:48] <= row_setup ? {op_word[108], op_word[115:109]} : ctx_rdata[2][55:48];
+  end
+
+  fcib_cg #(.SLICES(1)) u_cg_row_expected (.clk(clk_q), .en(row_load | row_setup | row_data), .se(scan_en), .gclk(gclk_row_expected));
+  fcib_cg #(.SLICES(1)) u_cg_row_next (.clk(clk_q), .en(row_load | row_setup | row_data | row_xfer), .se(scan_en), .gclk(gclk_row_next));
+  fcib_cg #(.SLICES(1)) u_cg_row_offset (.clk(clk_q), .en(row_load | row_setup | row_xfer | (queue_pop & ~dispatch_read)), .se(scan_en), .gclk(gclk_row_offset));
+
+  always_ff @(posedge gclk_row_expected[0]) begin
+    row2[47:32] <= ctx_expected_new;
+  end
+
+  always_ff @(posedge gclk_row_next[0]) begin
+    row3[31:0] <= ctx_next_new;
+  end
+
+  always_ff @(posedge gclk_row_offset[0]) begin
+    row3[63:32] <= ctx_offset_new;
+  end
+
+  always_ff @(posedge clk_q) begin
+    if (row_load) begin
+      row2[56] <= ctx_rdata[2][56];
+    end
+    if (row_xfer) begin
+      row2[56] <= 1'b1;
+    end
+    if (row_setup || read_returned) begin
+      row2[56] <= 1'b0;
     end
   end
 
@@ -920,19 +1060,28 @@ module fcib_xqe
     end
   end
 
-  always_ff @(posedge clk_q) begin
-    for (int q = 0; q < NUM_QP; q++) begin
-      if (sel_qp == QP_INDEX'(q)) begin
-        if (queue_push) begin
-          queue_tail[q] <= op_slot;
-        end
-        if ((queue_push && !sel_busy) || queue_pop) begin
-          queue_head[q] <= queue_push ? op_slot : entry_next;
-        end
-        if (dlid_write) begin
-          qp_dlid[q] <= dlid_value;
-        end
-      end
+  for (genvar q = 0; q < NUM_QP; q++) begin : g_qp
+    logic       selected;
+    logic [0:0] gclk_tail;
+    logic [0:0] gclk_head;
+    logic [0:0] gclk_dlid;
+
+    assign selected = sel_qp == QP_INDEX'(q);
+
+    fcib_cg #(.SLICES(1)) u_cg_queue_tail (.clk(clk_q), .en(selected & queue_push), .se(scan_en), .gclk(gclk_tail));
+    fcib_cg #(.SLICES(1)) u_cg_queue_head (.clk(clk_q), .en(selected & ((queue_push & ~sel_busy) | queue_pop)), .se(scan_en), .gclk(gclk_head));
+    fcib_cg #(.SLICES(1)) u_cg_qp_dlid (.clk(clk_q), .en(selected & dlid_write), .se(scan_en), .gclk(gclk_dlid));
+
+    always_ff @(posedge gclk_tail[0]) begin
+      queue_tail[q] <= op_slot;
+    end
+
+    always_ff @(posedge gclk_head[0]) begin
+      queue_head[q] <= queue_push ? op_slot : entry_next;
+    end
+
+    always_ff @(posedge gclk_dlid[0]) begin
+      qp_dlid[q] <= dlid_value;
     end
   end
 
@@ -950,23 +1099,33 @@ module fcib_xqe
     end
   end
 
-  always_ff @(posedge clk_q) begin
-    if (pool_insert) begin
-      pool_qp[pool_free] <= sel_qp;
-      pool_dqpn[pool_free] <= desc_dqpn;
-      pool_dlid[pool_free] <= desc_dlid;
-      pool_sl[pool_free] <= desc_sl;
-      pool_mtu[pool_free] <= desc_mtu;
-      pool_depth[pool_free] <= desc_depth;
+  for (genvar i = 0; i < POOL; i++) begin : g_pool
+    logic [1:0] gclk_pool;
+
+    fcib_cg #(.SLICES(2)) u_cg_pool (.clk(clk_q), .en(pool_insert & (pool_free == 2'(i))), .se(scan_en), .gclk(gclk_pool));
+
+    always_ff @(posedge gclk_pool[0]) begin
+      pool_qp[i] <= sel_qp;
+      pool_dqpn[i] <= desc_dqpn;
+    end
+
+    always_ff @(posedge gclk_pool[1]) begin
+      pool_dlid[i] <= desc_dlid;
+      pool_sl[i] <= desc_sl;
+      pool_mtu[i] <= desc_mtu;
+      pool_depth[i] <= desc_depth;
     end
   end
 
   // exchanges and READ slots
+  assign read_taken = frame_step & (step == STEP_ACT) & ~act_stall & frame_xfer;
+  assign read_returned = queue_pop & dispatch_read;
+
   always_ff @(posedge clk_q) begin
-    if (frame_step && step == STEP_ACT && !act_stall && frame_xfer && read_listed != 8'd0) begin
+    if (read_taken && read_listed != 8'd0) begin
       read_list <= entry_next[6:0];
     end
-    if (queue_pop && dispatch_read) begin
+    if (read_returned) begin
       read_list <= op_slot[6:0];
     end
   end
@@ -974,8 +1133,6 @@ module fcib_xqe
   always_ff @(posedge clk_q) begin
     if (reset_state) begin
       exchange_valid <= '0;
-      read_fresh <= 8'd0;
-      read_listed <= 8'd0;
     end else begin
       if (op_done && desc_type == DIN_EXCH_SETUP && desc_code == 4'd0) begin
         exchange_valid[desc_exchange] <= 1'b1;
@@ -983,16 +1140,29 @@ module fcib_xqe
       if (op_done && desc_type == DIN_EXCH_CLOSE && desc_code == 4'd0) begin
         exchange_valid[desc_exchange] <= 1'b0;
       end
-      if (frame_step && step == STEP_ACT && !act_stall && frame_xfer) begin
-        if (read_listed != 8'd0) begin
-          read_listed <= read_listed - 8'd1;
-        end else begin
-          read_fresh <= read_fresh + 8'd1;
-        end
-      end
-      if (queue_pop && dispatch_read) begin
-        read_listed <= read_listed + 8'd1;
-      end
+    end
+  end
+
+  // these counters reset on reset_state, the clk_q copy of rst_q, so that is
+  // the reset term of their gates
+  fcib_cg #(.SLICES(1)) u_cg_read_fresh (.clk(clk_q), .en(reset_state | (read_taken & (read_listed == 8'd0))), .se(scan_en), .gclk(gclk_read_fresh));
+  fcib_cg #(.SLICES(1)) u_cg_read_listed (.clk(clk_q), .en(reset_state | (read_taken & (read_listed != 8'd0)) | read_returned), .se(scan_en), .gclk(gclk_read_listed));
+
+  always_ff @(posedge gclk_read_fresh[0]) begin
+    if (reset_state) begin
+      read_fresh <= 8'd0;
+    end else begin
+      read_fresh <= read_fresh + 8'd1;
+    end
+  end
+
+  always_ff @(posedge gclk_read_listed[0]) begin
+    if (reset_state) begin
+      read_listed <= 8'd0;
+    end else if (read_returned) begin
+      read_listed <= read_listed + 8'd1;
+    end else begin
+      read_listed <= read_listed - 8'd1;
     end
   end
 
@@ -1026,36 +1196,76 @@ module fcib_xqe
   // registers, zero for a SEND
   assign job_word = {3'b001, job_kind[0], 1'b0, job_qp, job_dma_len[19:0], job_rkey, job_va};
 
-  always_ff @(posedge clk_q) begin
-    if (step == STEP_PICK && !job_valid) begin
-      job_dlid <= qp_dlid[op_qp];
-    end
-    if (frame_step && step == STEP_ACT && !act_stall && frame_job) begin
-      job_kind <= frame_pass ? JOB_COPY : JOB_DROP;
-      job_page <= frec_page;
-      job_bytes <= frame_stored ? frame_bytes : 12'd0;
-      job_qp <= {hdr_port, 4'd0};
-      job_va <= {hdr_seq_id, hdr_seq_cnt, hdr_ox_id, 8'd0, hdr_rx_id};
-      job_rkey <= {hdr_type, hdr_f_ctl};
-      job_dma_len <= {12'd0, frame_stored ? frame_bytes : 12'd0, hdr_r_ctl};
-    end
+  assign job_frame = frame_step & (step == STEP_ACT) & ~act_stall & frame_job;
+  assign job_load = job_frame | queue_pop;
+
+  always_comb begin
+    job_kind_next = frame_pass ? JOB_COPY : JOB_DROP;
+    job_page_next = frec_page;
+    job_bytes_next = frame_stored ? frame_bytes : 12'd0;
+    job_qp_next = {hdr_port, 4'd0};
+    job_va_next = {hdr_seq_id, hdr_seq_cnt, hdr_ox_id, 8'd0, hdr_rx_id};
+    job_rkey_next = {hdr_type, hdr_f_ctl};
+    job_dma_len_next = {12'd0, frame_stored ? frame_bytes : 12'd0, hdr_r_ctl};
     if (dispatch_step && step == STEP_LINK) begin
-      job_va <= ctx_rdata[0];
+      job_va_next = ctx_rdata[0];
     end
     if (queue_pop) begin
-      job_kind <= dispatch_read ? JOB_READ : (dispatch_send ? JOB_SEND : JOB_WRITE);
-      job_page <= op_slot[6:0];
-      job_bytes <= dispatch_read ? 12'd0 : entry_bytes;
-      job_psn <= qps_psn;
-      job_count <= dispatch_count[11:0];
-      job_mtu <= qps_mtu;
-      job_dqpn <= qps_dqpn;
-      job_sl <= qps_sl;
-      job_qp <= 7'(sel_qp);
-      job_va <= dispatch_send ? 64'd0 : dispatch_address;
-      job_rkey <= dispatch_send ? 32'd0 : ctx_rkey;
-      job_dma_len <= dispatch_send ? 32'd0 : dispatch_length;
+      job_kind_next = dispatch_read ? JOB_READ : (dispatch_send ? JOB_SEND : JOB_WRITE);
+      job_page_next = op_slot[6:0];
+      job_bytes_next = dispatch_read ? 12'd0 : entry_bytes;
+      job_qp_next = 7'(sel_qp);
+      job_va_next = dispatch_send ? 64'd0 : dispatch_address;
+      job_rkey_next = dispatch_send ? 32'd0 : ctx_rkey;
+      job_dma_len_next = dispatch_send ? 32'd0 : dispatch_length;
     end
+  end
+
+  fcib_cg #(.SLICES(1)) u_cg_job_dlid (.clk(clk_q), .en((step == STEP_PICK) & ~job_valid), .se(scan_en), .gclk(gclk_job_dlid));
+
+  always_ff @(posedge gclk_job_dlid[0]) begin
+    job_dlid <= qp_dlid[op_qp];
+  end
+
+  fcib_cg #(.SLICES(3)) u_cg_job (.clk(clk_q), .en(job_load), .se(scan_en), .gclk(gclk_job));
+
+  always_ff @(posedge gclk_job[0]) begin
+    job_kind <= job_kind_next;
+    job_page <= job_page_next;
+    job_bytes <= job_bytes_next;
+    job_qp <= job_qp_next;
+  end
+
+  always_ff @(posedge gclk_job[1]) begin
+    job_rkey <= job_rkey_next;
+  end
+
+  always_ff @(posedge gclk_job[2]) begin
+    job_dma_len <= job_dma_len_next;
+  end
+
+  fcib_cg #(.SLICES(2)) u_cg_job_va (.clk(clk_q), .en(job_load | (dispatch_step & (step == STEP_LINK))), .se(scan_en), .gclk(gclk_job_va));
+
+  for (genvar s = 0; s < 2; s++) begin : g_job_va
+    always_ff @(posedge gclk_job_va[s]) begin
+      job_va[32*s +: 32] <= job_va_next[32*s +: 32];
+    end
+  end
+
+  fcib_cg #(.SLICES(3)) u_cg_job_dispatch (.clk(clk_q), .en(queue_pop), .se(scan_en), .gclk(gclk_job_dispatch));
+
+  always_ff @(posedge gclk_job_dispatch[0]) begin
+    job_psn <= qps_psn;
+  end
+
+  always_ff @(posedge gclk_job_dispatch[1]) begin
+    job_dqpn <= qps_dqpn;
+  end
+
+  always_ff @(posedge gclk_job_dispatch[2]) begin
+    job_count <= dispatch_count[11:0];
+    job_mtu <= qps_mtu;
+    job_sl <= qps_sl;
   end
 
   // descriptor ports
@@ -1063,6 +1273,7 @@ module fcib_xqe
     .NUM_QP (NUM_QP)
   ) u_dsc_in (
     .clk_q            (clk_q),
+    .scan_en          (scan_en),
     .rst_ports        (reset_ports),
     .rst_state        (reset_state),
     .dsc_in_valid     (dsc_in_valid),
@@ -1086,6 +1297,7 @@ module fcib_xqe
 
   fcib_xqe_dsc_out u_dsc_out (
     .clk_q            (clk_q),
+    .scan_en          (scan_en),
     .rst_ports        (reset_ports),
     .rst_state        (reset_state),
     .pdsc_valid       (pdsc_valid),

@@ -4,6 +4,7 @@ module fcib_xqe_dsc_in
   parameter int NUM_QP = 64
 ) (
   input  logic         clk_q,
+  input  logic         scan_en,
   input  logic         rst_ports,
   input  logic         rst_state,
 
@@ -46,6 +47,8 @@ module fcib_xqe_dsc_in
   logic         hold_from_pin;
   logic         hold_send;
   logic [127:0] hold_word;
+  logic [127:0] hold_next;
+  logic [3:0]   gclk_hold;
 
   logic [2:0]   parse_state;
   logic [2:0]   parse_state_next;
@@ -64,6 +67,7 @@ module fcib_xqe_dsc_in
   logic [2:0]   send_credit;
   logic [6:0]   send_qp;
   logic [11:0]  send_bytes;
+  logic [0:0]   gclk_send;
 
   logic [3:0]   first_type;
   logic [6:0]   first_qp;
@@ -287,14 +291,26 @@ module fcib_xqe_dsc_in
   end
 
   // descriptor and SEND registers
+  assign hold_next = hold_send ? {DIN_SEND, 1'b0, send_qp, send_bytes, 104'd0} : pin_word;
+
+  fcib_cg #(.SLICES(4)) u_cg_hold (.clk(clk_q), .en(hold_from_pin | hold_send), .se(scan_en), .gclk(gclk_hold));
+
+  for (genvar s = 0; s < 4; s++) begin : g_hold
+    always_ff @(posedge gclk_hold[s]) begin
+      hold_word[32*s +: 32] <= hold_next[32*s +: 32];
+    end
+  end
+
+  fcib_cg #(.SLICES(1)) u_cg_send (.clk(clk_q), .en(credit_take), .se(scan_en), .gclk(gclk_send));
+
+  always_ff @(posedge gclk_send[0]) begin
+    send_credit <= free_credit;
+    send_qp <= first_qp;
+    send_bytes <= first_send_bytes;
+  end
+
   always_ff @(posedge clk_q) begin
     words_left <= words_left_next;
-    if (hold_from_pin) begin
-      hold_word <= pin_word;
-    end
-    if (hold_send) begin
-      hold_word <= {DIN_SEND, 1'b0, send_qp, send_bytes, 104'd0};
-    end
     if (parse_state == PARSE_FIRST && hold_from_pin) begin
       op_error <= first_error;
     end
@@ -302,9 +318,6 @@ module fcib_xqe_dsc_in
       op_error <= 4'd0;
     end
     if (credit_take) begin
-      send_credit <= free_credit;
-      send_qp <= first_qp;
-      send_bytes <= first_send_bytes;
       beat <= 3'd0;
     end
     if (low_load) begin

@@ -2,6 +2,7 @@ module fcib_xqe_dsc_out
   import fcib_pkg::*;
 (
   input  logic         clk_q,
+  input  logic         scan_en,
   input  logic         rst_ports,
   input  logic         rst_state,
 
@@ -38,6 +39,7 @@ module fcib_xqe_dsc_out
   logic         skid_full_next;
   logic         skid_last;
   logic [127:0] skid_word;
+  logic [4:0]   gclk_skid;
 
   logic [59:0]  own_entry [2];
   logic         own_write;
@@ -85,11 +87,17 @@ module fcib_xqe_dsc_out
 
   // the data registers load without looking at pdsc_valid, which arrives
   // late from clk_f; the valid flags say whether they hold a word
-  always_ff @(posedge clk_q) begin
-    if (!skid_full) begin
-      skid_word <= pdsc_data;
-      skid_last <= pdsc_last;
+  fcib_cg #(.SLICES(5)) u_cg_skid (.clk(clk_q), .en(~skid_full), .se(scan_en), .gclk(gclk_skid));
+
+  for (genvar s = 0; s < 4; s++) begin : g_skid
+    always_ff @(posedge gclk_skid[s]) begin
+      skid_word[26*s +: 26] <= pdsc_data[26*s +: 26];
     end
+  end
+
+  always_ff @(posedge gclk_skid[4]) begin
+    skid_word[127:104] <= pdsc_data[127:104];
+    skid_last <= pdsc_last;
   end
 
   // send credits come back in the order the SEND jobs left
@@ -133,9 +141,18 @@ module fcib_xqe_dsc_out
     end
   end
 
-  always_ff @(posedge clk_q) begin
-    if (own_push) begin
-      own_entry[own_write] <= {own_error, own_code, own_exchange, own_qp, own_r_ctl, own_seq_cnt, own_ox_id};
+  // own entries, a gate a row
+  for (genvar e = 0; e < 2; e++) begin : g_own_entry
+    logic [1:0] gclk_own_entry;
+
+    fcib_cg #(.SLICES(2)) u_cg_own_entry (.clk(clk_q), .en(own_push & (own_write == 1'(e))), .se(scan_en), .gclk(gclk_own_entry));
+
+    always_ff @(posedge gclk_own_entry[0]) begin
+      own_entry[e][31:0] <= {own_seq_cnt, own_ox_id};
+    end
+
+    always_ff @(posedge gclk_own_entry[1]) begin
+      own_entry[e][59:32] <= {own_error, own_code, own_exchange, own_qp, own_r_ctl};
     end
   end
 
