@@ -29,7 +29,7 @@ set corner_fast FF
 # flavour is used for logic. The SLVT clock cells are those that the RTL
 # names, and RVT is read only for the ports' driving cell.
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG* DHL* DLL* *_ASAP7_75t_SL *_ASAP7_75t_R}
-set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* *_ASAP7_75t_SL *_ASAP7_75t_R}
+set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHL* *_ASAP7_75t_SL *_ASAP7_75t_R}
 
 # floorplan
 set die_width 253.0
@@ -82,15 +82,16 @@ set scan_skip {
 # clock gates
 # A gate drives up to the flop count given here at each size, which keeps
 # its output slew near 45 ps at the slow corner with about 0.75 fF of pin
-# and wire a flop (derived in the plan, Clock gates). Only the RTL's gates
-# are ICGs: synthesis never maps logic to them.
+# and wire a flop (derived in the plan, Clock gates). The sizes are freed
+# for the gates alone: repair, which sees the clocks as ideal before the
+# tree, would take every gate to the largest one.
 set clock_gate_sizes {5 ICGx1_ASAP7_75t_SL 10 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL 21 ICGx4_ASAP7_75t_SL 1000 ICGx5_ASAP7_75t_SL}
 
 # Delay from a gate's clock pin to its flops (ps), by size and corner, which
 # the tree builder takes as the gate's insertion delay.
 set clock_gate_insertion {
-  SS {ICGx1_ASAP7_75t_SL 45 ICGx2_ASAP7_75t_SL 45 ICGx3_ASAP7_75t_SL 45 ICGx4_ASAP7_75t_SL 45 ICGx5_ASAP7_75t_SL 45}
-  FF {ICGx1_ASAP7_75t_SL 28 ICGx2_ASAP7_75t_SL 28 ICGx3_ASAP7_75t_SL 28 ICGx4_ASAP7_75t_SL 28 ICGx5_ASAP7_75t_SL 28}
+  SS {ICGx1_ASAP7_75t_SL 20 ICGx2_ASAP7_75t_SL 25 ICGx3_ASAP7_75t_SL 35 ICGx4_ASAP7_75t_SL 37 ICGx5_ASAP7_75t_SL 44}
+  FF {ICGx1_ASAP7_75t_SL 12 ICGx2_ASAP7_75t_SL 14 ICGx3_ASAP7_75t_SL 20 ICGx4_ASAP7_75t_SL 22 ICGx5_ASAP7_75t_SL 26}
 }
 
 # placement
