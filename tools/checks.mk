@@ -170,3 +170,4 @@ randomstart: $(SIM_DIR)/cells.v
 	exit $$failed
 
 include tools/mutants.mk
+include tools/verif.mk

@@ -1,0 +1,17 @@
+# own runs beside the locked bench, built as sign-off builds it
+VERIF_BUILD ?= build/verif
+VERIF_THREADS ?= 3
+VERIF_CELLS = $(SIM_DIR)/cells.v
+BENCH_BUILD = poppy verilate --binary --timing -Wno-fatal -j $(VERIF_THREADS) --top-module {top} \
+  --timescale {timescale} --Mdir {dir} -f {files} -v $(abspath $(VERIF_CELLS))
+BENCH_EXE = {dir}/V{top}
+
+.PHONY: port-compare
+
+# every bench run on the release 1.0 RTL and on this tree's, outputs compared
+COMPARE_REFERENCE ?= baa8b6a
+COMPARE_OPTIONS ?=
+
+port-compare: $(VERIF_CELLS)
+	python3 scripts/compare_ports.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --reference $(COMPARE_REFERENCE) --out $(VERIF_BUILD)/compare --jobs $(VERIF_THREADS) $(COMPARE_OPTIONS)
