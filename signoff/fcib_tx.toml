@@ -116,3 +116,10 @@ built = "build/fcib_tx/views/fcib_tx_FF.lib"
 [[rebuilt]]
 committed = "views/fcib_tx_TT.lib"
 built = "build/fcib_tx/views/fcib_tx_TT.lib"
+
+# DR-15: rst_n asserted while a counter snapshot read is open, swept across
+# the read so that some resets fall between the acknowledge and the capture
+[[extra_bench]]
+top = "fcib_snapshot_reset_tb"
+files = ["tests/bench/fcib_snapshot_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
