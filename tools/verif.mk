@@ -15,3 +15,11 @@ COMPARE_OPTIONS ?=
 port-compare: $(VERIF_CELLS)
 	python3 scripts/compare_ports.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
 	  --reference $(COMPARE_REFERENCE) --out $(VERIF_BUILD)/compare --jobs $(VERIF_THREADS) $(COMPARE_OPTIONS)
+
+# DR-15: the own bench that resets the engine under an open snapshot read
+.PHONY: snapshot-reset
+SNAPSHOT_OPTIONS ?=
+
+snapshot-reset: $(VERIF_CELLS)
+	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --top fcib_snapshot_reset_tb --out $(VERIF_BUILD)/snapshot_reset $(SNAPSHOT_OPTIONS)
