@@ -1,8 +1,5 @@
 `timescale 1ps/1ps
 
-// Every output of fcib_tx, sampled 1 ps after each edge of clk_f and
-// clk_ring and written to the file that +port_record= names whenever it
-// changes. Every output is driven by a register, so nothing is missed.
 module fcib_port_monitor (
   input logic         clk_f,
   input logic         clk_ring,
@@ -71,6 +68,9 @@ module fcib_port_monitor (
     started = 1'b1;
   endtask
 
+  // Outputs are sampled 1 ps after each clock edge, when the gated and divided
+  // clocks have settled. Every output comes from a register, so no change is
+  // missed.
   always @(posedge clk_f or negedge clk_f) begin
     if (fd != 0) begin
       #1;
