@@ -23,3 +23,11 @@ SNAPSHOT_OPTIONS ?=
 snapshot-reset: $(VERIF_CELLS)
 	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
 	  --top fcib_snapshot_reset_tb --out $(VERIF_BUILD)/snapshot_reset $(SNAPSHOT_OPTIONS)
+
+# enable duty of each clock gate over the workload run
+.PHONY: gate-duty
+DUTY_OPTIONS ?=
+
+gate-duty: $(VERIF_CELLS)
+	python3 scripts/gate_duty.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --out $(VERIF_BUILD)/gate_duty $(DUTY_OPTIONS)
