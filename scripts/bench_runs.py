@@ -5,6 +5,7 @@ import os
 import re
 import shlex
 import subprocess
+import tomllib
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
@@ -54,6 +55,22 @@ def bench():
         "period_ns": period,
         "seconds": entry.get("seconds") or 10,
     }
+
+
+def extra_benches(config):
+    """The [[extra_bench]] entries of a sign-off configuration: top, files and runs of each."""
+    try:
+        with open(config, "rb") as handle:
+            entries = tomllib.load(handle).get("extra_bench", [])
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise BenchError(f"cannot read {config}: {error}")
+    benches = []
+    for entry in entries:
+        if not entry.get("top") or not entry.get("files") or not entry.get("plusargs"):
+            raise BenchError(f"an [[extra_bench]] entry of {config} lacks its top, files or plusargs")
+        benches.append({"top": entry["top"], "files": [os.path.join(ROOT, name) for name in entry["files"]],
+                        "runs": list(entry["plusargs"])})
+    return benches
 
 
 def run_name(plusargs):

@@ -103,6 +103,7 @@ def main():
     parser.add_argument("--reference", default="baa8b6a", help="commit whose rtl/ and design.json are the reference")
     parser.add_argument("--reference-tree", help="a folder with rtl/ and design.json to use instead of the commit")
     parser.add_argument("--candidate-tree", default=bench_runs.ROOT, help="folder with the RTL under test")
+    parser.add_argument("--extra", help="sign-off configuration whose [[extra_bench]] entries also run")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
@@ -111,54 +112,61 @@ def main():
     out = os.path.abspath(arguments.out)
     bench = bench_runs.bench()
     period = f"+period_ns={bench['period_ns']}"
+    top = bench_runs.read_design(bench_runs.ROOT)["top"]
     failed = []
 
     try:
+        benches = [bench] + (bench_runs.extra_benches(arguments.extra) if arguments.extra else [])
         reference_tree = arguments.reference_tree
         if reference_tree is None:
             reference_tree = os.path.join(out, "reference", "src")
             extract(arguments.reference, reference_tree)
         trees = {"reference": os.path.abspath(reference_tree), "candidate": os.path.abspath(arguments.candidate_tree)}
-        widths = bench_runs.output_ports(trees["reference"], bench_runs.read_design(bench_runs.ROOT)["top"])
-        candidate_widths = bench_runs.output_ports(trees["candidate"], bench_runs.read_design(bench_runs.ROOT)["top"])
+        widths = bench_runs.output_ports(trees["reference"], top)
+        candidate_widths = bench_runs.output_ports(trees["candidate"], top)
         if candidate_widths != widths:
             raise bench_runs.BenchError(f"the outputs differ: reference {widths}, candidate {candidate_widths}")
 
         executables = {}
         for side, tree in trees.items():
-            folder = os.path.join(out, side, "build")
-            files = bench_runs.design_files(tree) + bench_runs.macro_models() + bench["files"] + [MONITOR]
-            print(f"compare: building the bench on the {side} RTL ({tree})", flush=True)
-            bench_runs.build(arguments.build, folder, bench["top"], files, bench["timescale"],
-                             os.path.join(out, side, "build.log"))
-            executables[side] = arguments.executable.format(dir=folder, top=bench["top"])
-            if not os.access(executables[side], os.X_OK):
-                raise bench_runs.BenchError(f"the build left no executable {executables[side]}")
+            for entry in benches:
+                folder = os.path.join(out, side, entry["top"])
+                files = bench_runs.design_files(tree) + bench_runs.macro_models() + entry["files"] + [MONITOR]
+                print(f"compare: building {entry['top']} on the {side} RTL ({tree})", flush=True)
+                bench_runs.build(arguments.build, folder, entry["top"], files, bench["timescale"],
+                                 os.path.join(out, side, entry["top"] + ".build.log"))
+                executables[side, entry["top"]] = arguments.executable.format(dir=folder, top=entry["top"])
+                if not os.access(executables[side, entry["top"]], os.X_OK):
+                    raise bench_runs.BenchError(f"the build left no executable {executables[side, entry['top']]}")
     except bench_runs.BenchError as error:
         print(f"compare: FAIL  {error}")
         return 1
 
+    # runs of the locked bench keep their sign-off names, the others take their bench's top in front
     jobs = []
-    for plusargs in bench["runs"]:
-        name = bench_runs.run_name(plusargs)
-        for side in trees:
-            folder = os.path.join(out, side, "runs")
-            os.makedirs(folder, exist_ok=True)
-            stem = os.path.join(folder, bench_runs.file_stem(name))
-            for stale in (stem + ".rec", stem + ".log"):
-                if os.path.exists(stale):
-                    os.remove(stale)
-            jobs.append((name, side, plusargs, stem))
+    for entry in benches:
+        for plusargs in entry["runs"]:
+            name = bench_runs.run_name(plusargs)
+            if entry is not bench:
+                name = f"{entry['top']}/{name}"
+            for side in trees:
+                folder = os.path.join(out, side, "runs")
+                os.makedirs(folder, exist_ok=True)
+                stem = os.path.join(folder, bench_runs.file_stem(name))
+                for stale in (stem + ".rec", stem + ".log"):
+                    if os.path.exists(stale):
+                        os.remove(stale)
+                jobs.append((name, side, executables[side, entry["top"]], plusargs, stem))
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(bench_runs.run, executables[side], plusargs, [period, f"+port_record={stem}.rec"],
+        futures = {pool.submit(bench_runs.run, executable, plusargs, [period, f"+port_record={stem}.rec"],
                                stem + ".log", arguments.timeout): (name, side)
-                   for name, side, plusargs, stem in jobs}
+                   for name, side, executable, plusargs, stem in jobs}
         verdicts = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
-    stems = {(name, side): stem for name, side, _, stem in jobs}
+    stems = {(name, side): stem for name, side, _, _, stem in jobs}
+    names = list(dict.fromkeys(name for name, *_ in jobs))
 
-    for plusargs in bench["runs"]:
-        name = bench_runs.run_name(plusargs)
+    for name in names:
         problem = None
         for side in trees:
             passed, reason = verdicts[name, side]
@@ -184,9 +192,9 @@ def main():
             failed.append(name)
 
     if failed:
-        print(f"compare: FAIL  {len(failed)} of {len(bench['runs'])} runs: {' '.join(failed)}")
+        print(f"compare: FAIL  {len(failed)} of {len(names)} runs: {' '.join(failed)}")
         return 1
-    print(f"compare: PASS  all {len(bench['runs'])} runs give equal outputs on both RTLs")
+    print(f"compare: PASS  all {len(names)} runs give equal outputs on both RTLs")
     return 0
 
 

@@ -4,7 +4,6 @@
 import argparse
 import os
 import sys
-import tomllib
 
 import bench_runs
 
@@ -22,30 +21,26 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        with open(arguments.config, "rb") as handle:
-            entries = [entry for entry in tomllib.load(handle).get("extra_bench", []) if entry["top"] == arguments.top]
+        entries = [entry for entry in bench_runs.extra_benches(arguments.config) if entry["top"] == arguments.top]
         if len(entries) != 1:
             raise bench_runs.BenchError(f"{arguments.config} has {len(entries)} [[extra_bench]] entries for {arguments.top}")
         entry = entries[0]
-        if not entry.get("plusargs"):
-            raise bench_runs.BenchError(f"the [[extra_bench]] entry for {arguments.top} has no runs")
         bench = bench_runs.bench()
         out = os.path.abspath(arguments.out)
         folder = os.path.join(out, "build")
-        files = (bench_runs.design_files(arguments.tree) + bench_runs.macro_models()
-                 + [os.path.join(bench_runs.ROOT, name) for name in entry["files"]])
+        files = bench_runs.design_files(arguments.tree) + bench_runs.macro_models() + entry["files"]
         print(f"{arguments.top}: building on the RTL of {os.path.abspath(arguments.tree)}", flush=True)
         bench_runs.build(arguments.build, folder, arguments.top, files, bench["timescale"],
                          os.path.join(out, "build.log"))
         executable = arguments.executable.format(dir=folder, top=arguments.top)
         if not os.access(executable, os.X_OK):
             raise bench_runs.BenchError(f"the build left no executable {executable}")
-    except (bench_runs.BenchError, OSError, KeyError, tomllib.TOMLDecodeError) as error:
+    except bench_runs.BenchError as error:
         print(f"{arguments.top}: FAIL  {error}")
         return 1
 
     failed = 0
-    for plusargs in entry["plusargs"]:
+    for plusargs in entry["runs"]:
         name = bench_runs.run_name(plusargs)
         log = os.path.join(out, bench_runs.file_stem(name) + ".log")
         passed, reason = bench_runs.run(executable, plusargs, [f"+period_ns={bench['period_ns']}"], log,
@@ -61,9 +56,9 @@ def main():
         failed += not passed
 
     if failed:
-        print(f"{arguments.top}: FAIL  {failed} of {len(entry['plusargs'])} runs")
+        print(f"{arguments.top}: FAIL  {failed} of {len(entry['runs'])} runs")
         return 1
-    print(f"{arguments.top}: PASS  all {len(entry['plusargs'])} runs")
+    print(f"{arguments.top}: PASS  all {len(entry['runs'])} runs")
     return 0
 
 
