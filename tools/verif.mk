@@ -8,13 +8,15 @@ BENCH_EXE = {dir}/V{top}
 
 .PHONY: port-compare
 
-# every bench run on the release 1.0 RTL and on this tree's, outputs compared
+# every run of the bench and of the extra benches on the release 1.0 RTL and
+# on this tree's, outputs compared
 COMPARE_REFERENCE ?= baa8b6a
 COMPARE_OPTIONS ?=
 
 port-compare: $(VERIF_CELLS)
 	python3 scripts/compare_ports.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
-	  --reference $(COMPARE_REFERENCE) --out $(VERIF_BUILD)/compare --jobs $(VERIF_THREADS) $(COMPARE_OPTIONS)
+	  --reference $(COMPARE_REFERENCE) --extra signoff/fcib_tx.toml --out $(VERIF_BUILD)/compare \
+	  --jobs $(VERIF_THREADS) $(COMPARE_OPTIONS)
 
 # DR-15: the own bench that resets the engine under an open snapshot read
 .PHONY: snapshot-reset
