@@ -1,0 +1,35 @@
+# own runs beside the locked bench, built as sign-off builds it
+VERIF_BUILD ?= build/verif
+VERIF_THREADS ?= 3
+VERIF_CELLS = $(SIM_DIR)/cells.v
+BENCH_BUILD = poppy verilate --binary --timing -Wno-fatal -j $(VERIF_THREADS) --top-module {top} \
+  --timescale {timescale} --Mdir {dir} -f {files} -v $(abspath $(VERIF_CELLS))
+BENCH_EXE = {dir}/V{top}
+
+.PHONY: port-compare
+
+# every run of the bench and of the extra benches on the release 1.0 RTL and
+# on this tree's, outputs compared
+COMPARE_REFERENCE ?= baa8b6a
+COMPARE_OPTIONS ?=
+
+port-compare: $(VERIF_CELLS)
+	python3 scripts/compare_ports.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --reference $(COMPARE_REFERENCE) --extra signoff/fcib_tx.toml --out $(VERIF_BUILD)/compare \
+	  --jobs $(VERIF_THREADS) $(COMPARE_OPTIONS)
+
+# DR-15: the own bench that resets the engine under an open snapshot read
+.PHONY: snapshot-reset
+SNAPSHOT_OPTIONS ?=
+
+snapshot-reset: $(VERIF_CELLS)
+	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --top fcib_snapshot_reset_tb --out $(VERIF_BUILD)/snapshot_reset $(SNAPSHOT_OPTIONS)
+
+# enable duty of each clock gate over the workload run
+.PHONY: gate-duty
+DUTY_OPTIONS ?=
+
+gate-duty: $(VERIF_CELLS)
+	python3 scripts/gate_duty.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --out $(VERIF_BUILD)/gate_duty $(DUTY_OPTIONS)
