@@ -8,6 +8,8 @@ estimate_parasitics -placement
 # A gate drives its cluster of flops directly, so it takes the size that
 # the count of its flops asks for (settings), which keeps the leaf slew
 # within the tree's.
+set gate_cells [lmap {most master} $clock_gate_sizes {set master}]
+unset_dont_use $gate_cells
 set sized {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -23,6 +25,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     dict incr sized $master
   }
 }
+set_dont_use $gate_cells
 puts "repair: clock gates by size: $sized"
 estimate_parasitics -placement
 
