@@ -61,15 +61,15 @@ proc snap {value grid} {
 # multiple of both the row height and the M4 pitch, so that macros flush
 # with the core edge keep their pins on M4 tracks.
 proc floorplan_geometry {} {
-  global die_width die_height notch_width_share notch_height_share core_margin
+  global die_width die_height notch_width notch_height core_margin
   global payload_left macro_channel
   set site_width 0.054
   set row_height 0.27
   set grid 2.16
   set width [snap $die_width $site_width]
   set height [snap $die_height $grid]
-  set notch_x [expr {$width - [snap [expr {$width * $notch_width_share}] $site_width]}]
-  set notch_y [expr {$height - [snap [expr {$height * $notch_height_share}] $row_height]}]
+  set notch_x [expr {$width - [snap $notch_width $site_width]}]
+  set notch_y [expr {$height - [snap $notch_height $row_height]}]
   set m $core_margin
   set die [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height]
   set core [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$notch_y - $m}] \

@@ -32,10 +32,10 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHL* *_ASAP7_75t_SL *_ASAP7_75t_R}
 
 # floorplan
-set die_width 253.0
-set die_height 248.0
-set notch_width_share 0.45
-set notch_height_share 0.40
+set die_width 247.914
+set die_height 241.92
+set notch_width 113.832
+set notch_height 99.36
 set core_margin 2.16
 set utilisation_target 0.53
 set utilisation_tolerance 0.05

@@ -178,12 +178,12 @@ def check_outline(design, settings, failures):
     failures.check(notch is not None, "the die is an L with its notch at the northeast")
     if notch is None:
         return None
-    width_share = (notch["width"] - notch["x"]) / notch["width"]
-    height_share = (notch["height"] - notch["y"]) / notch["height"]
-    failures.check(abs(width_share - float(settings["notch_width_share"])) < 0.01,
-                   f"notch is {width_share:.1%} of the width")
-    failures.check(abs(height_share - float(settings["notch_height_share"])) < 0.01,
-                   f"notch is {height_share:.1%} of the height")
+    notch_width = notch["width"] - notch["x"]
+    notch_height = notch["height"] - notch["y"]
+    failures.check(abs(notch_width - float(settings["notch_width"])) < 0.06
+                   and abs(notch_height - float(settings["notch_height"])) < 0.28,
+                   f"notch {notch_width:.3f} by {notch_height:.2f} um, {notch_width / notch['width']:.1%} of the width "
+                   f"by {notch_height / notch['height']:.1%} of the height")
     failures.check(abs(notch["width"] - float(settings["die_width"])) < 1.0
                    and abs(notch["height"] - float(settings["die_height"])) < 1.0,
                    f"outline {notch['width']:.2f} by {notch['height']:.2f} um")
