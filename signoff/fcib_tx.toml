@@ -100,6 +100,13 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out has no function in func mode; shift mode clocks every chain from the clk_f pin"
 
+# Release 1.1 gates the enabled registers' clocks: the standard cells'
+# power on the workload at TT, 32.5 mW in release 1.0, must fall by a quarter
+[[goal]]
+figure = "cell_power_mw"
+value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
+max = 24.4
+
 # committed hand-off views, against those that make views writes from the layout
 [[rebuilt]]
 committed = "views/fcib_tx.lef"
