@@ -112,15 +112,27 @@ proc open_stage {stage {sdc ""}} {
   set_wire_rc -clock -layer M5
 }
 
-# The shift constraints hold scan_en at 1, and a clock gate whose SE pin is
-# held at 1 passes no clock edge in the timer, which would leave every gated
-# flop untimed in shift. The port is freed again and the scan flops' own
-# SE pins are held instead, so the gates pass the clock as in silicon.
-proc time_gated_shift {} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -of [get_cells -filter "ref_name =~ SDF*"] -filter "name == SE"]
-  set_case_analysis 1 $scan_enables
-  puts "shift: scan_en freed at the clock gates, held at [llength $scan_enables] scan flops"
+# The shift constraints hold scan_en at 1. Some timers pass no clock edge
+# through a gate whose SE pin is held at 1, which would leave every gated
+# flop untimed in shift, so each shift stage reports the worst hold path
+# into a gated flop and stops when there is none.
+proc report_gated_hold {} {
+  set block [ord::get_db_block]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isOutputSignal]} {
+          lappend pins {*}[get_pins -quiet "[[$iterm getInst] getName]/SI"]
+        }
+      }
+    }
+  }
+  set paths [find_timing_paths -path_delay min -to $pins -group_path_count 1]
+  if {![llength $paths]} {
+    error "no hold path reaches a flop behind a clock gate"
+  }
+  report_checks -path_delay min -to $pins -format full_clock_expanded -digits 1
 }
 
 # The router's markers, counted afresh, and opens or loops in the wiring.

@@ -107,6 +107,7 @@ set pair_min ""
 set pair_max ""
 set ports 0
 set untimed 0
+set gate_enables 0
 foreach {launch capture} {clk_f clk_h clk_f clk_q clk_h clk_f clk_q clk_f} {
   set endpoints {}
   foreach side {max min} {
@@ -122,6 +123,12 @@ foreach {launch capture} {clk_f clk_h clk_f clk_q clk_h clk_f clk_q clk_f} {
       continue
     }
     set capture_cell [get_full_name [get_cells -of $endpoint]]
+    # a clock gate's enable is clocked ahead of the gate's flops by design,
+    # and the crossing table times it; the spread counts registers alone
+    if {[string match ICG* [get_property [get_cells -of $endpoint] ref_name]]} {
+      incr gate_enables
+      continue
+    }
     if {![dict exists $clock_pins($capture) $capture_cell]} {
       error "endpoint $name has no $capture clock pin"
     }
@@ -170,6 +177,7 @@ if {[dict size $crossing]} {
   puts $report [format "crossing registers %d pairs %d ports %d untimed %d arrival_min %.1f arrival_max %.1f spread %.1f pair_min %.1f pair_max %.1f pair_worst %.1f" \
     [dict size $crossing] $pair_count $ports $untimed [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [spread $times] \
     [lindex $pair_min 0] [lindex $pair_max 0] [expr {max(abs([lindex $pair_min 0]), abs([lindex $pair_max 0]))}]]
+  puts $report "note $gate_enables clock gate enables among the endpoints, left out of the spread"
   puts $report "note earliest crossing register $earliest"
   puts $report "note latest crossing register $latest"
   puts $report [format "note most negative pair %.1f from %s to %s" {*}$pair_min]

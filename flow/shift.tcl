@@ -8,7 +8,6 @@ source flow/common.tcl
 # every other path. Setup in shift has the 100 MHz period and is not at risk.
 set clock_tree_built 1
 open_stage 4_2_timing constraints/shift.sdc
-time_gated_shift
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
@@ -20,6 +19,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_worst_slack -min
+report_gated_hold
 report_design_area
 
 save_stage 4_3_shift

@@ -30,7 +30,7 @@ SCAN_IN_PORT = re.compile(r"scan_in(\[\d+\])?$")
 CLASS_ORDER = (
     [f"within {clock}" for clock in CORE_CLOCKS + ("clk_ring",)]
     + [f"crossing {launch} to {capture}" for launch in CORE_CLOCKS for capture in CORE_CLOCKS if launch != capture]
-    + ["memory inputs", "scan SI", "scan_en", "ports", "ring", "other"]
+    + ["memory inputs", "gate enables", "scan SI", "scan_en", "ports", "ring", "other"]
 )
 
 
@@ -159,7 +159,7 @@ def endpoints_from(netlist, net):
         seen_nets.add(current)
         for inst, pin in netlist.loads.get(current, []):
             kind = netlist.kind(inst)
-            if kind in ("port", "register", "macro"):
+            if kind in ("port", "register", "macro") or (kind == "clock gate" and pin in ("ENA", "SE")):
                 found.add((inst, pin))
             elif kind == "logic":
                 todo.extend(netlist.net_of[(inst, out)] for out in netlist.outputs(inst) if (inst, out) in netlist.net_of)
@@ -203,6 +203,8 @@ def classify(netlist, start, end, domains):
     end_kind = netlist.kind(end_inst)
     if end_kind == "macro":
         return "memory inputs"
+    if end_kind == "clock gate":
+        return "scan_en" if end_pin == "SE" else "gate enables"
     if end_kind != "register":
         raise Unclassified(f"endpoint {end_inst}/{end_pin} on {netlist.master[end_inst]}")
     if start_inst == "PIN" and start_pin == SCAN_ENABLE_PORT:
