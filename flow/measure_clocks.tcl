@@ -185,6 +185,40 @@ if {[dict size $crossing]} {
 } else {
   puts $report "crossing registers 0"
 }
+# clock gate enables
+# An enable has the period less the gate's lead over its flops and the
+# gate's setup. The worst path into each clock's gates is reported with
+# the lead of its gate.
+set gate_enables {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_enables [get_pins [$inst getName]/ENA]
+  }
+}
+set worst {}
+foreach path [find_timing_paths -to $gate_enables -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 1e9] {
+  set clock [get_full_name [get_property $path endpoint_clock]]
+  if {![dict exists $worst $clock] || [get_property $path slack] < [get_property [dict get $worst $clock] slack]} {
+    dict set worst $clock $path
+  }
+}
+dict for {clock path} $worst {
+  set endpoint [get_property $path endpoint]
+  set gate [get_full_name [get_cells -of $endpoint]]
+  with_output_to_variable text {report_arrival -digits 3 [get_pins $gate/CLK]}
+  regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> gate_arrival
+  set flop_times {}
+  foreach iterm [[[[sta::sta_to_db_inst [get_cells -of $endpoint]] findITerm GCLK] getNet] getITerms] {
+    set pin [get_full_name [get_pins [[$iterm getInst] getName]/CLK]]
+    if {![$iterm isOutputSignal] && [dict exists $arrival $clock $pin]} {
+      lappend flop_times [dict get $arrival $clock $pin]
+    }
+  }
+  puts $report [format "note gate enable %s worst setup slack %.1f ps at %s from %s, gate lead %.1f ps over the mean of its flops" \
+    $clock [get_property $path slack] [get_full_name $endpoint] [get_full_name [get_property $path startpoint]] \
+    [expr {[llength $flop_times] ? [mean $flop_times] - $gate_arrival : 0.0}]]
+}
+
 puts $report "done $kit_corner"
 close $report
 close $pin_report
