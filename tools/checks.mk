@@ -49,9 +49,14 @@ threads: $(CHECK_THREADS)
 budget_wall_s: $(EQ_BUDGET_S)
 report_json: $(1).json
 log_file: $(1).log
+$(if $(filter place,$(1)),,clock_gates: as_enables)
 endef
 check_comma := ,
 check_space := $(subst ,, )
+
+# After placement the flow hands flops of one gate group to the slice gate
+# nearest them. The slices of a group share clock, enable and scan enable,
+# so from the stitched stage on each gate is read as its enable.
 
 # Synthesis runs again with its inner stages kept as hints. The stages do
 # not change the netlist, which must match the one that the layout took.
