@@ -20,11 +20,15 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# setup only
+# Hold is repaired before global routing and on extracted wires, not here.
+# The global-route estimate puts the clk_f and clk_h trees 9 to 10 ps late
+# against clk_q, where placement and extraction agree within 2 ps, and the
+# repair pads ends that meet the margin in that view. In r10 that gave most
+# of the 2,656 hold buffers of this stage.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

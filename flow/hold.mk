@@ -9,7 +9,7 @@ HOLD_EARLIER ?= 3_3_repair 4_1_cts 4_2_timing 4_3_shift 5_1_grt 5_2_route
 HOLD_SIGNOFF ?= $(SIGNOFF_OUT)/timing
 HOLD_FILES := $(HOLD_DIR)/$(HOLD_STAGE).netlist.tsv $(HOLD_DIR)/$(HOLD_STAGE).hold.tsv
 
-.PHONY: hold-report hold-correlation
+.PHONY: hold-report hold-correlation hold-cause
 
 # A failed session leaves no output behind, so that no table reads a part.
 $(HOLD_FILES) &: $(BUILD)/$(HOLD_STAGE).odb flow/hold_report.tcl flow/settings.tcl flow/common.tcl $(SDC_FILES)
@@ -28,3 +28,18 @@ hold-report: $(HOLD_FILES)
 hold-correlation: hold-report
 	python3 scripts/hold_correlation.py --netlist $(HOLD_DIR)/$(HOLD_STAGE).netlist.tsv --slacks $(HOLD_DIR)/$(HOLD_STAGE).hold.tsv \
 	  --signoff $(HOLD_SIGNOFF) --out $(HOLD_DIR)/hold_correlation.rst
+
+# One view of a stage for the cause of hold repair: CAUSE_STAGE, CAUSE_WIRES
+# (placement, route, global_routing or extraction) and CAUSE_LABEL, with
+# CAUSE_REPAIRS and CAUSE_CLOCK_SPEF if wanted. scripts/hold_cause.py sets
+# two views side by side.
+CAUSE_DIR ?= $(BUILD)/cause
+export CAUSE_DIR
+
+hold-cause:
+	@test -n "$(CAUSE_STAGE)" -a -n "$(CAUSE_WIRES)" -a -n "$(CAUSE_LABEL)" || { echo "hold-cause: CAUSE_STAGE, CAUSE_WIRES and CAUSE_LABEL are needed"; exit 1; }
+	@mkdir -p $(CAUSE_DIR)
+	@echo "hold: flow/hold_cause.tcl on $(BUILD)/$(CAUSE_STAGE).odb, log in $(CAUSE_DIR)/$(CAUSE_LABEL).log"
+	@if ! CAUSE_STAGE=$(CAUSE_STAGE) CAUSE_WIRES=$(CAUSE_WIRES) CAUSE_LABEL=$(CAUSE_LABEL) $(PNR) flow/hold_cause.tcl > $(CAUSE_DIR)/$(CAUSE_LABEL).log 2>&1; then \
+	  tail -20 $(CAUSE_DIR)/$(CAUSE_LABEL).log; rm -f $(CAUSE_DIR)/$(CAUSE_LABEL).tsv; exit 1; \
+	fi
