@@ -135,8 +135,9 @@ Ends within one tree lose nothing, since the clock moves on both sides.
 Crossings into clk_f lose 6 to 10 ps through the clock, and the port inputs
 lose 5 ps on the data side, where the placement estimate leads long pin
 nets round closed layers. From global routes to extraction the data paths
-change by 0.05 ps on average, so the global-route view is right for data
-and wrong for the clock. The derate adds 1.9 ps to the clk_f move at FF
+between registers change by 0.05 ps or less on average (clk_ring inputs
+1.6 ps), so the global-route view is right for data and wrong for the
+clock. The derate adds 1.9 ps to the clk_f move at FF
 (late +13.5 against early +11.6 ps).
 
 The repair itself accounts for most of the buffers. Only 87 endpoints were
@@ -149,8 +150,9 @@ logic. The padded crossings ended at a mean extracted slack of 46.9 ps
 (clk_h into clk_f), 59.5 ps (clk_q into clk_f) and 60.3 ps (dsc_ inputs)
 in ``5_2_route``. Limited to ends that miss the margin, the same repair
 adds 61 buffers. Neither clock view mends this. With the extracted clock
-nets read over the global-route estimate the stage still adds 2,596 hold
-buffers, and with those of the placement estimate 2,667.
+nets read over the global-route estimate the stage's hold repair still adds
+2,596 buffers, and with those of the placement estimate 2,667, against
+2,536 on the estimate alone.
 
 The cause is the stage itself: it repairs hold in a view whose clock is
 off by 9 to 10 ps between trees, and the repair pads every end that meets
@@ -251,6 +253,29 @@ setup in both flows.
      - 2,656 + 1,049
      - 120 + 2,650
 
+Sign-off's slack check passed on the new layout after ``5_4_fill`` and
+``6_final`` (``signoff run signoff/fcib_tx.toml --only slack``, 36 of 36
+items). Its other checks were not run.
+
+.. list-table:: Sign-off slack (ps)
+   :header-rows: 1
+
+   * - figure
+     - r10
+     - setup only at global routing
+   * - setup, func SS
+     - +80.4
+     - +79.1
+   * - hold, func SS, TT, FF
+     - +26.8, +17.1, +9.2
+     - +26.4, +17.1, +9.2
+   * - hold, shift SS, TT, FF
+     - +20.5, +12.1, +8.3
+     - +20.2, +11.9, +7.7
+
+The worst ends are those of r10: ing_data[132] to ing_data[55] in func
+mode and the ring_out_data[8] register from its port in shift mode.
+
 The clock-caused classes fall most: within clk_f from 350 to 5 and clk_q
 into clk_f from 523 to 177. The routed repair takes on the port inputs
 that the placement estimate made look slow and the scan inputs it pads on
@@ -264,5 +289,5 @@ The repair on extracted wires also pads ends that meet the margin: it met
 may do the same on the placement estimate, which was not measured. The
 global-route estimate still puts the trees 22 to 25 ps late at FF, which
 the stage's setup repair sees, and the reason in the estimator was not
-found. The sign-off slack check on the new layout is reported with the
-commit that adds it, if it finished.
+found. The whole sign-off, the routed netlist checks and the flow from a
+clean build on the current RTL were not run on this change.
