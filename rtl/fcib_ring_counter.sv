@@ -67,6 +67,6 @@ module fcib_ring_counter #(
     end
   end
 
-  snapshot_held: assert property (@(posedge clk) ##1 !copy |=> snapshot === $past(snapshot));
+  snapshot_held: assert property (@(posedge clk) !copy |=> snapshot === $past(snapshot));
 
 endmodule
