@@ -69,10 +69,10 @@ cts: detail
 	$(call stage,4_1_cts,$(BUILD)/3_4_detail.odb flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/4_1_cts.odb,$(PNR) flow/cts.tcl)
 
 timing: cts
-	$(call stage,4_2_timing,$(BUILD)/4_1_cts.odb flow/timing.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/4_2_timing.odb,$(PNR) flow/timing.tcl)
+	$(call stage,4_2_timing,$(BUILD)/4_1_cts.odb flow/timing.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) $(SDC_FILES),$(BUILD)/4_2_timing.odb,$(PNR) flow/timing.tcl)
 
 shift: timing
-	$(call stage,4_3_shift,$(BUILD)/4_2_timing.odb flow/shift.tcl $(FLOW_COMMON) constraints/shift.sdc constraints/derate.sdc,$(BUILD)/4_3_shift.odb,$(PNR) flow/shift.tcl)
+	$(call stage,4_3_shift,$(BUILD)/4_2_timing.odb flow/shift.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) constraints/shift.sdc constraints/derate.sdc,$(BUILD)/4_3_shift.odb,$(PNR) flow/shift.tcl)
 
 grt: shift
 	$(call stage,5_1_grt,$(BUILD)/4_3_shift.odb flow/grt.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_1_grt.odb,$(PNR) flow/grt.tcl)

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source $::env(ROUTED_REPAIR_HOOK)
 
 # shift-mode hold
 # In shift the clk_f pin clocks every register through the bypasses, the
@@ -13,7 +14,7 @@ estimate_parasitics -placement
 report_worst_slack -min
 
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,5 @@
 source flow/common.tcl
+source $::env(ROUTED_REPAIR_HOOK)
 
 # The constraints are read with the tree in place: clocks propagate, and
 # port delays count from the registers' mean arrival.
@@ -15,7 +16,7 @@ report_tns
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 detailed_placement
 check_placement -verbose
