@@ -130,3 +130,10 @@ built = "build/fcib_tx/views/fcib_tx_TT.lib"
 top = "fcib_snapshot_reset_tb"
 files = ["tests/bench/fcib_snapshot_reset_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
+
+# XFER_RDY frames whose optional headers end 8 bytes before a beat boundary,
+# so that the reserved IU bytes open a beat after DATA_RO and BURST_LEN
+[[extra_bench]]
+top = "fcib_xfer_fields_tb"
+files = ["tests/bench/fcib_xfer_fields_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
