@@ -26,6 +26,15 @@ snapshot-reset: $(VERIF_CELLS)
 	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
 	  --top fcib_snapshot_reset_tb --out $(VERIF_BUILD)/snapshot_reset $(SNAPSHOT_OPTIONS)
 
+# XFER_RDY frames with a beat after DATA_RO and BURST_LEN, against the
+# READ Requests that they give
+.PHONY: xfer-fields
+XFER_FIELDS_OPTIONS ?=
+
+xfer-fields: $(VERIF_CELLS)
+	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --top fcib_xfer_fields_tb --out $(VERIF_BUILD)/xfer_fields $(XFER_FIELDS_OPTIONS)
+
 # enable duty of each clock gate over the workload run
 .PHONY: gate-duty
 DUTY_OPTIONS ?=
