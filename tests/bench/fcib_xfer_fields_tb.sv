@@ -146,8 +146,9 @@ module fcib_xfer_fields_tb;
   int packets_seen;
   int setups_seen;
 
-  // link: eight credits outstanding at most; outputs are sampled at the
-  // falling edge, half a cycle after their registers moved
+  // link with eight credits outstanding at most
+  // outputs are sampled at the falling edge, half a cycle after their
+  // registers moved, to avoid a race with the edge that moves them
   int link_credits;
   int packet_beat;
   logic [7:0] packet [PACKET_BYTES];
@@ -226,7 +227,7 @@ module fcib_xfer_fields_tb;
     dsc_in_data = {4{$urandom}};
   endtask
 
-  // ring: a command word and its data word on consecutive clk_ring cycles
+  // ring command and data words on consecutive clk_ring cycles
   task automatic ring_access(logic write, logic [7:0] address, logic [31:0] value, output logic [31:0] result);
     @(negedge clk_ring);
     ring_in_valid = 1'b1;
