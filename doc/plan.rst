@@ -517,14 +517,207 @@ every ``fc_`` input. The ``fc_`` budgets count from the fc_clk pin, so the offse
 takes 80 ps from the setup margin of ``fc_`` inputs and from the hold margin of
 fc_ready, and sign-off's port timing includes both.
 
+Clock gating
+------------
+
+The kit has no flop with an enable, so in release 1.0 each of the 13,869
+enabled registers recirculated through a hold mux and was clocked on every
+edge. From release 1.1 every register group of 8 bits or more that loads
+under one condition is clocked through a gate, ``fcib_cg``, and its hold mux
+is gone. A gate is the kit's ICG with ENA on the group's load condition and
+SE on scan_en. A group of more than 32 bits is cut into slices of 16 to 32
+flops, one gate a slice, and the gates of a group are named
+``u_cg_<group>.g_slice[n]``.
+
+The enable is the OR of every condition under which the register was
+written before, and the register's next value is its old value under those
+conditions with the hold path taken out. A group that resets synchronously
+has its domain reset in the enable, so the gate is open for the whole reset.
+A group with no reset keeps its load condition alone and holds through
+reset as before. The ring counters' snapshots are such a group: the ring may
+read them while the core is in reset (DR-15).
+
+An enable comes from registers of the gate's own domain. The one exception
+is a domain reset of u_clkrst: rst_q is a clk_f register that changes one
+clk_f cycle before a clk_q edge, and it reaches the gate of the ring
+engine's configuration registers. That path has one clk_f period and has a
+row in the crossing table (DR-16). The exchange engine's READ counters take
+reset_state, the clk_q copy that they already reset on.
+
+.. list-table:: Clock gates by unit, from the synthesised netlist and the workload run
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - gates
+     - slices
+     - bits gated
+     - hold muxes removed
+     - enable duty
+   * - u_ing
+     - clk_h
+     - 13
+     - 33
+     - 873
+     - 856
+     - 1.4%
+   * - u_stg
+     - clk_f
+     - 48
+     - 110
+     - 3,149
+     - 3,124
+     - 20.5%
+   * - u_xqe
+     - clk_q
+     - 120
+     - 142
+     - 2,176
+     - 2,017
+     - 8.3%
+   * - u_pkt
+     - clk_f
+     - 17
+     - 92
+     - 2,694
+     - 2,633
+     - 40.2%
+   * - u_egr
+     - clk_f
+     - 5
+     - 44
+     - 1,300
+     - 1,301
+     - 42.2%
+   * - u_ring
+     - clk_q
+     - 3
+     - 4
+     - 97
+     - 97
+     - 0.1%
+   * - all
+     -
+     - 206
+     - 425
+     - 10,289
+     - 10,028
+     - 24.0%
+
+Bits gated count the flops on the gates' outputs in the synthesised
+netlist (``scripts/power_estimate.py``). Hold muxes removed is the fall in
+registers whose output returns to their own D within three cells, against
+release 1.0 (``scripts/recirculating.py``: 14,070 to 4,042). The duty is the
+share of the gate's clock edges with the gate open, weighted by bits, on the
+workload run (``make gate-duty``). A group that is open every cycle costs
+nothing beyond its gate, so the skid register of dsc_out (100%) keeps its
+gate.
+
+Not gated:
+
+* the divider, the clock muxes, the reset synchronisers and sequencer, every
+  synchroniser stage, and the rest of the clk_ring domain;
+* the memories' clocks, because the memory view charges its clock energy on
+  every edge whatever the chip enable, so a gated memory clock would lower a
+  figure that a real memory does not spend;
+* the taps of fc_clk and dsc_clk, which stay ahead of every gate;
+* registers loaded on every cycle, and groups under 8 bits;
+* groups whose load condition needs a signal of another domain or a pin:
+  the header record out of u_ing (214 bits, hdr_ready of clk_q), the SEND
+  beat in u_stg (266 bits, swr_valid of clk_q), the job slot in u_pkt (350
+  bits, job_valid of clk_q), the frames_in and packets_out snapshots (32
+  bits each, the clk_q snapshot command), the dsc_in pin word and the
+  dsc_out output word (128 and 129 bits, the dsc_in_valid and dsc_out_ready
+  pins), and 38 bits of the engine's frame and order addresses (frame_ready
+  from clk_h and clk_f).
+
+Gates in the tree
+~~~~~~~~~~~~~~~~~
+
+A gate drives its slice's flops directly and takes the place of a leaf
+buffer. After global placement the flow re-cuts each group's flops into
+compact clusters by recursive bisection, one a slice, and moves each gate to
+the middle of its cluster (flow/stitch.tcl). The slices of a group share
+clock, enable and scan enable, so this changes no function. Without it the
+flops of a slice lay up to 50 um apart and their clock arrivals spread by
+40 ps. With it the spread behind one gate is about 15 ps at SS.
+
+Each gate is sized for its flop count: up to 5 flops ICGx1, 10 ICGx2, 16
+ICGx3, 21 ICGx4 and more ICGx5, all SLVT like the tree's buffers. The ICG's
+output slew grows by 9.9 ps a fF for ICGx1 and 2.0 ps a fF for ICGx5 at SS,
+and a flop brings about 0.75 fF of pin and wire, so these limits keep the
+slew near 45 ps. Repair after placement sees the clocks as ideal and would
+take every gate to the largest size, so ICG cells stay on the don't-use
+list but for this step.
+
+The tree builder takes a gate's clock pin for a sink. The tree stage reads
+run-time copies of the clock cells' views that give each gate size an
+insertion delay, the delay from its clock pin to its flops (SS 20 to 44 ps,
+FF 12 to 26 ps, measured on the first trees with gates). The builder then
+clocks each gate that much ahead of the other leaves, and the gated flops
+come out within a few ps of the ungated ones. The trees stay within the
+insertion targets with no added stage.
+
+Enables and their budget
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate is clocked ahead of its flops by its lead, so an enable has the
+period less that lead, the ICG's setup and the setup uncertainty:
+
+.. list-table:: Enable budget at SS
+   :header-rows: 1
+
+   * - enable
+     - period (ps)
+     - lead (ps)
+     - ICG setup (ps)
+     - uncertainty (ps)
+     - budget (ps)
+   * - clk_f
+     - 941
+     - 44
+     - 40
+     - 30
+     - 827
+   * - clk_h
+     - 1,882
+     - 44
+     - 40
+     - 55
+     - 1,743
+   * - clk_q
+     - 3,765
+     - 44
+     - 40
+     - 110
+     - 3,571
+   * - rst_q into a clk_q gate
+     - 941
+     - 44
+     - 40
+     - 110
+     - 747
+
+``make measure`` reports the worst enable path of each clock with its
+gate's lead. Clock-gating setup and hold are the ICG's own checks, and both
+the flow and sign-off time them in both modes at every corner.
+
+In shift scan_en opens every gate, so every scan flop shifts at each edge.
+Chains are stitched in gate order: the flops of one gate follow each other,
+and the gate takes its place in the snake of its tree, so that chain
+neighbours share a gate. The flow's timer passes the clock through a gate
+whose SE is held at 1, but some timers stop it there and would leave the
+gated flops untimed in shift (DR-13). Each shift stage therefore reports the
+worst hold path into a gated flop and stops when there is none.
+
 Test
 ----
 
 Every functional flop is a scan flop (SDFH). The reset synchronisers, the
 divider, the reset sequencer and the first stages of the ring synchronisers
 are not scanned. There are 16 chains balanced within 5%, stitched by
-placement within each clock tree, with a lockup latch (DLLx1) where a chain
-passes from one tree to another. Clock gates are ICGs with SE on scan_en.
+placement within each clock tree and in gate order (Clock gating), with a
+lockup latch (DLLx1) where a chain passes from one tree to another.
 
 Reset tests
 ~~~~~~~~~~~
