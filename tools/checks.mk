@@ -14,13 +14,13 @@ CHECK_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(call check_lib,$(group),L
 
 .PHONY: equivalence equivalence-place equivalence-stitch equivalence-detail equivalence-final xcheck xcheck-rtl xcheck-synth xcheck-final scancheck scancheck-final randomstart
 
-# a layout checkpoint as a netlist: $(call check_netlist,STAGE,OUTPUT,PORTS TO REMOVE)
+# a layout checkpoint as a netlist: $(call check_netlist,STAGE,OUTPUT,PORTS TO REMOVE,OPTIONS)
 define check_netlist
 	@mkdir -p $(dir $(2))
 	@echo "netlist of $(1) to $(2)"
 	@NETLIST_ODB=$(BUILD)/$(1).odb NETLIST_V=$(2:.v=_full.v) laypnr -exit scripts/write_netlist.tcl \
 	  > $(2:.v=_write.log) 2>&1 || { tail -20 $(2:.v=_write.log); exit 1; }
-	@python3 scripts/netlist_copy.py $(2:.v=_full.v) $(2) --top $(CHECK_TOP) $(foreach port,$(3),--remove-port $(port))
+	@python3 scripts/netlist_copy.py $(2:.v=_full.v) $(2) --top $(CHECK_TOP) $(foreach port,$(3),--remove-port $(port)) $(4)
 endef
 
 # equivalence
@@ -49,14 +49,14 @@ threads: $(CHECK_THREADS)
 budget_wall_s: $(EQ_BUDGET_S)
 report_json: $(1).json
 log_file: $(1).log
-$(if $(filter place,$(1)),,clock_gates: as_enables)
 endef
 check_comma := ,
 check_space := $(subst ,, )
 
 # After placement the flow hands flops of one gate group to the slice gate
-# nearest them. The slices of a group share clock, enable and scan enable,
-# so from the stitched stage on each gate is read as its enable.
+# nearest them, which the checker cannot follow. The copies that it reads
+# hang each gated flop on its gate of synthesis again, once the script has
+# found every gate of the group on the same clock, enable and scan enable.
 
 # Synthesis runs again with its inner stages kept as hints. The stages do
 # not change the netlist, which must match the one that the layout took.
@@ -78,7 +78,7 @@ $(EQ_DIR)/in/ref.v: $(RTL_FILES)
 # $(call eq_run,NAME,STAGE)
 define eq_run
 	@cmp -s $(EQ_DIR)/in/synth.v $(BUILD)/1_synth.v || { echo "eqcheck: $(BUILD)/1_synth.v is not the synthesis of this RTL"; exit 1; }
-	$(call check_netlist,$(2),$(EQ_DIR)/in/$(1).v,scan_out)
+	$(call check_netlist,$(2),$(EQ_DIR)/in/$(1).v,scan_out,--gates-of $(BUILD)/1_synth.v)
 	$(file > $(EQ_DIR)/$(1).yaml,$(call eq_job,$(1)))
 	@cd "$$(realpath $(EQ_DIR))" && rm -f $(1).json $(1).log && start=$$(date +%s) && \
 	  timeout $$(( $(EQ_BUDGET_S) + 60 )) eqcheck --config $(1).yaml > $(1).out 2>&1; status=$$?; \
