@@ -463,44 +463,40 @@ Hold margin
 
 The flow repairs hold on both corners at once and sign-off times one corner
 at a time, so the margin of the flow's last repair must cover the difference
-between the two on the same endpoint. It was measured on r07 (margin 5 ps)
-and r09 (margin 15 ps) over every endpoint whose sign-off hold slack was
-under 60 ps, with the flow's slack taken on the routed database as its last
-repair sees it (``runs/r09/hold_correlation.rst``):
+between the two on the same endpoint. From release 1.1 the repair keeps no
+slack in hand at ends that already meet the margin (before, it padded about
+2,500 such ends a stage), so many ends sit at the margin and the margin
+alone covers the difference. It was measured again on the gated design
+(``make hold-correlation`` on the layout of the trial before r11, margin 6
+ps, ``runs/r11/hold_correlation_int7.rst``), over every endpoint whose
+sign-off hold slack was under 60 ps:
 
-.. list-table:: Flow hold slack less sign-off hold slack, r07 and r09
+.. list-table:: Flow hold slack less sign-off hold slack below 20 ps of flow slack, at FF
    :header-rows: 1
 
-   * - corner
-     - endpoints below 20 ps of flow slack, most optimistic
-     - all endpoints, most optimistic
-     - margin
-   * - SS
-     - pessimistic by 9.8 ps or more
-     - pessimistic by 9.8 ps or more
-     - 0
-   * - TT
-     - pessimistic by 2.5 ps or more
-     - pessimistic by 2.5 ps or more
-     - 0
-   * - FF
-     - 4.1 ps (r07), 3.3 ps (r09)
-     - 7.9 ps, on memory inputs and clk_q to clk_f crossings
-     - 6 ps
+   * - mode
+     - endpoints
+     - 99th percentile (ps)
+     - most optimistic (ps)
+   * - func
+     - 12,252
+     - 2.1
+     - 4.4
+   * - shift
+     - 12,258
+     - 3.4
+     - 6.5
 
-Both modes give the same figures, since both are timed on the same trees,
-but for the ring_out ports in shift mode, which the flow times against
-clk_ring. They are up to 13.8 ps optimistic and kept 29 ps or more at
-sign-off.
-The difference grows with slack: every endpoint more than 5 ps optimistic has
-32 ps of flow slack or more, so it can never end near the margin. The margin
-is the worst optimism below 20 ps of flow slack, 4.1 ps, with 2 ps for the
-change of that figure between the two runs, and it holds for the worse
-corner, FF. The 15 ps of r08 and r09 added 5,232 hold buffers over r07,
-5,019 of them on scan inputs between neighbours of one tree, and sign-off
-hold rose only by the added margin. A parent's clock moves every register
-of the block by the same amount, since the block has one clk_f pin, so it
-asks for no margin here.
+SS and TT are pessimistic by 2 ps or more on every class but the shift-mode
+ports, where the flow was at most 4.9 ps optimistic at SS with 9.4 ps left
+at sign-off. The most optimistic end below 20 ps is a scan_in port in
+shift, where sign-off kept 1.4 ps against the flow's 7.9 ps. The margin is
+that 6.5 ps with 2 ps for the change between layouts, 9 ps. Three rst_n
+paths into the reset sequencer are up to 31 ps optimistic in shift, but the
+flow gives them over 25 ps and sign-off over 3.9 ps. The earlier margin of
+6 ps came from r07 and r09, whose repair padded most ends near the margin.
+A parent's clock moves every register of the block by the same amount,
+since the block has one clk_f pin, so it asks for no margin here.
 
 The clock tree stage reads run-time copies of the memory views that give
 each memory clock pin an insertion of 90 ps. The tree builder balances a sink

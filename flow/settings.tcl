@@ -104,7 +104,7 @@ set clock_routing_layer_min M4
 # The hold margin covers the gap between the flow's timing and sign-off's
 # on the same endpoints, as derived in the plan (Hold margin).
 set setup_margin 0
-set hold_margin 6
+set hold_margin 9
 
 # delay cells for hold repair
 # The stock pattern *xp* bars them with the weak cells, so they are freed
