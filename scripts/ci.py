@@ -13,7 +13,7 @@ STEPS = [
     ("placement", ["make", "detail"]),
     ("floorplan", ["make", "check-floorplan"]),
     ("equivalence", ["make", "equivalence"]),
-    ("simulation", ["make", "xcheck", "scancheck", "randomstart"]),
+    ("simulation", ["make", "xcheck", "scancheck", "randomstart", "port-compare"]),
     ("early", ["signoff", "run", "signoff/fcib_tx.toml", "--early", "build/fcib_tx/3_4_detail.def",
                "--out", "build/signoff/ci-early"]),
 ]
