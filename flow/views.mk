@@ -72,8 +72,14 @@ views-timing: $(HARNESS_FILES) $(foreach run,$(VIEWS_CHECKED),$(VIEWS_CHECK_DIR)
 	python3 scripts/check_view_timing.py --dir $(VIEWS_CHECK_DIR) $(foreach run,$(VIEWS_CHECKED),--run $(run)) \
 	  --out $(VIEWS_CHECK_DIR)/timing.rst
 
-views-lef: $(VIEWS_DIR)/fcib_tx.lef
-	python3 scripts/check_view_lef.py --lef $< --def $(BUILD)/6_final.def
+# release 1.0's abstract, whose notch and ib_ pins the parent has planned on
+RELEASE_1_0 = a7a2601
+$(VIEWS_DIR)/release_1.0.lef:
+	@mkdir -p $(@D)
+	git show $(RELEASE_1_0):views/fcib_tx.lef > $@
+
+views-lef: $(VIEWS_DIR)/fcib_tx.lef $(VIEWS_DIR)/release_1.0.lef
+	python3 scripts/check_view_lef.py --lef $< --def $(BUILD)/6_final.def --reference $(VIEWS_DIR)/release_1.0.lef
 
 # a standalone SDC sources nothing and names no path of this machine
 views-sdc: $(VIEWS_DIR)/fcib_tx.sdc $(VIEWS_SHIFT_SDC)

@@ -8,6 +8,9 @@ import sys
 # the parent's router reaches a pin up to this far inside the notch edge
 PIN_DEPTH_UM = 1.0
 
+# the abstract's obstructions stop this far inside the die's edges
+EDGE_BAND_UM = 1.5
+
 # layers that the parent routes on; implant layers block nothing
 ROUTING = re.compile(r"M\d+|V\d+")
 
@@ -167,11 +170,65 @@ def notch_of(outline, failures):
     return box, notch
 
 
+def compare_reference(args, lef, box, notch, failures):
+    """The notch keeps its size, and each notch pin its place from the die's northeast corner."""
+    reference = read_lef(args.reference, failures)
+    if reference is None:
+        return
+    width, height = reference["size"]
+    origin = reference["origin"]
+    outline = []
+    for name, pin in reference["pins"].items():
+        if name.startswith(args.pins):
+            outline.append(name)
+    # the reference's notch from its obstruction-free corner: its pins' inner edges
+    ref_box = (-origin[0], -origin[1], width - origin[0], height - origin[1])
+    if not outline:
+        failures.add(f"no {args.pins} pin in {args.reference}")
+        return
+    shift = (box[2] - ref_box[2], box[3] - ref_box[3])
+    moved = 0
+    for name in outline:
+        if name not in lef["pins"]:
+            failures.add(f"notch pin {name} of {args.reference} is not in the LEF")
+            continue
+        expected = {(layer, rounded((x0 + shift[0], y0 + shift[1], x1 + shift[0], y1 + shift[1])))
+                    for layer, (x0, y0, x1, y1) in reference["pins"][name]["shapes"]}
+        if expected != lef["pins"][name]["shapes"]:
+            failures.add(f"pin {name}: {sorted(lef['pins'][name]['shapes'])[:1]} against {sorted(expected)[:1]} "
+                         f"from the northeast corner of {args.reference}")
+        else:
+            moved += 1
+    # both notches as their abstracts' obstructions leave them, so that the
+    # band kept free along the edges counts the same in both
+    notch_size = notch_from_obstructions(lef, box)
+    reference_notch = notch_from_obstructions(reference, ref_box)
+    if notch_size is None or reference_notch is None or notch_size != reference_notch:
+        failures.add(f"notch {notch_size} um, {reference_notch} um in {args.reference}")
+        return
+    print(f"reference: notch corner free of obstructions {notch_size[0]:.3f} by {notch_size[1]:.3f} um as in {args.reference}, "
+          f"{moved} of {len(outline)} {args.pins} pins in place from the northeast corner")
+
+
+def notch_from_obstructions(macro, box):
+    """Northeast corner that an abstract's routing obstructions leave free, in um."""
+    routing = [rect for layer, rect in macro["obstructions"] if ROUTING.fullmatch(layer)]
+    right, top = box[2], box[3]
+    # the notch's west edge is the east end of the obstructions that reach the top edge,
+    # its south edge the north end of those that reach the east edge
+    west = max((rect[2] for rect in routing if rect[3] >= top - EDGE_BAND_UM), default=None)
+    south = max((rect[3] for rect in routing if rect[2] >= right - EDGE_BAND_UM), default=None)
+    if west is None or south is None:
+        return None
+    return (round(right - west, 3), round(top - south, 3))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--pins", default="ib_", help="prefix of the pins that face the notch")
+    parser.add_argument("--reference", help="LEF of an earlier release, whose notch size and notch pins this one keeps")
     args = parser.parse_args()
 
     failures = Failures()
@@ -235,6 +292,9 @@ def main():
     if not facing:
         failures.add(f"no {args.pins} pin faces the notch")
     print(f"notch: {rounded(notch)} free of {len(lef['obstructions'])} obstruction rectangles, open to {facing} {args.pins} pin shapes")
+
+    if args.reference:
+        compare_reference(args, lef, box, notch, failures)
 
     if failures.items:
         print(f"check_view_lef: {len(failures.items)} failed")
