@@ -124,11 +124,13 @@ include flow/hold.mk
 # The whole sign-off of the routed layout, then the project's own checks.
 # Every step runs, and the target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff/fcib_tx
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 OWN_CHECKS = measure views-check equivalence-final scancheck-final xcheck-final
 
 signoff: layout
 	@failed=""; \
-	signoff run signoff/fcib_tx.toml --out $(SIGNOFF_OUT) || failed="$$failed sign-off"; \
+	signoff run signoff/fcib_tx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
