@@ -32,8 +32,12 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* SDF* ICG
 set flow_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* ICG* DHL* *_ASAP7_75t_SL *_ASAP7_75t_R}
 
 # floorplan
-set die_width 247.914
-set die_height 241.92
+# The notch keeps release 1.0's size and its ib_ pins their places from the
+# northeast corner, so the outline shrinks from the west and south by whole
+# periods of the pin tracks with the site and row grid: 1.728 um in x and
+# 8.64 um in y (derived in the plan, Floorplan).
+set die_width 249.534
+set die_height 239.76
 set notch_width 113.832
 set notch_height 99.36
 set core_margin 2.16
