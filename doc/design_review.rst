@@ -182,3 +182,60 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
      - Copy again after either reset; hold the source data until the core
        has closed its side; minimum reset lengths stated.
      - resets, ring: passes
+
+The third table holds the faults that a reading of the clock gating plan of
+release 1.1 found, against the requirements and the figures of r10.
+
+.. list-table:: Release 1.1, clock gating
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - DR-14
+     - One ICGx2 a register group cannot drive a wide group (beat_data is
+       512 flops) within the clock slew limit, so a buffer level comes back
+       under each gate, clk_f insertion rises from 335 ps to about 375 to
+       400 ps against 350 ps, and the enable loses that stage too.
+     - high
+     - A gate drives one cluster of 16 to 32 flops in place of its leaf
+       buffer, is sized for its load (ICGx1 to ICGx5), and takes an
+       insertion delay in the tree stage; the flow re-cuts each group's
+       flops by location.
+     - ``make measure`` on r11: insertion at SS 333, 325 and 337 ps, skew
+       32, 16 and 23 ps; worst enable path at SS +138 ps (clk_f): passes
+   * - DR-15
+     - With the domain reset in every gate's enable, registers with no
+       reset load D through the whole reset; a reset during a ring snapshot
+       read reloads the four counter snapshots and the ring returns a torn
+       count.
+     - high
+     - Only a group that resets takes the reset into its enable; the
+       snapshots keep their load condition alone, and the RTL asserts that
+       a snapshot holds when copy is low (snapshot_held).
+     - own bench fcib_snapshot_reset_tb (rst_n inside an open snapshot
+       read, 24 rounds a seed; fails with the reset in the enable), the
+       four-state reset simulation and the random-start reset runs on r11:
+       passes
+   * - DR-16
+     - A gate's enable from its own domain alone contradicts the reset term,
+       because rst_h and rst_q are clk_f registers; a clk_q copy of rst_q
+       falls one clk_q edge late and every clk_q gate loads D on the first
+       edge after release.
+     - medium
+     - The domain resets of u_clkrst are the one enable term from another
+       domain, timed at one clk_f period and tabled as crossing paths.
+     - reset_timing on the RTL and both netlists; the crossing table of r11
+       has the rst_q row of the ring engine's gate (+525 ps at SS): passes
+   * - DR-17
+     - Keeping the notch's share while the die shrinks shrinks the notch, so
+       the IB link layer no longer fits and the ib_ pins move against a
+       330 ps budget.
+     - high
+     - The notch keeps its r10 size (113.832 by 99.36 um) and its ib_ pin
+       positions; the area comes off the west and south edges.
+     - ``make views-check`` on r11: the LEF check compares the notch and all
+       269 ib_ pins with release 1.0's abstract: passes

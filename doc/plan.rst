@@ -818,13 +818,29 @@ No cell is a listed miss.
 Floorplan
 ---------
 
-The die is an L: the IB link layer fills the northeast notch, 45% of the
-width by 40% of the height. The first outline was 245 by 240 um, an L of
-47,900 um2 for 14,650 um2 of macros and about 10,700 um2 of routed cells at
-53%. The first routed trial (r05) held 11,649 um2 of cells and taps, 57.1%
-of the L's core, so the outline is now 253 by 248 um, which routed at 54.1%
-(r09). Signals use M1 to M7, and supply straps on M8 and M9 feed from
-the parent.
+The die is an L: the IB link layer fills the northeast notch, 113.832 by
+99.36 um. The first outline was 245 by 240 um, an L of 47,900 um2 for
+14,650 um2 of macros and about 10,700 um2 of routed cells at 53%. The first
+routed trial (r05) held 11,649 um2 of cells and taps, 57.1% of the L's
+core, so release 1.0 was drawn at 253 by 248 um, which routed at 53.0%
+(r10), with the notch at 45% of the width by 40% of the height. Signals use
+M1 to M7, and supply straps on M8 and M9 feed from the parent.
+
+Release 1.1 returns the area that clock gating recovers. Its routed trial
+held 24,681 um2 of cells, taps and macros, so at 53% the L needs about
+46,570 um2 of core against 49,385 in release 1.0. The notch keeps its size,
+because the link layer fills it, and its ``ib_`` pins keep their places from
+the northeast corner (DR-17), so the area comes off the west and south
+edges. A pin lies on a track of its layer, and the tracks start at the die's
+southwest corner, so a pin keeps its place from the northeast corner only
+when the die shrinks by whole track periods: 0.192 um on M4 to M7 together
+(0.048 and 0.064 um), with the 0.054 um site in x and the 2.16 um grid in y,
+gives steps of 1.728 um in x and 8.64 um in y. One step in y and two in x
+give 249.534 by 239.76 um, a core of 46,423 um2 and about 53.2% on the
+trial's cells. The notch is then 45.6% of the width by 41.4% of the height,
+still the requirements' "about 45% by 40%". The payload groups, the engine's
+macros and every pin edge stay where they were relative to the edges that
+carry them.
 
 * Payload banks 0 and 1 (8 macros) stand on the north edge of the west leg and
   banks 2 and 3 on its south edge, each group as two mirrored column pairs,
