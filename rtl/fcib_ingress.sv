@@ -273,21 +273,21 @@ module fcib_ingress
   end
 
   // record queue, written in place at the tail
-  logic [1:0]  record_kind [RECORDS];
-  logic [3:0]  record_err [RECORDS];
-  logic        record_stored [RECORDS];
-  logic [2:0]  record_port [RECORDS];
-  logic [7:0]  record_r_ctl [RECORDS];
-  logic [7:0]  record_type [RECORDS];
-  logic [23:0] record_f_ctl [RECORDS];
-  logic [7:0]  record_seq_id [RECORDS];
-  logic [15:0] record_seq_cnt [RECORDS];
-  logic [15:0] record_ox_id [RECORDS];
-  logic [15:0] record_rx_id [RECORDS];
-  logic [31:0] record_param [RECORDS];
-  logic [31:0] record_xfer_ro [RECORDS];
-  logic [31:0] record_xfer_len [RECORDS];
-  logic [11:0] record_bytes [RECORDS];
+  logic [RECORDS-1:0][1:0]  record_kind;
+  logic [RECORDS-1:0][3:0]  record_err;
+  logic [RECORDS-1:0]       record_stored;
+  logic [RECORDS-1:0][2:0]  record_port;
+  logic [RECORDS-1:0][7:0]  record_r_ctl;
+  logic [RECORDS-1:0][7:0]  record_type;
+  logic [RECORDS-1:0][23:0] record_f_ctl;
+  logic [RECORDS-1:0][7:0]  record_seq_id;
+  logic [RECORDS-1:0][15:0] record_seq_cnt;
+  logic [RECORDS-1:0][15:0] record_ox_id;
+  logic [RECORDS-1:0][15:0] record_rx_id;
+  logic [RECORDS-1:0][31:0] record_param;
+  logic [RECORDS-1:0][31:0] record_xfer_ro;
+  logic [RECORDS-1:0][31:0] record_xfer_len;
+  logic [RECORDS-1:0][11:0] record_bytes;
 
   logic xfer_now;
 

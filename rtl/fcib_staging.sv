@@ -234,8 +234,8 @@ module fcib_staging
   logic        record_push;
   logic [6:0]  record_page;
   logic [11:0] record_bytes;
-  logic [6:0]  queue_page [RECORD_DEPTH];
-  logic [11:0] queue_bytes [RECORD_DEPTH];
+  logic [RECORD_DEPTH-1:0][6:0]  queue_page;
+  logic [RECORD_DEPTH-1:0][11:0] queue_bytes;
   logic [2:0]  queue_head;
   logic [2:0]  queue_tail;
   logic [3:0]  queue_count;

@@ -92,18 +92,18 @@ module fcib_xqe
   logic [NUM_QP-1:0] queue_busy;
   logic [NUM_QP-1:0] read_blocked;
   logic [NUM_QP-1:0] eligible;
-  logic [7:0]        queue_head [NUM_QP];
-  logic [7:0]        queue_tail [NUM_QP];
-  logic [15:0]       qp_dlid [NUM_QP];
+  logic [NUM_QP-1:0][7:0]        queue_head;
+  logic [NUM_QP-1:0][7:0]        queue_tail;
+  logic [NUM_QP-1:0][15:0]       qp_dlid;
 
   // waiting set-ups
   logic [POOL-1:0]     pool_valid;
-  logic [QP_INDEX-1:0] pool_qp [POOL];
-  logic [23:0]         pool_dqpn [POOL];
-  logic [15:0]         pool_dlid [POOL];
-  logic [3:0]          pool_sl [POOL];
-  logic [2:0]          pool_mtu [POOL];
-  logic [2:0]          pool_depth [POOL];
+  logic [POOL-1:0][QP_INDEX-1:0] pool_qp;
+  logic [POOL-1:0][23:0]         pool_dqpn;
+  logic [POOL-1:0][15:0]         pool_dlid;
+  logic [POOL-1:0][3:0]          pool_sl;
+  logic [POOL-1:0][2:0]          pool_mtu;
+  logic [POOL-1:0][2:0]          pool_depth;
   logic [POOL-1:0]     pool_match;
   logic                pool_has;
   logic                pool_full;

@@ -41,7 +41,7 @@ module fcib_xqe_dsc_out
   logic [127:0] skid_word;
   logic [4:0]   gclk_skid;
 
-  logic [59:0]  own_entry [2];
+  logic [1:0][59:0]  own_entry;
   logic         own_write;
   logic         own_read;
   logic [1:0]   own_count;
