@@ -868,7 +868,10 @@ estimate made before the RTL. The widths and pipeline depths of the RTL give
 about 58,500 cells after synthesis, as derived below, and the planned size
 is therefore about 60,000 cells after synthesis and 69,000 placed. Run r10,
 which repairs hold with the margin derived under Constraints and with the
-kit's delay cells, routes 75,167 cells, against 80,868 in r09.
+kit's delay cells, routes 75,167 cells, against 80,868 in r09. Release 1.1
+gates the enabled registers' clocks and drops their hold muxes (Clock
+gating): run r11 holds 47,462 cells after synthesis, 53,870 after placement
+and 57,099 after routing, 21.5% fewer placed cells than r10.
 
 The kit has no flop with an enable, and the flop that synthesis maps to,
 DFFHQN, has an inverted output only. A register bit therefore costs the flop
@@ -1296,6 +1299,91 @@ the run record of r10.
 
 Clock gates on the wide enabled registers would save most of their hold
 muxes, and they are area recovery for after the release.
+
+Power
+-----
+
+Sign-off's power check gives 149.0 mW on the workload at TT for release 1.0
+(r10): 116.5 mW in the memories, whose figures are the specification's,
+and 32.5 mW in the standard cells, 18.8 sequential, 6.6 clock and 7.1
+combinational. Release 1.1 gates the enabled registers' clocks to cut the
+standard cells' share by a quarter, to at most 24.4 mW, a goal that every
+sign-off run judges.
+
+The saving was estimated before the first layout from the flops' clock
+energy and each gate's duty on the workload (``scripts/power_estimate.py``
+on the synthesised netlist and ``make gate-duty``). A DFFHQNx1 takes
+0.58 fJ inside for a clock cycle at TT, and its clock pin and about 0.3 fF
+of leaf wire another 0.39 fJ, so a flop costs 0.96 fJ a cycle. A gated flop
+saves that on each edge on which its gate is closed, and each ICGx5 costs
+1.69 fJ a cycle:
+
+.. list-table:: Expected saving at TT by unit, from the workload's enable duty
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - bits gated
+     - duty
+     - flops' clock saved (mW)
+     - gates' own clock (mW)
+   * - u_stg
+     - clk_f
+     - 3,149
+     - 20.5%
+     - 2.56
+     - 0.20
+   * - u_pkt
+     - clk_f
+     - 2,694
+     - 40.2%
+     - 1.65
+     - 0.17
+   * - u_egr
+     - clk_f
+     - 1,300
+     - 42.2%
+     - 0.77
+     - 0.08
+   * - u_xqe
+     - clk_q
+     - 2,176
+     - 8.3%
+     - 0.51
+     - 0.06
+   * - u_ing
+     - clk_h
+     - 873
+     - 1.4%
+     - 0.44
+     - 0.03
+   * - u_ring
+     - clk_q
+     - 97
+     - 0.1%
+     - 0.02
+     - 0.00
+   * - all
+     -
+     - 10,289
+     - 24.0%
+     - 5.96
+     - 0.54
+
+The estimate is 5.4 mW of clock energy, or 27 mW left, just short of the
+goal on its own. The removed hold muxes and the smaller tree come on top,
+but were not estimated: a hold mux toggles with the data, and the tree's
+leaf buffers are replaced by gates.
+
+Sign-off measured 22.4 mW on r11 (5.1 clock, 11.7 sequential, 5.5
+combinational), 10.1 mW less than r10 and within the goal. The flops'
+share fell by 7.1 mW, more than the 6.0 mW estimated for their clock pins
+and leaf wire, since the estimate counts only the energy that the Liberty
+tables give the clock pin. The
+combinational share fell by 1.6 mW with the 10,028 hold muxes, and the
+clock network's by 1.5 mW, since the gates take the place of leaf buffers
+and 10,289 flops hang on nets that rest while their gate is closed. The
+memories' 116.5 mW, which no gate touches, are the specification's figures.
 
 Power grid
 ----------

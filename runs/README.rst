@@ -121,6 +121,46 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 0
      - 60,301 / 68,658 (75,167 routed)
      - 53.0% routed
+   * - r11 t1
+     - e55ef54
+     - routed; sign-off slack, electrical, power, clocks pass
+     - +102 (func SS)
+     - 0
+     - +6.1 (func FF), +2.9 (shift FF)
+     - 0
+     - 0
+     - 47,462 / 54,859 (60,554 routed)
+     - 53.3% routed
+   * - r11 t3
+     - e80f5d8
+     - routed; sign-off slack, electrical pass
+     - +96 (func SS)
+     - 0
+     - +4.8 (func FF), +1.4 (shift FF)
+     - 0
+     - 0
+     - 47,462 / - (57,706 routed)
+     - 52.9% routed
+   * - r11 t5
+     - b673d99
+     - whole sign-off, SIGNOFF FAIL (rtl)
+     - +51 (func SS)
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 47,462 / - (55,589 routed)
+     - 52.8% routed
+   * - r11
+     - e0c8495
+     - whole sign-off, SIGNOFF FAIL (clocks: slew at 20 flops)
+     - +46 (func SS)
+     - 0
+     - +7.6 (func FF), +6.2 (shift FF)
+     - 0
+     - 0
+     - 47,462 / 53,870 (57,099 routed)
+     - 53.0% routed
 
 Records of the runs that decided something:
 
@@ -133,3 +173,4 @@ Records of the runs that decided something:
    r05_first_signoff
    r10_hold_closure
    r10_mutants
+   r11_clock_gating

@@ -2,16 +2,17 @@ name,figure,value
 fcib_tx,bench_clkf_cycles_per_frame,66
 fcib_tx,bench_credit_to_beat_cycles,3
 fcib_tx,bench_cycles,5092
-fcib_tx,cell_area_um2,11258.7
-fcib_tx,core_area_um2,60695.4
-fcib_tx,die_area_um2,62842.7
+fcib_tx,cell_area_um2,9738.81
+fcib_tx,cell_power_mw,22.3712
+fcib_tx,core_area_um2,57733.2
+fcib_tx,die_area_um2,59828.3
 fcib_tx,excepted_endpoints,346
 fcib_tx,exceptions,12
-fcib_tx,hold_slack_ns,0.008279
+fcib_tx,hold_slack_ns,0.006186
 fcib_tx,max_delays_ns,16.5882
 fcib_tx,period_ns,0.941176
-fcib_tx,power_mw,148.99
-fcib_tx,setup_slack_ns,0.080421
-fcib_tx,synth_cells,60301
-fcib_tx,timed_endpoints,65946
-fcib_tx,wire_length_um,748904
+fcib_tx,power_mw,138.906
+fcib_tx,setup_slack_ns,0.046046
+fcib_tx,synth_cells,47462
+fcib_tx,timed_endpoints,66796
+fcib_tx,wire_length_um,678432
