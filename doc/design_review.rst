@@ -205,8 +205,10 @@ release 1.1 found, against the requirements and the figures of r10.
        buffer, is sized for its load (ICGx1 to ICGx5), and takes an
        insertion delay in the tree stage; the flow re-cuts each group's
        flops by location.
-     - ``make measure`` on r11: insertion at SS 333, 325 and 337 ps, skew
-       32, 16 and 23 ps; worst enable path at SS +138 ps (clk_f): passes
+     - ``make measure`` on r11: insertion at SS 335, 341 and 339 ps, skew
+       30, 11 and 19 ps, worst enable path at SS +123 ps (clk_f): passes.
+       Sign-off's clock slew on r11: fails at the 20 flops of one gate
+       (72.8 ps at TT against 60), sized by flop count alone
    * - DR-15
      - With the domain reset in every gate's enable, registers with no
        reset load D through the whole reset; a reset during a ring snapshot
@@ -217,9 +219,10 @@ release 1.1 found, against the requirements and the figures of r10.
        snapshots keep their load condition alone, and the RTL asserts that
        a snapshot holds when copy is low (snapshot_held).
      - own bench fcib_snapshot_reset_tb (rst_n inside an open snapshot
-       read, 24 rounds a seed; fails with the reset in the enable), the
-       four-state reset simulation and the random-start reset runs on r11:
-       passes
+       read, 24 rounds a seed; fails with the reset in the enable), and
+       sign-off's gatesim of every run on r11's netlists: passes; the
+       four-state reset simulation passed on trial t5's routed netlist and
+       the random-start reset runs on the RTL
    * - DR-16
      - A gate's enable from its own domain alone contradicts the reset term,
        because rst_h and rst_q are clk_f registers; a clk_q copy of rst_q
@@ -228,8 +231,9 @@ release 1.1 found, against the requirements and the figures of r10.
      - medium
      - The domain resets of u_clkrst are the one enable term from another
        domain, timed at one clk_f period and tabled as crossing paths.
-     - reset_timing on the RTL and both netlists; the crossing table of r11
-       has the rst_q row of the ring engine's gate (+525 ps at SS): passes
+     - reset_timing on the RTL and both netlists of r11 (sign-off's bench
+       and gatesim); the crossing table of r11 has the rst_q row of the ring
+       engine's gate (+522 ps at SS): passes
    * - DR-17
      - Keeping the notch's share while the die shrinks shrinks the notch, so
        the IB link layer no longer fits and the ib_ pins move against a
@@ -237,5 +241,6 @@ release 1.1 found, against the requirements and the figures of r10.
      - high
      - The notch keeps its r10 size (113.832 by 99.36 um) and its ib_ pin
        positions; the area comes off the west and south edges.
-     - ``make views-check`` on r11: the LEF check compares the notch and all
-       269 ib_ pins with release 1.0's abstract: passes
+     - the LEF check of ``make views-check`` on r11 compares the notch and
+       all 269 ib_ pins with release 1.0's abstract: passes (the timing
+       part of views-check fails on r11, see the run record)
