@@ -205,11 +205,12 @@ pin, so the models' port timing does not rest on these views.
 DRC
 ---
 
-Sign-off's DRC runs the kit's deck on 130 of the die's 650 windows with
-each seed. On the release layout (run r10) three draws found no violation
-and took 235 windows together, 36% of the die. Up to 64,740 markers in
-rules that stock blocks break too were not judged. The other 415 windows
-are unjudged, and the parent's own DRC of the merged GDS must cover them.
+Sign-off's DRC runs the kit's deck on a fifth of the die's windows with
+each seed. On release 1.0 (run r10) six draws found no violation and took
+283 of 650 windows, 44% of the die. On run r11 (release 1.1) two draws of
+120 of 600 windows found none. Up to 65,610 markers in rules that stock
+blocks break too were not judged. The other windows are unjudged, and the
+parent's own DRC of the merged GDS must cover them.
 
 Hand-off views
 --------------
