@@ -644,7 +644,10 @@ output slew grows by 9.9 ps a fF for ICGx1 and 2.0 ps a fF for ICGx5 at SS,
 and a flop brings about 0.75 fF of pin and wire, so these limits keep the
 slew near 45 ps. Repair after placement sees the clocks as ideal and would
 take every gate to the largest size, so ICG cells stay on the don't-use
-list but for this step.
+list but for this step. The flop count is not enough where a group's flops
+lie far apart: in r11 the one slice of u_stg.u_reader.u_cg_request, 20
+flops on an ICGx4, gives 72.8 ps of clock slew at TT against sign-off's
+60 ps, so a gate must be sized by its pin and wire load.
 
 The tree builder takes a gate's clock pin for a sink. The tree stage reads
 run-time copies of the clock cells' views that give each gate size an
