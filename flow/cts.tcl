@@ -232,6 +232,56 @@ foreach inst $dividers {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# clock gates sized for their wire load
+# Repair sized each gate by its flop count. Where the flops of a slice lie
+# far apart, their wire asks for more: with the tree in place, a gate whose
+# farthest flop sees more than the target slew at the slow corner takes
+# the next size up until it meets it (settings). A larger gate is faster
+# on the same load, so it comes nearer the insertion delay that the tree
+# builder took for it.
+proc gate_load_slew {inst} {
+  set worst 0.0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+  }
+  return $worst
+}
+
+unset_dont_use $clock_gate_upsizes
+set upsized {}
+set worst {0.0 none none}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} {
+    continue
+  }
+  set step [lsearch $clock_gate_upsizes $master]
+  if {$step < 0} {
+    error "clock gate [$inst getName] is a $master, which is not in clock_gate_upsizes"
+  }
+  set before $master
+  while {[gate_load_slew $inst] > $clock_gate_slew && $step < [llength $clock_gate_upsizes] - 1} {
+    incr step
+    set master [lindex $clock_gate_upsizes $step]
+    replace_cell [$inst getName] $master
+  }
+  if {$master ne $before} {
+    dict incr upsized "$before>$master"
+  }
+  set slew [gate_load_slew $inst]
+  if {$slew > [lindex $worst 0]} {
+    set worst [list $slew [$inst getName] $master]
+  }
+}
+set_dont_use $clock_gate_upsizes
+estimate_parasitics -placement
+puts "cts: clock gates sized up for slew: [expr {[dict size $upsized] ? $upsized : {none}}]"
+puts [format "cts: worst gate load slew %.1f ps at the slow corner (target %.1f) at %s, %s" \
+  [lindex $worst 0] $clock_gate_slew {*}[lrange $worst 1 2]]
+
 # shift path as long as the divider
 # In shift mode the divided trees take clk_f through the bypass input of
 # their muxes. A chain ahead of those inputs matches the divider's clock to

@@ -91,6 +91,13 @@ set scan_skip {
 # tree, would take every gate to the largest one.
 set clock_gate_sizes {5 ICGx1_ASAP7_75t_SL 10 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_75t_SL 21 ICGx4_ASAP7_75t_SL 1000 ICGx5_ASAP7_75t_SL}
 
+# Once the tree is built, a gate whose farthest flop sees more than this
+# slew at the slow corner (ps, placement estimate) takes the next size in
+# this list. Sign-off judges clock slew at TT; on r11 its TT slew at a
+# gate's flops was 0.58 of this estimate (plan, Clock gates).
+set clock_gate_slew 65
+set clock_gate_upsizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
+
 # Delay from a gate's clock pin to its flops (ps), by size and corner, which
 # the tree builder takes as the gate's insertion delay.
 set clock_gate_insertion {
