@@ -216,14 +216,17 @@ foreach pattern {u_clkrst.h_n$*/CLK u_clkrst.q_n$*/CLK u_clkrst.u_clk_*_mux.u_ce
   }
 }
 # The divider flops get a clock buffer of their own: sign-off wants a tree
-# between a clock pin and every register.
+# between a clock pin and every register. It stands beside the clk_f pin
+# and drives the wire to the dividers, so that the pin's net stays short.
+# The block's model lumps that net into the pin's capacitance, and a long
+# wire there made the model's clocks up to 2.5 ps later than the block's.
 set divider_clocks [get_pins {u_clkrst.h_n$*/CLK u_clkrst.q_n$*/CLK}]
 set dividers [lmap pin $divider_clocks {[$block findITerm [get_full_name $pin]] getInst}]
 foreach inst $dividers {
   $inst setDoNotTouch 0
 }
-lassign [location_um [lindex $dividers 0]] x y
-set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $divider_clocks -location [list $x [expr {$y - 1.0}]] \
+lassign [location_um [lindex [[$block findBTerm clk_f] getBPins] 0]] x y
+set buffer [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $divider_clocks -location [list $x $y] \
   -buffer_name divider_clock -net_name divider_clock]
 [$block findInst [get_full_name $buffer]] setDoNotTouch 1
 foreach inst $dividers {
