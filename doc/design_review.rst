@@ -122,7 +122,10 @@ bench runs are those of ``tb/fcib_tx_tb.sv`` (``+test=NAME``).
        them.
      - sign-off shift-mode hold on the routed layout (r10): +20.5, +12.1
        and +8.3 ps at SS, TT and FF, with shift hold now repaired by the
-       flow's shift stages; passes
+       flow's shift stages; passes. With the gates of release 1.1 (r12):
+       +16.0, +13.2 and +7.1 ps, and both sign-off's shift hold report at
+       FF and the flow's shift stages show a hold path through an ICG's
+       GCLK (``runs/r12/shift_hold_gated.txt``); passes
 
 .. list-table:: Second reading
    :header-rows: 1
@@ -202,13 +205,14 @@ release 1.1 found, against the requirements and the figures of r10.
        400 ps against 350 ps, and the enable loses that stage too.
      - high
      - A gate drives one cluster of 16 to 32 flops in place of its leaf
-       buffer, is sized for its load (ICGx1 to ICGx5), and takes an
+       buffer, is sized for its flop count (ICGx1 to ICGx5) and after the
+       tree for the slew at its farthest flop (up to ICGx8DC), and takes an
        insertion delay in the tree stage; the flow re-cuts each group's
        flops by location.
-     - ``make measure`` on r11: insertion at SS 335, 341 and 339 ps, skew
-       30, 11 and 19 ps, worst enable path at SS +123 ps (clk_f): passes.
-       Sign-off's clock slew on r11: fails at the 20 flops of one gate
-       (72.8 ps at TT against 60), sized by flop count alone
+     - ``make measure`` on r12: insertion at SS 338, 332 and 327 ps, skew
+       48, 18 and 31 ps, worst enable path at SS +157 ps (clk_f); sign-off's
+       clock slew on r12: 47.0 ps at TT against 60: passes (r11, sized by
+       flop count alone, failed with 72.8 ps)
    * - DR-15
      - With the domain reset in every gate's enable, registers with no
        reset load D through the whole reset; a reset during a ring snapshot
@@ -220,9 +224,9 @@ release 1.1 found, against the requirements and the figures of r10.
        a snapshot holds when copy is low (snapshot_held).
      - own bench fcib_snapshot_reset_tb (rst_n inside an open snapshot
        read, 24 rounds a seed; fails with the reset in the enable), and
-       sign-off's gatesim of every run on r11's netlists: passes; the
-       four-state reset simulation passed on trial t5's routed netlist and
-       the random-start reset runs on the RTL
+       sign-off's gatesim of every run on r12's netlists, the four-state
+       reset simulation on r12's routed netlist (``make xcheck-final``) and
+       the random-start reset runs on the RTL: pass
    * - DR-16
      - A gate's enable from its own domain alone contradicts the reset term,
        because rst_h and rst_q are clk_f registers; a clk_q copy of rst_q
@@ -231,9 +235,9 @@ release 1.1 found, against the requirements and the figures of r10.
      - medium
      - The domain resets of u_clkrst are the one enable term from another
        domain, timed at one clk_f period and tabled as crossing paths.
-     - reset_timing on the RTL and both netlists of r11 (sign-off's bench
-       and gatesim); the crossing table of r11 has the rst_q row of the ring
-       engine's gate (+522 ps at SS): passes
+     - reset_timing on the RTL and both netlists of r12 (sign-off's bench
+       and gatesim); the crossing table of r12 has the rst_q row of the ring
+       engine's gate (+493 ps at SS): passes
    * - DR-17
      - Keeping the notch's share while the die shrinks shrinks the notch, so
        the IB link layer no longer fits and the ib_ pins move against a
@@ -241,6 +245,5 @@ release 1.1 found, against the requirements and the figures of r10.
      - high
      - The notch keeps its r10 size (113.832 by 99.36 um) and its ib_ pin
        positions; the area comes off the west and south edges.
-     - the LEF check of ``make views-check`` on r11 compares the notch and
-       all 269 ib_ pins with release 1.0's abstract: passes (the timing
-       part of views-check fails on r11, see the run record)
+     - the LEF check of ``make views-check`` on r12 compares the notch and
+       all 269 ib_ pins with release 1.0's abstract: passes

@@ -11,7 +11,7 @@ their run.
 Outline and placement
 ---------------------
 
-The block is an L of 249.534 by 239.76 um (release 1.1, run r11): its
+The block is an L of 249.534 by 239.76 um (release 1.1, run r12): its
 northeast notch, 113.832 by 99.36 um, is left for the IB link layer, whose
 ``ib_`` pins face the two notch edges. Release 1.1 returned 3,015 um2 of
 release 1.0's bounding box (252.99 by 248.4 um) to the parent from the west
@@ -53,12 +53,18 @@ Clocks
 clk_h and clk_q are made by divider flops clocked by clk_f. fc_clk rises
 after every second rising edge of clk_f, and dsc_clk after every fourth,
 always together with fc_clk. The delay from the clk_f pin to each
-forwarded clock pin is an arc of the timing model. On run r11 it is 359 to 408 ps to fc_clk and
-280 to 318 ps to dsc_clk at SS (early to late, with the block's derates),
-and 222 to 251 ps and 168 to 190 ps at FF. Inside, the forwarded clocks are
+forwarded clock pin is an arc of the timing model. On run r12 it is 351 to
+401 ps to fc_clk and 269 to 306 ps to dsc_clk at SS (early to late, with the
+block's derates), and 220 to 250 ps and 163 to 185 ps at FF. Inside, the forwarded clocks are
 tapped from their trees at the depth of the port registers, and fc_clk is
 set 80 ps after the mean clock arrival of its port registers at SS, so that
 the ``fc_`` inputs meet hold without delay cells.
+
+The clk_f pin drives four clock buffers within 11 um of it, so its
+load is 4.0 fF in the SS model (r12). The parent's clock driver sees that
+load as the model states it. In r11 the pin's net ran 60 um into the block,
+and the model, which lumps that wire into the pin, put every clock up to
+2.5 ps later than the block's own timing.
 
 Inside, from release 1.1, the clocks of most enabled registers pass clock
 gates (ICGs) whose SE pin is scan_en, so every gate is open while scan_en
@@ -67,7 +73,7 @@ and its scan_en now also reaches the gates' SE pins inside the block. The
 gates add no stage to the block's trees, and the forwarded clocks are
 tapped ahead of every gate. The block's power follows
 its registers' load rate: on the workload at TT the standard cells draw
-22.4 mW in r11, against 32.5 mW in release 1.0.
+22.4 mW in r12, against 32.5 mW in release 1.0.
 
 Both forwarded clocks stop low while rst_n is held and restart together on
 the same clk_f edge (Reset). In scan test (test_mode = 1) they carry the
@@ -174,10 +180,10 @@ Power
 
 The specification limits the static IR drop to 3% of each rail, and in a
 hierarchy that limit is shared between the levels, since their drops add.
-Sign-off of run r11 measured the block's own grid, fed at its M9 pins, at
-2.27% on VDD and 2.15% on VSS (138.9 mW of the workload at TT, 0.70 V). The
-parent's grid, from its bumps to the block's M9 pins, is left 0.73%
-(5.1 mV) on VDD and 0.85% (5.9 mV) on VSS. Release 1.0 (r10) drew 149.0 mW
+Sign-off of run r12 measured the block's own grid, fed at its M9 pins, at
+2.13% on VDD and 2.04% on VSS (139.0 mW of the workload at TT, 0.70 V). The
+parent's grid, from its bumps to the block's M9 pins, is left 0.87%
+(6.1 mV) on VDD and 0.96% (6.7 mV) on VSS. Release 1.0 (r10) drew 149.0 mW
 and left the parent 0.38% on VDD. These figures are estimates,
 because the memories' power is counted as 3.0 mW for each fakeram_256x64
 and 1.0 mW for each other memory, as the specification gives it, and not
@@ -196,7 +202,7 @@ pins. The following figures rest on these views
 and are estimates:
 
 * the slack of every path that starts or ends at a memory, inside the block;
-* the memories' clock lead of 64 to 84 ps over their input flops at SS (run r11; 58 to 68 ps in r10);
+* the memories' clock lead of 45 to 65 ps over their input flops at SS (run r12; 58 to 68 ps in r10);
 * the block's power and the IR drop above.
 
 No port path passes a memory, because every port is registered beside its

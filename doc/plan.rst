@@ -498,6 +498,12 @@ flow gives them over 25 ps and sign-off over 3.9 ps. The earlier margin of
 A parent's clock moves every register of the block by the same amount,
 since the block has one clk_f pin, so it asks for no margin here.
 
+Measured again on run r12, whose gates are sized for their load
+(``runs/r12/hold_correlation.rst``), the flow is at most 5.8 ps optimistic
+in func mode and 3.9 ps in shift mode at FF, over 11,311 and 11,310 ends below 20
+ps of flow slack (the ports of clk_ring left out), so the margin of 9 ps
+stands.
+
 The clock tree stage reads run-time copies of the memory views that give
 each memory clock pin an insertion of 90 ps. The tree builder balances a sink
 with the clock tree path of its view, so every memory is then clocked about
@@ -638,16 +644,27 @@ clock, enable and scan enable, so this changes no function. Without it the
 flops of a slice lay up to 50 um apart and their clock arrivals spread by
 40 ps. With it the spread behind one gate is about 15 ps at SS.
 
-Each gate is sized for its flop count: up to 5 flops ICGx1, 10 ICGx2, 16
-ICGx3, 21 ICGx4 and more ICGx5, all SLVT like the tree's buffers. The ICG's
-output slew grows by 9.9 ps a fF for ICGx1 and 2.0 ps a fF for ICGx5 at SS,
-and a flop brings about 0.75 fF of pin and wire, so these limits keep the
-slew near 45 ps. Repair after placement sees the clocks as ideal and would
-take every gate to the largest size, so ICG cells stay on the don't-use
-list but for this step. The flop count is not enough where a group's flops
-lie far apart: in r11 the one slice of u_stg.u_reader.u_cg_request, 20
-flops on an ICGx4, gives 72.8 ps of clock slew at TT against sign-off's
-60 ps, so a gate must be sized by its pin and wire load.
+Each gate is first sized for its flop count: up to 5 flops ICGx1, 10 ICGx2,
+16 ICGx3, 21 ICGx4 and more ICGx5, all SLVT like the tree's buffers. The
+ICG's output slew grows by 9.9 ps a fF for ICGx1 and 2.0 ps a fF for ICGx5
+at SS, and a flop brings about 0.75 fF of pin and wire, so these limits keep
+the slew near 45 ps. Repair after placement sees the clocks as ideal and
+would take every gate to the largest size, so ICG cells stay on the
+don't-use list but for the sizing steps.
+
+The flop count is not enough where a slice's flops lie far apart. In r11
+the one slice of u_stg.u_reader.u_cg_request, 20 flops over 144 um of
+wire on an ICGx4, gave 72.8 ps of clock slew at TT against sign-off's 60 ps.
+Once the tree is built and the clocks are propagated, the tree stage
+therefore steps each gate through ICGx1, x2, x3, x4, x5, x6p67DC and x8DC
+until the slew at its farthest flop, on the placement estimate at SS, is
+65 ps or less. On r11 sign-off's TT slew at a gate's flops was 0.58 of that
+estimate (72.8 against 125 ps), so 65 ps leaves about 22 ps of margin at
+TT. In r12 this took 27 gates up a size or more (23 ICGx5 to ICGx6p67DC,
+three to ICGx8DC, one ICGx3 to ICGx4). The request slice stays at 85 ps on
+an ICGx8DC, the largest size, and sign-off's worst clock slew at TT is
+49.8 ps. A larger gate is faster on the same load, so a resized gate comes
+nearer the insertion delay that the tree builder took for its first size.
 
 The tree builder takes a gate's clock pin for a sink. The tree stage reads
 run-time copies of the clock cells' views that give each gate size an
@@ -873,8 +890,9 @@ is therefore about 60,000 cells after synthesis and 69,000 placed. Run r10,
 which repairs hold with the margin derived under Constraints and with the
 kit's delay cells, routes 75,167 cells, against 80,868 in r09. Release 1.1
 gates the enabled registers' clocks and drops their hold muxes (Clock
-gating): run r11 holds 47,462 cells after synthesis, 53,870 after placement
-and 57,099 after routing, 21.5% fewer placed cells than r10.
+gating): run r12, release 1.1, holds 47,462 cells after synthesis, 53,870
+after placement and 59,361 after routing, 21.5% fewer placed cells than
+r10.
 
 The kit has no flop with an enable, and the flop that synthesis maps to,
 DFFHQN, has an inverted output only. A register bit therefore costs the flop
@@ -1379,7 +1397,9 @@ but were not estimated: a hold mux toggles with the data, and the tree's
 leaf buffers are replaced by gates.
 
 Sign-off measured 22.4 mW on r11 (5.1 clock, 11.7 sequential, 5.5
-combinational), 10.1 mW less than r10 and within the goal. The flops'
+combinational), 10.1 mW less than r10 and within the goal, and 22.4 mW on
+r12, release 1.1 (5.2, 11.7 and 5.5), whose larger gates add 0.1 mW to the
+clock share. The flops'
 share fell by 7.1 mW, more than the 6.0 mW estimated for their clock pins
 and leaf wire, since the estimate counts only the energy that the Liberty
 tables give the clock pin. The

@@ -161,6 +161,26 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 0
      - 47,462 / 53,870 (57,099 routed)
      - 53.0% routed
+   * - r12 t6
+     - 8f8350a
+     - sign-off clocks, slack, electrical
+     - +46 (func SS)
+     - 0
+     - +4.6 (shift FF)
+     - 0
+     - not run
+     - 47,462 / 53,870 (56,397 routed)
+     - not measured
+   * - r12
+     - 988e740
+     - whole sign-off, SIGNOFF PASS; release 1.1
+     - +46 (func SS)
+     - 0
+     - +6.1 (func FF), +7.1 (shift FF)
+     - 0
+     - 0
+     - 47,462 / 53,870 (59,361 routed)
+     - 53.4% routed
 
 Records of the runs that decided something:
 
@@ -174,3 +194,4 @@ Records of the runs that decided something:
    r10_hold_closure
    r10_mutants
    r11_clock_gating
+   r12_release_1_1
