@@ -212,11 +212,14 @@ DRC
 ---
 
 Sign-off's DRC runs the kit's deck on a fifth of the die's windows with
-each seed. On release 1.0 (run r10) six draws found no violation and took
-283 of 650 windows, 44% of the die. On run r11 (release 1.1) two draws of
-120 of 600 windows found none. Up to 65,610 markers in rules that stock
-blocks break too were not judged. The other windows are unjudged, and the
-parent's own DRC of the merged GDS must cover them.
+each seed, and its draw favours windows with more signal wire. On release
+1.1 (run r12) 19 draws found no violation and took 509 of 600
+windows; of the 91 left, 40 lie wholly in the notch, where the
+block draws nothing (``runs/r12/drc_draws.rst``). On release 1.0 (run r10)
+eleven draws found none and took 395 of 650 windows; 81 of the 255 left lie
+deep in the notch (``runs/r10/drc_draws.rst``). Up to 64,740 markers a draw in
+rules that stock blocks break too were not judged. The parent's own DRC of
+the merged GDS must cover the windows that no draw took.
 
 Hand-off views
 --------------
