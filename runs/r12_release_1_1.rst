@@ -173,3 +173,15 @@ Trials
    * - r12, 988e740
      - divider clock buffer beside the clk_f pin
      - ``make views-check`` passes; whole sign-off SIGNOFF PASS
+
+Release runs
+------------
+
+``signoff run signoff/fcib_tx.toml --release`` on r12 gave SIGNOFF PASS with
+30 checks and record 19 of 19 (``runs/r12/release.txt``). ``make signoff
+SIGNOFF_ARGS=--record`` in a clean clone of d25e36a with an empty build
+folder passed every step in 39 minutes, and its DEF, views and
+``runs/signoff.csv`` were byte for byte those committed
+(``runs/r12/make_signoff.txt``). Sign-off's DRC judged 509 of the 600
+windows over 19 draws, all without a violation; 40 of the other 91 lie deep
+in the notch (``runs/r12/drc_draws.rst``).
