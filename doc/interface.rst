@@ -439,8 +439,9 @@ Descriptors out (dsc_out)
      - BAD_OFFSET
      - a data frame whose relative offset is not the exchange's next offset
 
-The ERROR fields are those of the frame for codes 1 to 5, 10 and 12, and the
-descriptor's exchange and qp for the others, with unused fields 0. A dropped
+The ERROR fields are those of the frame, with qp 0, for the codes that a
+frame raises (1 to 6, 10 and 12), and the descriptor's exchange and qp for
+the others, with unused fields 0. A dropped
 frame's pages are freed. FRAME_OUT words of one descriptor are sent without
 another descriptor between them. Descriptors of one kind leave in the order
 of their events. SEND_DONE and FRAME_OUT are sent when the packet builder
@@ -668,6 +669,12 @@ unknown address (which returns 0), still set done.
      - write
      - 
      - any write starts a snapshot of all counters
+   * - 0x06
+     - QUIET
+     - read, write
+     - 0
+     - bit 0 FC_ERR: frames dropped for FC_ERR send no ERROR descriptor
+       (release 1.2 and later); bits 31:1 read 0
    * - 0x08
      - FRAMES_IN
      - read
@@ -696,10 +703,42 @@ the previous snapshot. A snapshot request while the engine is in reset
 completes once the engine leaves reset. A ring reset cancels an open
 snapshot and clears the snapshot values to 0.
 
-A write to CONTROL, SLID or PKEY starts a copy of all three into the engine
-under a request and acknowledge handshake. The values are held stable until
+A write to CONTROL, SLID, PKEY or QUIET starts a copy of all four into the
+engine under a request and acknowledge handshake. The values are held stable until
 the engine has acknowledged and the request has closed, and a write during an
 open copy starts another copy after it. A copy also starts after each reset
 of either side. STATUS bit 0 shows an open or waiting copy. The engine uses
 SLID and PKEY in every packet header that it builds after the copy, and
 CONTROL.enable gates fc_ready.
+
+QUIET
+~~~~~
+
+QUIET exists from release 1.2 on. While the engine's copy of QUIET.FC_ERR is
+1, a frame dropped for FC_ERR (code 5) is still dropped, its pages are freed
+and DROPS counts it, but no ERROR descriptor is sent for it, so ERRORS does
+not count it either. A frame dropped for any other code sends its ERROR
+descriptor as before. With FC_ERR at 0 the block behaves exactly as release
+1.1. The quiet drop takes the same clk_q cycles as a drop that sends an
+ERROR: the frame still waits, as in release 1.1, until the engine's queue of
+own descriptors has room, so the order and spacing of the other descriptors
+do not depend on the setting.
+
+The engine reads its copy of FC_ERR when it drops the frame, after the
+frame's last beat. Every frame whose last beat is taken at ``fc_`` after the
+copy that a write to QUIET started has completed (STATUS bit 0 reads 0 again)
+is judged by the new value. A frame whose last beat was taken before that
+may be judged by either value, frame by frame. An engine reset clears the
+engine's copy to 0, and the copy that follows the reset sets it again, so
+frames dropped between the engine leaving reset and the end of that copy
+send their ERROR. A ring reset clears QUIET to 0 and copies it into the
+engine.
+
+Release 1.1 reads address 0x06 as 0 and ignores writes to it, as it does
+for every unknown address, and the ID register reads 0xFC1B0001 in both
+releases. A parent's driver tells the releases apart by writing QUIET = 1
+and reading it back: release 1.2 returns 1, release 1.1 returns 0. The probe
+is harmless on both. On release 1.2 the write starts a copy of the unchanged
+CONTROL, SLID and PKEY, and release 1.1 ignores it. The driver then writes
+the value that it wants.
+

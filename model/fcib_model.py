@@ -406,7 +406,7 @@ class Engine:
         if exchange.read_queued:
             if exchange.qp in self.auto_read_done:
                 raise Ambiguous(f"XFER_RDY on exchange {number} behind an automatic READ_DONE")
-            return self._error(XFER_BUSY, exchange=number, qp=exchange.qp, **fields)
+            return self._error(XFER_BUSY, exchange=number, **fields)
         data_ro = int.from_bytes(payload[0:4], "big")
         burst = int.from_bytes(payload[4:8], "big")
         va = (exchange.va + data_ro - exchange.base_ro) & ((1 << 64) - 1)
