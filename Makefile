@@ -12,7 +12,7 @@ SDC_FILES := $(filter-out constraints/func.sdc constraints/shift.sdc,$(sort $(wi
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
 
 .DEFAULT_GOAL := flow
-.PHONY: synth floorplan macros taps pdn scan place stitch repair detail flow cts timing shift grt route route-shift fill final gds layout check-floorplan picture picture-final doc-picture tool-versions clean-flow
+.PHONY: synth floorplan macros taps pdn scan spares place stitch repair detail flow cts timing shift grt route route-shift fill final gds layout check-floorplan picture picture-final doc-picture tool-versions clean-flow
 
 # A stage runs again only when the content of its inputs changes: its .sum
 # file keeps the hash of the inputs of its last good run.
@@ -51,8 +51,11 @@ pdn: taps
 scan: pdn
 	$(call stage,2_5_scan,$(BUILD)/2_4_pdn.odb flow/scan.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/2_5_scan.odb,$(PNR) flow/scan.tcl)
 
-place: scan
-	$(call stage,3_1_place,$(BUILD)/2_5_scan.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/3_1_place.odb,$(PNR) flow/place.tcl)
+spares: scan
+	$(call stage,2_6_spares,$(BUILD)/2_5_scan.odb flow/spares.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/2_6_spares.odb,$(PNR) flow/spares.tcl)
+
+place: spares
+	$(call stage,3_1_place,$(BUILD)/2_6_spares.odb flow/place.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/3_1_place.odb,$(PNR) flow/place.tcl)
 
 stitch: place
 	$(call stage,3_2_stitch,$(BUILD)/3_1_place.odb flow/stitch.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/3_2_stitch.odb,$(PNR) flow/stitch.tcl)

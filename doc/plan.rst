@@ -878,6 +878,83 @@ carry them.
 * Macros are flush with the core edge, because short rows beside a macro get
   no tap, and soft blockages cover the mouths of the macro channels.
 
+Spare cells
+-----------
+
+Release 1.2 and later carry spare cells, so that a small functional change
+can be made in metal alone once the base layers are fixed. The spares stand
+in islands on a grid over the standard-cell area of the L, placed and fixed
+before global placement (``flow/spares.tcl``, stage 2_6_spares).
+
+The mix of an island is set by two changes. The change of release 1.2
+(QUIET, in Register ring of the interface) needs two flops and about 14
+gates in the ring node and one flop and about 8 gates in the engine, and a
+typical later change needs a few flops and a few dozen gates in one unit.
+Each island therefore holds what one small change needs near its logic,
+and a change of a few dozen gates draws on three or four neighbouring
+islands:
+
+.. list-table:: One island
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - DFFHQNx1_ASAP7_75t_L
+     - 2
+     - new state, the design's own flop
+   * - ICGx1_ASAP7_75t_SL
+     - 1
+     - load enable of new state, or a new gated leaf
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - any term, or an inverter with its inputs joined
+   * - AO21x1
+     - 1
+     - an AND (B left tied), an OR (A1 and A2 joined) or a set term
+   * - AOI21x1
+     - 1
+     - an inverted AND-OR, a NAND (B left tied) or a NOR
+   * - AND4x1
+     - 1
+     - address and code decoders
+   * - XOR2x1
+     - 1
+     - compares and count bits
+   * - INVx1, BUFx2
+     - 1 each
+     - polarity, drive, and hold delay for the change's own paths
+   * - TIELOx1_ASAP7_75t_L
+     - 1
+     - ties every input of the island's spares
+
+The logic cells are LVT and the clock gate SLVT, as in the rest of the
+design. An island is 12 cells in two rows, 6.2 um wide and 0.54 um high.
+
+The requirements ask for no point of the logic to be farther than about
+25 um from an island. The core's bounding box, 245.214 by 235.44 um, is cut
+into squares of at most ``spare_pitch`` (34.56 um) a side, which gives 8
+columns of 30.65 um and 7 rows of 33.63 um, whose half diagonal is 22.7 um.
+Each island goes to the free place nearest the centre of its square, within
+the square. Six squares lie wholly in the notch and get no island, so the
+base holds 50 islands and 600 spares, 1.0% of the routed cells and 1.1% of
+the placed ones (run r13). The floorplan check finds every placed cell
+within 22.7 um of an island.
+
+Each island's tie cell drives every input of its spares, clock pins
+included, so that a spare joins the logic by a change of wires alone, and
+every spare output is left open. Spares carry no scan: the scan stage runs
+before they are added. They are placed FIXED, and they and their tie nets
+are held against repair (dont_touch). The stitch, gate-sizing and reporting
+steps pass over instances named ``spare_*``. The routed report, the
+utilisation script and ``scripts/spare_inventory.py`` count the spares apart
+as well as in the totals. Their leakage at TT in the tied state, from the
+kit's Liberty, is about 2 uW, which sign-off's power figure includes.
+
+What metal alone cannot give a change is listed with it. For release 1.2
+this is scan of the new flops (the chains stay as in the base), the clock
+gates' sizing by load and their place in the balanced tree.
+
 Size
 ----
 

@@ -53,6 +53,11 @@ proc read_physical {} {
   }
 }
 
+# spare cells keep their ties, sizes and places in every stage
+proc is_spare {inst} {
+  return [string match ${::spare_prefix}* [$inst getName]]
+}
+
 proc snap {value grid} {
   return [expr {round($value / $grid) * $grid}]
 }
@@ -120,7 +125,7 @@ proc report_gated_hold {} {
   set block [ord::get_db_block]
   set pins {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![is_spare $inst]} {
       foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {![$iterm isOutputSignal]} {
           lappend pins {*}[get_pins -quiet "[[$iterm getInst] getName]/SI"]

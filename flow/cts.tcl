@@ -258,7 +258,7 @@ set upsized {}
 set worst {0.0 none none}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match ICG* $master]} {
+  if {![string match ICG* $master] || [is_spare $inst]} {
     continue
   }
   set step [lsearch $clock_gate_upsizes $master]

@@ -51,7 +51,10 @@ foreach inst [$block getInsts] {
     dict incr counts physical
   } else {
     dict incr counts placed
+    if {[is_spare $inst]} {
+      dict incr counts spare
+    }
   }
 }
-puts "final: [dict get $counts placed] cells, [dict get $counts physical] fillers and taps"
+puts "final: [dict get $counts placed] cells, of which [dict get $counts spare] spares, [dict get $counts physical] fillers and taps"
 report_design_area

@@ -1,5 +1,6 @@
 # Measurements of the routed layout that sign-off does not make: clock
-# trees, paths among the synchronous clocks, utilisation and SLVT share.
+# trees, paths among the synchronous clocks, utilisation, SLVT share and the
+# spare cells.
 # They read 6_final.odb and 6_final.def as they are and rebuild no stage.
 
 MEASURE := $(BUILD)/measure
@@ -18,6 +19,7 @@ CROSSING_TABLE = python3 scripts/crossing_table.py $(foreach corner,$(MEASURE_CO
   --reasons doc/crossing_paths.csv --out $(MEASURE)/crossing_table.rst
 UTILISATION = python3 scripts/utilisation.py --def $(BUILD)/6_final.def --settings flow/settings.tcl
 VT_SHARE = python3 scripts/vt_share.py --def $(BUILD)/6_final.def
+SPARES = python3 scripts/spare_inventory.py --def $(BUILD)/6_final.def --settings flow/settings.tcl --islands
 
 .PHONY: measure measure-sessions measure-clocks measure-crossing measure-utilisation measure-vt
 
@@ -63,7 +65,7 @@ measure-vt:
 measure:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -k -f $(firstword $(MAKEFILE_LIST)) measure-sessions || status=1; \
-	for check in "$(CLOCK_CHECK)" "$(CROSSING_TABLE)" "$(UTILISATION)" "$(VT_SHARE)"; do \
+	for check in "$(CLOCK_CHECK)" "$(CROSSING_TABLE)" "$(UTILISATION)" "$(VT_SHARE)" "$(SPARES)"; do \
 	  echo; echo "$$check"; $$check || status=1; \
 	done; \
 	echo; echo "measure: $$(( $$(date +%s) - start )) s, $$([ $$status = 0 ] && echo 'every figure within its limit' || echo 'FAILED')"; \

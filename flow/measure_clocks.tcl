@@ -35,6 +35,7 @@ puts $report "corner $kit_corner"
 set domains {clk_f clk_h clk_q clk_ring}
 set arrival {}
 set unclocked {}
+set tied_spares 0
 foreach pin [all_registers -clock_pins] {
   with_output_to_variable text {report_arrival -digits 3 $pin}
   set clocked 0
@@ -47,10 +48,16 @@ foreach pin [all_registers -clock_pins] {
     }
   }
   if {!$clocked} {
-    lappend unclocked [get_full_name $pin]
+    # a free spare's clock pin is tied, not clocked
+    if {[string match ${spare_prefix}* [get_full_name [get_cells -of $pin]]]} {
+      incr tied_spares
+    } else {
+      lappend unclocked [get_full_name $pin]
+    }
   }
 }
 puts $report "unclocked [llength $unclocked]"
+puts $report "note $tied_spares spare registers with a tied clock pin"
 foreach pin [lrange $unclocked 0 9] {
   puts $report "note unclocked $pin"
 }
@@ -191,7 +198,7 @@ if {[dict size $crossing]} {
 # the lead of its gate.
 set gate_enables {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     lappend gate_enables [get_pins [$inst getName]/ENA]
   }
 }

@@ -1,6 +1,6 @@
 source flow/common.tcl
 
-open_stage 2_5_scan
+open_stage 2_6_spares
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_routing_layer_min-$routing_layer_max
 

@@ -12,7 +12,7 @@ set gate_cells [lmap {most master} $clock_gate_sizes {set master}]
 unset_dont_use $gate_cells
 set sized {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     set count [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
     foreach {most master} $clock_gate_sizes {
       if {$count <= $most} {

@@ -105,6 +105,28 @@ set clock_gate_insertion {
   FF {ICGx1_ASAP7_75t_SL 12 ICGx2_ASAP7_75t_SL 14 ICGx3_ASAP7_75t_SL 20 ICGx4_ASAP7_75t_SL 22 ICGx5_ASAP7_75t_SL 26}
 }
 
+# spare cells
+# Islands stand on a square grid over the standard-cell area, so that no
+# cell is farther than 0.71 pitch from one. The mix and the pitch are
+# derived in the plan (Spare cells). Each island ties every spare input to
+# its own tie cell and leaves every output open.
+set spare_prefix spare_
+set spare_pitch 34.56
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_mix {
+  dff DFFHQNx1_ASAP7_75t_L 2
+  icg ICGx1_ASAP7_75t_SL 1
+  nand2 NAND2x1_ASAP7_75t_L 1
+  nor2 NOR2x1_ASAP7_75t_L 1
+  ao21 AO21x1_ASAP7_75t_L 1
+  aoi21 AOI21x1_ASAP7_75t_L 1
+  and4 AND4x1_ASAP7_75t_L 1
+  xor2 XOR2x1_ASAP7_75t_L 1
+  inv INVx1_ASAP7_75t_L 1
+  buf BUFx2_ASAP7_75t_L 1
+}
+set spare_rows 2
+
 # placement
 set place_density 0.62
 set routing_layer_min M2

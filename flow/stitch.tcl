@@ -26,7 +26,7 @@ proc bisect {flops count} {
 
 set groups {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     if {![regexp {^(.*)\.g_slice} [$inst getName] -> group]} {
       error "clock gate [$inst getName] is not a slice of a gate group"
     }

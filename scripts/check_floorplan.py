@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import math
 import os
 import re
 import subprocess
@@ -16,6 +17,8 @@ PIN_TOLERANCE = 0.5
 # stacked memories stand apart by less than this, so that their edge pins
 # keep clear of each other
 STACK_GAP = 1.0
+# no logic farther than this from a spare island (plan, Spare cells)
+SPARE_REACH = 25.0
 PIN_GROUPS = {
     "west": ["fc_*"],
     "notch": ["ib_*"],
@@ -281,7 +284,7 @@ def check_layers(design, settings, failures):
     failures.check(not high, f"no signal wire above M{MAX_SIGNAL_LAYER} ({len(high)} nets)")
 
 
-def check_scan(design, lists, directions, failures):
+def check_scan(design, lists, directions, spare_prefix, failures):
     components = design["components"]
     net_of = {}
     for net, connections in design["nets"].items():
@@ -372,10 +375,99 @@ def check_scan(design, lists, directions, failures):
         spread = (max(lengths) - min(lengths)) / (sum(lengths) / len(lengths))
         failures.check(spread <= 0.05, f"{count} chains balanced within 5% ({min(lengths)} to {max(lengths)} flops)")
     patterns = [p.replace("\\[", "[[]").replace("\\]", "[]]") for p in lists["scan_skip"]]
-    plain = [n for n, c in components.items() if c["master"].startswith("DFF")]
+    plain = [n for n, c in components.items() if c["master"].startswith("DFF") and not n.startswith(spare_prefix)]
     unlisted = [n for n in plain if not any(fnmatch.fnmatchcase(n, p) for p in patterns)]
     failures.check(not unlisted, f"flops without scan are those the settings exempt ({len(plain)} plain, "
                    f"{len(unlisted)} not exempt{': ' + unlisted[0] if unlisted else ''})")
+
+
+def check_spares(design, sizes, directions, settings, lists, failures):
+    prefix = settings["spare_prefix"]
+    components = design["components"]
+    spares = {name: c for name, c in components.items() if name.startswith(prefix)}
+    mix = lists["spare_mix"]
+    wanted = {"tie": settings["spare_tie"]}
+    for kind, master, count in zip(mix[0::3], mix[1::3], mix[2::3]):
+        for index in range(int(count)):
+            wanted[f"{kind}{index}"] = master
+    islands = {}
+    for name, component in spares.items():
+        match = re.fullmatch(re.escape(prefix) + r"(c\d+r\d+)_(\w+)", name)
+        if not match:
+            failures.check(False, f"spare {name} is named by its island and kind")
+            continue
+        islands.setdefault(match.group(1), {})[match.group(2)] = component
+    failures.check(len(islands) > 0, f"{len(islands)} spare islands")
+
+    # grid squares over the core's bounding box, as the flow draws them
+    margin = float(settings["core_margin"])
+    pitch = float(settings["spare_pitch"])
+    xs = [x for x, _ in design["die"]]
+    ys = [y for _, y in design["die"]]
+    core_x, core_y = min(xs) + margin, min(ys) + margin
+    width, height = max(xs) - min(xs) - 2 * margin, max(ys) - min(ys) - 2 * margin
+    x_pitch = width / math.ceil(width / pitch)
+    y_pitch = height / math.ceil(height / pitch)
+
+    incomplete, loose, off_grid, wrong_ties, driving = [], [], [], [], []
+    anchors = []
+    connections = {}
+    for net, pins in design["nets"].items():
+        for instance, pin in pins:
+            if instance != "__layers__":
+                connections[(instance, pin)] = net
+    for island, cells in sorted(islands.items()):
+        masters = {kind: c["master"] for kind, c in cells.items()}
+        if masters != wanted:
+            incomplete.append(island)
+        if any(c["status"] != "FIXED" for c in cells.values()):
+            loose.append(island)
+        column, line = map(int, re.fullmatch(r"c(\d+)r(\d+)", island).groups())
+        x = min(c["location"][0] for c in cells.values())
+        y = min(c["location"][1] for c in cells.values())
+        anchors.append((x, y))
+        x0, y0 = core_x + column * x_pitch, core_y + line * y_pitch
+        if not (x0 - EDGE_TOLERANCE <= x < x0 + x_pitch and y0 - EDGE_TOLERANCE <= y < y0 + y_pitch):
+            off_grid.append(island)
+        tie_net = connections.get((f"{prefix}{island}_tie", "L"))
+        for kind, component in cells.items():
+            name = f"{prefix}{island}_{kind}"
+            for (macro, pin), direction in directions.items():
+                if macro != component["master"] or pin in ("VDD", "VSS"):
+                    continue
+                net = connections.get((name, pin))
+                if kind == "tie" or direction == "OUTPUT":
+                    if kind != "tie" and net is not None:
+                        driving.append(f"{name}/{pin}")
+                elif net is None or net != tie_net:
+                    wrong_ties.append(f"{name}/{pin}")
+        if tie_net is not None:
+            others = [i for i, _ in design["nets"][tie_net] if i != "__layers__" and not i.startswith(f"{prefix}{island}_")]
+            wrong_ties.extend(f"{tie_net} also reaches {i}" for i in others)
+    failures.check(not incomplete, f"every island holds the mix of the settings ({len(incomplete)} do not"
+                   f"{': ' + incomplete[0] if incomplete else ''})")
+    failures.check(not loose, f"every spare is fixed ({len(loose)} islands are not)")
+    failures.check(not off_grid, f"every island stands in its grid square of {x_pitch:.2f} by {y_pitch:.2f} um ({len(off_grid)} do not"
+                   f"{': ' + off_grid[0] if off_grid else ''})")
+    failures.check(not wrong_ties, f"every spare input is tied to its own island's tie cell ({len(wrong_ties)} are not"
+                   f"{': ' + wrong_ties[0] if wrong_ties else ''})")
+    failures.check(not driving, f"no spare output drives a net ({len(driving)} do{': ' + driving[0] if driving else ''})")
+
+    logic = [c for name, c in components.items() if not name.startswith(prefix) and c["location"]
+             and c["master"] not in lists["macro_masters"] and not c["master"].startswith(("TAPCELL", "FILLER", "DECAP"))]
+    share = len(spares) / (len(spares) + len(logic))
+    failures.check(0.0075 <= share <= 0.015, f"spares are {share:.2%} of the placed cells ({len(spares)} of "
+                   f"{len(spares) + len(logic)}), target about 1%")
+    farthest, where = 0.0, None
+    for component in logic:
+        x, y = component["location"]
+        w, h = sizes[component["master"]]
+        x, y = x + w / 2, y + h / 2
+        distance = min(((x - ax) ** 2 + (y - ay) ** 2) ** 0.5 for ax, ay in anchors) if anchors else float("inf")
+        if distance > farthest:
+            farthest, where = distance, (round(x, 1), round(y, 1))
+    failures.check(farthest <= SPARE_REACH, f"every cell within {SPARE_REACH} um of a spare island "
+                   f"(farthest {farthest:.1f} um, at {where})")
 
 
 def main():
@@ -399,7 +491,8 @@ def main():
         check_pins(design, notch, failures)
         check_macros(design, sizes, lists, settings, failures)
     check_layers(design, settings, failures)
-    check_scan(design, lists, directions, failures)
+    check_scan(design, lists, directions, settings["spare_prefix"], failures)
+    check_spares(design, sizes, directions, settings, lists, failures)
 
     if failures.items:
         print(f"check_floorplan: {len(failures.items)} failed")

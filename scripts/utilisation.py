@@ -40,10 +40,11 @@ def read_lefs(paths):
     return masters
 
 
-def read_def(path):
+def read_def(path, spare_prefix):
     units = None
     die = None
     counts = collections.Counter()
+    spares = collections.Counter()
     inside = False
     try:
         handle = open(path)
@@ -61,15 +62,17 @@ def read_def(path):
             elif line.startswith("END COMPONENTS"):
                 break
             elif inside:
-                match = re.match(r"\s*-\s+\S+\s+(\S+)", line)
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
                 if match:
-                    counts[match.group(1)] += 1
+                    counts[match.group(2)] += 1
+                    if match.group(1).startswith(spare_prefix):
+                        spares[match.group(2)] += 1
     if units is None or die is None or not inside:
         raise SystemExit(f"utilisation: {path} lacks UNITS, DIEAREA or COMPONENTS")
     if len(die) == 2:
         (x0, y0), (x1, y1) = die
         die = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
-    return die, counts
+    return die, counts, spares
 
 
 def polygon_area(points):
@@ -105,12 +108,12 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings, ["platform_dir", "cell_lefs", "macro_masters", "core_margin",
-                                             "utilisation_target", "utilisation_tolerance"])
+                                             "utilisation_target", "utilisation_tolerance", "spare_prefix"])
     lef_dir = os.path.join(settings["platform_dir"], "lef")
     lefs = [os.path.join(lef_dir, name) for name in settings["cell_lefs"].split()]
     lefs += [os.path.join(lef_dir, name + ".lef") for name in settings["macro_masters"].split()]
     masters = read_lefs(lefs)
-    die, counts = read_def(args.def_file)
+    die, counts, spares = read_def(args.def_file, settings["spare_prefix"])
 
     areas = collections.Counter()
     numbers = collections.Counter()
@@ -141,6 +144,9 @@ def main():
     for label in dict.fromkeys(list(COUNTED.values()) + list(LEFT_OUT.values())):
         state = "counted" if label in COUNTED.values() else "left out"
         print(f"{label:19} {numbers[label]:8d} {areas[label]:10.1f} um2  {state}")
+        if label == "standard cells":
+            spare_area = sum(masters[master][0] * count for master, count in spares.items())
+            print(f"{'  of which spares':19} {sum(spares.values()):8d} {spare_area:10.1f} um2  counted")
     verdict = "pass" if abs(share - target) <= tolerance else "FAIL"
     print(f"{verdict}  utilisation of the L {share:.1%} ({used:.1f} of {core:.1f} um2), target {target:.0%} within {tolerance:.0%}")
     return 0 if verdict == "pass" else 1
