@@ -124,17 +124,22 @@ include flow/hold.mk
 
 .PHONY: model check-stitched ci signoff
 
-# The whole sign-off of the routed layout, then the project's own checks.
-# Every step runs, and the target fails at the end if any of them failed.
+# The whole sign-off of both levels: the base layout with its own checks,
+# then the metal-only change on it with its own. Every step runs, and the
+# target fails at the end if any of them failed.
 SIGNOFF_OUT ?= build/signoff/fcib_tx
+SIGNOFF_ECO_OUT ?= build/signoff/fcib_tx_eco1
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 OWN_CHECKS = measure views-check equivalence-final scancheck-final xcheck-final
+OWN_CHECKS_ECO = measure views-check
 
-signoff: layout
+signoff: layout eco-layout eco-synth
 	@failed=""; \
 	signoff run signoff/fcib_tx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	signoff run signoff/fcib_tx_eco1.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-eco1"; \
+	for check in $(OWN_CHECKS_ECO); do $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) || failed="$$failed $$check-eco1"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
 
@@ -146,3 +151,4 @@ check-stitched: stitch
 
 ci:
 	python3 scripts/ci.py
+include eco/eco.mk

@@ -16,6 +16,11 @@ STEPS = [
     ("simulation", ["make", "xcheck", "scancheck", "randomstart", "port-compare"]),
     ("early", ["signoff", "run", "signoff/fcib_tx.toml", "--early", "build/fcib_tx/3_4_detail.def",
                "--out", "build/signoff/ci-early"]),
+    ("eco-patches", ["make", "eco-tree", "eco-synth"]),
+    ("eco-function", ["signoff", "run", "signoff/fcib_tx_eco1.toml", "--only", "lock,design,bench",
+                      "--out", "build/signoff/ci-eco1-function"]),
+    ("eco-early", ["signoff", "run", "signoff/fcib_tx_eco1.toml", "--early", "build/fcib_tx_eco1/1_synth.v",
+                   "--out", "build/signoff/ci-eco1-early"]),
 ]
 
 

@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
-"""Run every run of the locked bench on a reference RTL and on the working tree's, and compare every output of the top."""
+"""Run every run of the locked bench on a reference RTL and on the working tree's, and compare every output of the top.
+
+With --eco-design, every run of the locked bench also runs on the RTL of a patched copy, whose outputs must equal
+the working tree's."""
 
 import argparse
 import concurrent.futures
+import json
 import os
 import shutil
 import subprocess
@@ -22,6 +26,21 @@ def extract(revision, folder):
     if archive.returncode != 0:
         raise bench_runs.BenchError(f"git archive {revision}: {archive.stderr.decode().strip()}")
     subprocess.run(["tar", "-x", "-C", folder], input=archive.stdout, check=True)
+
+
+def rooted_tree(design_path, folder):
+    """A folder whose design.json names, by absolute paths, the RTL of a design.json whose paths are from the root."""
+    try:
+        with open(design_path) as handle:
+            design = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise bench_runs.BenchError(f"cannot read {design_path}: {error}")
+    shutil.rmtree(folder, ignore_errors=True)
+    os.makedirs(folder)
+    design["files"] = [os.path.join(bench_runs.ROOT, name) for name in design["files"]]
+    with open(os.path.join(folder, "design.json"), "w") as handle:
+        json.dump(design, handle, indent=2)
+    return folder
 
 
 def read_record(path, ports):
@@ -69,7 +88,7 @@ def show(value, width):
     return "none" if value is None else f"{width}'h{value:0{(width + 3) // 4}x}"
 
 
-def first_difference(reference, candidate, widths):
+def first_difference(reference, candidate, widths, sides=("reference", "candidate")):
     """The first time at which an output differs, or the ends differ: None when the records agree."""
     (reference_changes, reference_end), (candidate_changes, candidate_end) = reference, candidate
     reference_state, candidate_state = {}, {}
@@ -88,10 +107,10 @@ def first_difference(reference, candidate, widths):
             j += 1
         for port in sorted(changed):
             if reference_state.get(port) != candidate_state.get(port):
-                return (f"{time} ps, {port}: reference {show(reference_state.get(port), widths[port])}, "
-                        f"candidate {show(candidate_state.get(port), widths[port])}")
+                return (f"{time} ps, {port}: {sides[0]} {show(reference_state.get(port), widths[port])}, "
+                        f"{sides[1]} {show(candidate_state.get(port), widths[port])}")
     if reference_end != candidate_end:
-        return f"the reference run ends at {reference_end} ps, the candidate's at {candidate_end} ps"
+        return f"the {sides[0]} run ends at {reference_end} ps, the {sides[1]}'s at {candidate_end} ps"
     return None
 
 
@@ -104,6 +123,8 @@ def main():
     parser.add_argument("--reference-tree", help="a folder with rtl/ and design.json to use instead of the commit")
     parser.add_argument("--candidate-tree", default=bench_runs.ROOT, help="folder with the RTL under test")
     parser.add_argument("--extra", help="sign-off configuration whose [[extra_bench]] entries also run")
+    parser.add_argument("--eco-design",
+                        help="design.json of a patched copy, with paths from the root, whose RTL runs the locked bench")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
@@ -122,14 +143,18 @@ def main():
             reference_tree = os.path.join(out, "reference", "src")
             extract(arguments.reference, reference_tree)
         trees = {"reference": os.path.abspath(reference_tree), "candidate": os.path.abspath(arguments.candidate_tree)}
+        if arguments.eco_design:
+            trees["eco"] = rooted_tree(arguments.eco_design, os.path.join(out, "eco", "src"))
         widths = bench_runs.output_ports(trees["reference"], top)
-        candidate_widths = bench_runs.output_ports(trees["candidate"], top)
-        if candidate_widths != widths:
-            raise bench_runs.BenchError(f"the outputs differ: reference {widths}, candidate {candidate_widths}")
+        for side in trees:
+            side_widths = bench_runs.output_ports(trees[side], top)
+            if side_widths != widths:
+                raise bench_runs.BenchError(f"the outputs differ: reference {widths}, {side} {side_widths}")
 
+        # the patched copy runs the locked bench alone
         executables = {}
         for side, tree in trees.items():
-            for entry in benches:
+            for entry in benches if side != "eco" else [bench]:
                 folder = os.path.join(out, side, entry["top"])
                 files = bench_runs.design_files(tree) + bench_runs.macro_models() + entry["files"] + [MONITOR]
                 print(f"compare: building {entry['top']} on the {side} RTL ({tree})", flush=True)
@@ -149,7 +174,7 @@ def main():
             name = bench_runs.run_name(plusargs)
             if entry is not bench:
                 name = f"{entry['top']}/{name}"
-            for side in trees:
+            for side in trees if entry is bench else ["reference", "candidate"]:
                 folder = os.path.join(out, side, "runs")
                 os.makedirs(folder, exist_ok=True)
                 stem = os.path.join(folder, bench_runs.file_stem(name))
@@ -165,36 +190,45 @@ def main():
         verdicts = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
     stems = {(name, side): stem for name, side, _, _, stem in jobs}
     names = list(dict.fromkeys(name for name, *_ in jobs))
+    pairs = [(name, "reference", "candidate") for name in names]
+    if "eco" in trees:
+        pairs += [(name, "candidate", "eco") for name in names if (name, "eco") in stems]
 
-    for name in names:
+    records = {}
+    for name, first, second in pairs:
         problem = None
-        for side in trees:
+        for side in (first, second):
             passed, reason = verdicts[name, side]
             if not passed:
                 problem = f"the {side} run failed: {reason}, log in {stems[name, side]}.log"
                 break
-        records = {}
         if problem is None:
             try:
-                for side in trees:
-                    records[side] = read_record(stems[name, side] + ".rec", widths)
+                for side in (first, second):
+                    if (name, side) not in records:
+                        records[name, side] = read_record(stems[name, side] + ".rec", widths)
             except bench_runs.BenchError as error:
                 problem = str(error)
         if problem is None:
-            difference = first_difference(records["reference"], records["candidate"], widths)
+            difference = first_difference(records[name, first], records[name, second], widths, (first, second))
             if difference is not None:
                 problem = f"differs at {difference}"
+        label = f"{name} ({first} and {second})" if "eco" in trees else name
         if problem is None:
-            changes = sum(len(group) for _, group in records["reference"][0])
-            print(f"compare: {name}: equal, {changes} output changes up to {records['reference'][1]} ps")
+            changes = sum(len(group) for _, group in records[name, first][0])
+            print(f"compare: {label}: equal, {changes} output changes up to {records[name, first][1]} ps")
         else:
-            print(f"compare: {name}: FAIL  {problem}")
-            failed.append(name)
+            print(f"compare: {label}: FAIL  {problem}")
+            failed.append(label)
 
     if failed:
-        print(f"compare: FAIL  {len(failed)} of {len(names)} runs: {' '.join(failed)}")
+        print(f"compare: FAIL  {len(failed)} of {len(pairs)} comparisons: {'; '.join(failed)}")
         return 1
-    print(f"compare: PASS  all {len(names)} runs give equal outputs on both RTLs")
+    if "eco" in trees:
+        print(f"compare: PASS  all {len(names)} runs give equal outputs on the reference and candidate RTLs, "
+              f"and all {len(pairs) - len(names)} runs of the locked bench on the candidate and eco RTLs")
+    else:
+        print(f"compare: PASS  all {len(names)} runs give equal outputs on both RTLs")
     return 0
 
 
