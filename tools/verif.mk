@@ -9,14 +9,16 @@ BENCH_EXE = {dir}/V{top}
 .PHONY: port-compare
 
 # every run of the bench and of the extra benches on the release 1.0 RTL and
-# on this tree's, outputs compared
+# on this tree's, and every run of the bench on this tree's RTL and on the
+# patched copy's, outputs compared
 COMPARE_REFERENCE ?= baa8b6a
+COMPARE_ECO_DESIGN ?= $(ECO_TREE)/design.json
 COMPARE_OPTIONS ?=
 
-port-compare: $(VERIF_CELLS)
+port-compare: $(VERIF_CELLS) eco-tree
 	python3 scripts/compare_ports.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
-	  --reference $(COMPARE_REFERENCE) --extra signoff/fcib_tx.toml --out $(VERIF_BUILD)/compare \
-	  --jobs $(VERIF_THREADS) $(COMPARE_OPTIONS)
+	  --reference $(COMPARE_REFERENCE) --extra signoff/fcib_tx.toml --eco-design $(COMPARE_ECO_DESIGN) \
+	  --out $(VERIF_BUILD)/compare --jobs $(VERIF_THREADS) $(COMPARE_OPTIONS)
 
 # DR-15: the own bench that resets the engine under an open snapshot read
 .PHONY: snapshot-reset
