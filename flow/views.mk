@@ -78,8 +78,15 @@ $(VIEWS_DIR)/release_1.0.lef:
 	@mkdir -p $(@D)
 	git show $(RELEASE_1_0):views/fcib_tx.lef > $@
 
-views-lef: $(VIEWS_DIR)/fcib_tx.lef $(VIEWS_DIR)/release_1.0.lef
-	python3 scripts/check_view_lef.py --lef $< --def $(BUILD)/6_final.def --reference $(VIEWS_DIR)/release_1.0.lef
+# release 1.1's abstract, whose size and pins every later release keeps
+RELEASE_1_1 = 88b17d6
+$(VIEWS_DIR)/release_1.1.lef:
+	@mkdir -p $(@D)
+	git show $(RELEASE_1_1):views/fcib_tx.lef > $@
+
+views-lef: $(VIEWS_DIR)/fcib_tx.lef $(VIEWS_DIR)/release_1.0.lef $(VIEWS_DIR)/release_1.1.lef
+	python3 scripts/check_view_lef.py --lef $< --def $(BUILD)/6_final.def --reference $(VIEWS_DIR)/release_1.0.lef \
+	  --same-pins $(VIEWS_DIR)/release_1.1.lef
 
 # a standalone SDC sources nothing and names no path of this machine
 views-sdc: $(VIEWS_DIR)/fcib_tx.sdc $(VIEWS_SHIFT_SDC)
@@ -102,15 +109,20 @@ views-check:
 # the committed views, with the run that they come from
 VIEWS_COMMITTED = fcib_tx.lef fcib_tx_SS.lib fcib_tx_FF.lib fcib_tx_TT.lib
 
+# the folder that takes them: views for the release, views/base for the base
+# of a metal-only change
+VIEWS_COMMIT ?= views
+
 views-update: views
 	@if [ -z "$(VIEWS_RUN)" ]; then echo "views-update: name the run, as in VIEWS_RUN=r10"; exit 1; fi
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
-	sed -i 's/^Views of run: .*/Views of run: $(VIEWS_RUN)./' views/README.rst
-	@grep -q '^Views of run: $(VIEWS_RUN)\.$$' views/README.rst || { echo "views-update: views/README.rst names no run"; exit 1; }
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(VIEWS_COMMIT)/
+	sed -i 's/^Views of run: .*/Views of run: $(VIEWS_RUN)./' $(VIEWS_COMMIT)/README.rst
+	@grep -q '^Views of run: $(VIEWS_RUN)\.$$' $(VIEWS_COMMIT)/README.rst || { echo "views-update: $(VIEWS_COMMIT)/README.rst names no run"; exit 1; }
 
 # Sign-off compares the committed views with rebuilt ones, so make signoff
 # writes them after the layout. A failure here leaves sign-off to report it.
 signoff: signoff-views
 
-signoff-views: layout
+signoff-views: layout eco-layout
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views || echo "make signoff: views failed"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views BUILD=$(ECO_BUILD) || echo "make signoff: views of the change failed"

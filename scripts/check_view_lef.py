@@ -210,6 +210,25 @@ def compare_reference(args, lef, box, notch, failures):
           f"{moved} of {len(outline)} {args.pins} pins in place from the northeast corner")
 
 
+def compare_pins(path, lef, failures):
+    earlier = read_lef(path, failures)
+    if earlier is None:
+        return
+    if rounded(earlier["size"]) != rounded(lef["size"]) or rounded(earlier["origin"]) != rounded(lef["origin"]):
+        failures.add(f"size {lef['size']} at {lef['origin']}, {earlier['size']} at {earlier['origin']} in {path}")
+    same = 0
+    for name in sorted(set(earlier["pins"]) | set(lef["pins"])):
+        old, new = earlier["pins"].get(name), lef["pins"].get(name)
+        if old is None or new is None:
+            failures.add(f"pin {name} is only in {path if new is None else 'this LEF'}")
+        elif old["direction"] != new["direction"] or old["shapes"] != new["shapes"]:
+            failures.add(f"pin {name}: {new['direction']} {sorted(new['shapes'])[:1]}, "
+                         f"{old['direction']} {sorted(old['shapes'])[:1]} in {path}")
+        else:
+            same += 1
+    print(f"same pins: {same} of {len(earlier['pins'])} pins of {path} equal in direction, layer and shape")
+
+
 def notch_from_obstructions(macro, box):
     """Northeast corner that an abstract's routing obstructions leave free, in um."""
     routing = [rect for layer, rect in macro["obstructions"] if ROUTING.fullmatch(layer)]
@@ -229,6 +248,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--pins", default="ib_", help="prefix of the pins that face the notch")
     parser.add_argument("--reference", help="LEF of an earlier release, whose notch size and notch pins this one keeps")
+    parser.add_argument("--same-pins", help="LEF of an earlier release whose size and every pin this one keeps exactly")
     args = parser.parse_args()
 
     failures = Failures()
@@ -295,6 +315,8 @@ def main():
 
     if args.reference:
         compare_reference(args, lef, box, notch, failures)
+    if args.same_pins:
+        compare_pins(args.same_pins, lef, failures)
 
     if failures.items:
         print(f"check_view_lef: {len(failures.items)} failed")

@@ -109,19 +109,19 @@ max = 24.4
 
 # committed hand-off views, against those that make views writes from the layout
 [[rebuilt]]
-committed = "views/fcib_tx.lef"
+committed = "views/base/fcib_tx.lef"
 built = "build/fcib_tx/views/fcib_tx.lef"
 
 [[rebuilt]]
-committed = "views/fcib_tx_SS.lib"
+committed = "views/base/fcib_tx_SS.lib"
 built = "build/fcib_tx/views/fcib_tx_SS.lib"
 
 [[rebuilt]]
-committed = "views/fcib_tx_FF.lib"
+committed = "views/base/fcib_tx_FF.lib"
 built = "build/fcib_tx/views/fcib_tx_FF.lib"
 
 [[rebuilt]]
-committed = "views/fcib_tx_TT.lib"
+committed = "views/base/fcib_tx_TT.lib"
 built = "build/fcib_tx/views/fcib_tx_TT.lib"
 
 # DR-15: rst_n asserted while a counter snapshot read is open, swept across
