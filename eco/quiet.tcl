@@ -362,37 +362,51 @@ destroy_wires
 global_route -end_incremental
 
 # hold of the new ends
-# On global-route wires at both corners, each new end short of the flow's
-# hold margin gets a spare buffer ahead of its pin, and the round repeats.
-set eco_nets [get_nets eco_*]
-for {set round 1} {$round <= 4} {incr round} {
-  estimate_parasitics -global_routing
-  set short {}
-  foreach scene {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scene $scene -through [get_nets eco_*] \
-        -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
-      set pin [get_full_name [get_property $path endpoint]]
-      if {[lsearch -exact $short $pin] < 0} {
-        lappend short $pin
-        puts [format "eco: round %d, %s hold %.1f ps at %s" $round $scene [sta::time_sta_ui [$path slack]] $pin]
+# On global-route wires at both corners, each new end short of twice the
+# flow's hold margin gets a spare buffer ahead of its pin, and the round
+# repeats. The margin is doubled because the flow's margin was measured on
+# the flow's own repairs, and these ends have nanoseconds of setup to spare.
+# The flow's constraints come first. The shift constraints follow, because
+# only they time the paths between clk_ring and the core (QUIET's held copy
+# into the engine's copy), all on the clk_f pin.
+proc repair_new_hold {label} {
+  global hold_margin used nets
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -global_routing
+    set short {}
+    foreach scene {slow fast} {
+      foreach path [find_timing_paths -path_delay min -scene $scene -through [get_nets eco_*] \
+          -group_path_count 1000 -endpoint_path_count 1 -slack_max [expr {2 * $hold_margin}]] {
+        set pin [get_full_name [get_property $path endpoint]]
+        if {[lsearch -exact $short $pin] < 0} {
+          lappend short $pin
+          puts [format "eco: %s round %d, %s hold %.1f ps at %s" $label $round $scene [sta::time_sta_ui [$path slack]] $pin]
+        }
       }
     }
+    if {![llength $short]} {
+      return
+    }
+    global_route -start_incremental
+    foreach pin $short {
+      regexp {^(.*)/([^/]+)$} $pin -> name pin_name
+      set iterm [[instance $name] findITerm $pin_name]
+      set delayed "hold_[llength $used]"
+      dict set nets $delayed.old [$iterm getNet]
+      term $delayed buf [list $delayed.old] [list pin $iterm]
+    }
+    destroy_wires
+    global_route -end_incremental
   }
-  if {![llength $short]} {
-    break
-  }
-  global_route -start_incremental
-  foreach pin $short {
-    regexp {^(.*)/([^/]+)$} $pin -> name pin_name
-    set iterm [[instance $name] findITerm $pin_name]
-    set old [$iterm getNet]
-    set delayed "hold_[llength $used]"
-    dict set nets $delayed.old $old
-    term $delayed buf [list $delayed.old] [list pin $iterm]
-  }
-  destroy_wires
-  global_route -end_incremental
 }
+
+repair_new_hold func
+
+# The first mode named replaces the constraints read so far.
+set_mode shift
+read_constraints constraints/shift.sdc
+set_propagated_clock [all_clocks]
+repair_new_hold shift
 
 foreach entry $used {
   puts "eco: [join $entry { }]"
@@ -409,7 +423,7 @@ write_verilog $eco_dir/6_final.v
 detailed_route -check_only -output_drc $eco_dir/eco_route.check.rpt
 check_route_markers $eco_dir/eco_route.check.rpt
 
-# timing of the new terms on extracted wires
+# timing of the new terms on extracted wires, in shift mode
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set eco_nets [get_nets eco_*]
 foreach scene {slow fast} {
