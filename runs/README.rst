@@ -181,6 +181,28 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 0
      - 47,462 / 53,870 (59,361 routed)
      - 53.4% routed
+   * - r13
+     - 216f864
+     - whole sign-off and release run, SIGNOFF PASS; base of release 1.2
+       with 600 spares
+     - +69 (func SS)
+     - 0
+     - +6.0 (func FF), +7.9 (shift FF)
+     - 0
+     - 0
+     - 47,462 / 55,027 (60,272 routed)
+     - 53.6% routed
+   * - r14
+     - d05ec16
+     - metal-only change on r13 (QUIET), level fcib_tx_eco1: whole sign-off
+       SIGNOFF PASS; release 1.2
+     - +69 (func SS)
+     - 0
+     - +5.8 (func FF), +7.9 (shift FF)
+     - 0
+     - 0
+     - 47,326 synthesis of the patched copy; 60,272 routed, 29 spares used
+     - 53.6% routed
 
 Records of the runs that decided something:
 
@@ -195,3 +217,5 @@ Records of the runs that decided something:
    r10_mutants
    r11_clock_gating
    r12_release_1_1
+   r13_release_1_2_base
+   r14_release_1_2

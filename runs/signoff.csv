@@ -2,17 +2,34 @@ name,figure,value
 fcib_tx,bench_clkf_cycles_per_frame,66
 fcib_tx,bench_credit_to_beat_cycles,3
 fcib_tx,bench_cycles,5092
-fcib_tx,cell_area_um2,9894.72
-fcib_tx,cell_power_mw,22.4131
+fcib_tx,cell_area_um2,9994.25
+fcib_tx,cell_power_mw,21.9779
 fcib_tx,core_area_um2,57733.2
 fcib_tx,die_area_um2,59828.3
 fcib_tx,excepted_endpoints,346
 fcib_tx,exceptions,12
-fcib_tx,hold_slack_ns,0.006147
+fcib_tx,hold_slack_ns,0.005966
 fcib_tx,max_delays_ns,16.5882
 fcib_tx,period_ns,0.941176
-fcib_tx,power_mw,138.953
-fcib_tx,setup_slack_ns,0.045519
+fcib_tx,power_mw,138.506
+fcib_tx,setup_slack_ns,0.068608
 fcib_tx,synth_cells,47462
 fcib_tx,timed_endpoints,66796
-fcib_tx,wire_length_um,681836
+fcib_tx,wire_length_um,680047
+fcib_tx_eco1,bench_clkf_cycles_per_frame,66
+fcib_tx_eco1,bench_credit_to_beat_cycles,3
+fcib_tx_eco1,bench_cycles,5092
+fcib_tx_eco1,cell_area_um2,9994.25
+fcib_tx_eco1,cell_power_mw,21.9794
+fcib_tx_eco1,core_area_um2,57733.2
+fcib_tx_eco1,die_area_um2,59828.3
+fcib_tx_eco1,excepted_endpoints,348
+fcib_tx_eco1,exceptions,12
+fcib_tx_eco1,hold_slack_ns,0.005829
+fcib_tx_eco1,max_delays_ns,16.5882
+fcib_tx_eco1,period_ns,0.941176
+fcib_tx_eco1,power_mw,138.507
+fcib_tx_eco1,setup_slack_ns,0.06865
+fcib_tx_eco1,synth_cells,47326
+fcib_tx_eco1,timed_endpoints,66806
+fcib_tx_eco1,wire_length_um,681367
