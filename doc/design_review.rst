@@ -247,3 +247,50 @@ release 1.1 found, against the requirements and the figures of r10.
        positions; the area comes off the west and south edges.
      - the LEF check of ``make views-check`` on r12 compares the notch and
        all 269 ib_ pins with release 1.0's abstract: passes
+
+.. list-table:: Release 1.2, spare cells and a metal-only change
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - DR-18
+     - A [frozen] table that lists the layers that may change compares the
+       wires of exactly those layers, so a spare input moved from its tie
+       onto a logic net fails on M1 and M2, while the supply straps on M8
+       and M9 go unchecked; keeping logic or clock_tree cannot hold, since
+       the change adds terms and clock sinks.
+     - high
+     - The table keeps ports, placement, base_layers, pins, pin_order and
+       outline, and lists as layers those that must stay: M8, M9, V7 and
+       V8.
+     - the whole sign-off of fcib_tx_eco1 on r14: frozen passes, with
+       cells_added, cells_removed, cells_moved and cells_resized all 0
+       (goals): passes (frozen 10 of 10, goals 8 of 8)
+   * - DR-19
+     - Nothing synthesised the patched RTL, so files.synth could only be
+       the base netlist, which differs in the read data of QUIET; equiv
+       fails, and the patched bench's FC_ERR case fails the gate-level run
+       on the base netlist.
+     - high
+     - ``make eco-synth`` synthesises the patched copy with the base's
+       unchanged script, and the configuration names that netlist and the
+       patched copy's design.
+     - the whole sign-off of fcib_tx_eco1 on r14: equiv, rtl and gatesim
+       on that netlist: pass (equiv 6 of 6, rtl 7 of 7, gatesim 24 of 24)
+   * - DR-20
+     - The new bit in CONTROL bit 1 would change release 1.1's behaviour
+       for a driver that writes all ones to CONTROL (the locked ring case
+       writes 0xFFFFFFFE), and the release probe would clear enable under
+       traffic.
+     - medium
+     - The bit lives in a new register QUIET at 0x06, which release 1.1
+       reads as 0 and ignores on write.
+     - ``make port-compare``: the 12 locked bench runs equal at every
+       output cycle on the base RTL and the patched RTL; the patched bench's
+       run ring_quiet writes and reads QUIET, and fails on the release 1.1
+       RTL: passes (``runs/r14/port_compare.txt``)
+

@@ -170,10 +170,136 @@ out (dsc_out), Queue pairs and Exchanges.
 The register ring passes 32-bit words from ring_in to ring_out with one
 clk_ring cycle of delay. A request is a command word followed by a data
 word on the next cycle, and the node whose hop count is 0 serves it and
-sets done. A write to CONTROL, SLID or PKEY is copied into the engine under
-a handshake, and CONTROL.enable gates fc_ready, which is 0 after reset until
-enable is written. Registers and their reset values are in *fcib_tx
-interface*, section Register ring.
+sets done. A write to CONTROL, SLID, PKEY or QUIET is copied into the
+engine under a handshake, and CONTROL.enable gates fc_ready, which is 0
+after reset until enable is written. Registers and their reset values are
+in *fcib_tx interface*, section Register ring.
+
+Release 1.2 adds the register QUIET at 0x06. While its bit 0 (FC_ERR) is 1,
+a frame dropped for FC_ERR sends no ERROR descriptor and ERRORS does not
+count it, while DROPS still does. Release 1.1 reads 0x06 as 0 and ignores
+writes to it, and both releases read ID as 0xFC1B0001. A driver that must
+know the release writes QUIET = 1 and reads it back: 1 is release 1.2, 0
+is release 1.1. The probe is harmless on both, and the driver then writes
+the value that it wants.
+
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 the block carries 600 spare cells in 50 islands on a grid
+of 30.65 by 33.63 um over the L, so that a later functional change can be
+made in metal alone. Each island holds two DFFHQNx1, one ICGx1, one each of
+NAND2x1, NOR2x1, AO21x1, AOI21x1, AND4x1, XOR2x1, INVx1 and BUFx2, and a
+TIELOx1 that ties every input of the island's spares. No placed cell is
+farther than 22.7 um from an island (plan, Spare cells).
+
+Release 1.2's own change, QUIET, was made so on the base layout (run r13)
+and used 29 of the 600 spares in seven islands near the ring node, the
+engine's configuration registers and the engine's own descriptor queue
+(run r14). Three of them are buffers that give the path into QUIET's flop
+and the path from the held copy into the engine's copy their hold:
+
+.. list-table:: Spares by kind, before and after the change of release 1.2
+   :header-rows: 1
+
+   * - kind
+     - in the base (r13), free
+     - used by QUIET (r14)
+     - free after it
+   * - DFFHQNx1
+     - 100
+     - 3
+     - 97
+   * - ICGx1
+     - 50
+     - 2
+     - 48
+   * - AO21x1
+     - 50
+     - 6
+     - 44
+   * - AND4x1
+     - 50
+     - 5
+     - 45
+   * - AOI21x1
+     - 50
+     - 4
+     - 46
+   * - NAND2x1
+     - 50
+     - 3
+     - 47
+   * - INVx1
+     - 50
+     - 2
+     - 48
+   * - NOR2x1
+     - 50
+     - 1
+     - 49
+   * - BUFx2
+     - 50
+     - 3
+     - 47
+   * - XOR2x1
+     - 50
+     - 0
+     - 50
+
+.. list-table:: Islands that QUIET used, with the lower left corner of each spare (um)
+   :header-rows: 1
+
+   * - island
+     - region
+     - spares used
+   * - c2r0
+     - south edge, west of the ring pins
+     - AND4 at (85.9, 18.9), AO21 at (85.1, 18.9)
+   * - c3r0
+     - south edge, ring node
+     - AND4 (112.6, 18.9), AO21 (111.8, 18.9), AOI21 (112.2, 18.9),
+       ICG (113.5, 18.6), INV (113.6, 18.9), BUFx2 (113.8, 18.9)
+   * - c4r0
+     - south edge, ring node
+     - DFF (140.3, 18.6), AND4 (141.5, 18.9), AO21 (140.8, 18.9),
+       AOI21 (141.1, 18.9), NAND2 (140.1, 18.9), NOR2 (140.5, 18.9),
+       INV (142.6, 18.9)
+   * - c3r1
+     - ring node's configuration copy
+     - AO21 (111.8, 52.6), BUFx2 (113.8, 52.6)
+   * - c4r1
+     - engine's configuration registers
+     - two DFF (140.3 and 141.4, 52.4), ICG (142.5, 52.4), AND4 (141.5,
+       52.6), AO21 (140.8, 52.6), AOI21 (141.1, 52.6), NAND2 (140.1, 52.6),
+       BUFx2 (142.7, 52.6)
+   * - c5r1
+     - engine, between the configuration and the descriptor queue
+     - AO21 (171.4, 52.6)
+   * - c5r2
+     - engine's own descriptor queue
+     - AND4 (172.2, 86.1), AOI21 (171.8, 86.1), NAND2 (170.8, 86.1)
+
+The other 43 islands are untouched. Of the seven, c4r0 has 4 of its 11
+logic spares left (one DFF, the ICG, XOR2 and BUFx2) and c4r1 3 (the NOR2,
+XOR2 and INV), so a further change near the ring node or the
+engine's configuration draws on c3r1, c5r0 and c5r1 as well.
+``scripts/spare_inventory.py`` lists the spares of any routed DEF by kind
+and island.
+
+The next metal change starts from release 1.2's changed layout
+(``build/fcib_tx_eco1/6_final.odb``), not from the base, and follows the
+same steps: the RTL and bench changes as patches in ``eco/`` that make
+applies to a copy, a synthesis of the patched copy with the base's script
+for equivalence, and a stage script like ``eco/quiet.tcl`` that names each
+new term by its function and inputs. The script takes the nearest free
+spare that can make the function (a spare is free while every input is on
+its island's tie net), rewires it, routes the touched nets, and gives any
+new end short of hold a spare buffer. A sign-off level of its own holds it
+to the same limits, with a [frozen] table whose start is the previous
+layout. New flops join no scan chain, their clock gates keep the size that
+the island gave them, and the change's paths get no place in the tree's
+balance: a change that needs any of these needs a new placement.
 
 Power
 -----
