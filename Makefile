@@ -133,13 +133,14 @@ SIGNOFF_ECO_OUT ?= build/signoff/fcib_tx_eco1
 SIGNOFF_ARGS ?=
 OWN_CHECKS = measure views-check equivalence-final scancheck-final xcheck-final
 OWN_CHECKS_ECO = measure views-check
+ECO_CROSSING_REASONS = doc/crossing_paths.csv eco/crossing_paths.csv
 
 signoff: layout eco-layout eco-synth
 	@failed=""; \
 	signoff run signoff/fcib_tx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/fcib_tx_eco1.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-eco1"; \
-	for check in $(OWN_CHECKS_ECO); do $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) || failed="$$failed $$check-eco1"; done; \
+	for check in $(OWN_CHECKS_ECO); do $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) CROSSING_REASONS="$(ECO_CROSSING_REASONS)" || failed="$$failed $$check-eco1"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed"
 

@@ -15,8 +15,11 @@ CLOCK_FILES := $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/clocks.$(corner).t
 CROSSING_FILES := $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/crossing.$(corner).txt)
 
 CLOCK_CHECK = python3 scripts/clock_tree_check.py $(foreach corner,$(MEASURE_CORNERS),--report $(corner)=$(MEASURE)/clocks.$(corner).txt)
+# the written reason of each group of crossing paths; a metal-only change
+# adds its own file for the paths that it adds
+CROSSING_REASONS ?= doc/crossing_paths.csv
 CROSSING_TABLE = python3 scripts/crossing_table.py $(foreach corner,$(MEASURE_CORNERS),--report $(corner)=$(MEASURE)/crossing.$(corner).txt) \
-  --reasons doc/crossing_paths.csv --out $(MEASURE)/crossing_table.rst
+  $(foreach file,$(CROSSING_REASONS),--reasons $(file)) --out $(MEASURE)/crossing_table.rst
 UTILISATION = python3 scripts/utilisation.py --def $(BUILD)/6_final.def --settings flow/settings.tcl
 VT_SHARE = python3 scripts/vt_share.py --def $(BUILD)/6_final.def
 SPARES = python3 scripts/spare_inventory.py --def $(BUILD)/6_final.def --settings flow/settings.tcl --islands

@@ -119,7 +119,7 @@ def read_reasons(path, failures):
             if not (row["endpoint"] or "").split() or not (row["reason"] or "").strip():
                 failures.add(f"{path}:{number}: an endpoint pattern and a reason are both needed")
                 continue
-            rows.append({"line": number, "launch": row["launch"], "capture": row["capture"],
+            rows.append({"line": f"{path}:{number}", "launch": row["launch"], "capture": row["capture"],
                          "patterns": row["endpoint"].split(), "reason": " ".join(row["reason"].split())})
     return rows
 
@@ -142,7 +142,7 @@ def explain(groups, rows, corner, path, failures):
     for row in rows:
         for pattern in row["patterns"]:
             if (row["line"], pattern) not in claimed:
-                failures.add(f"{corner}: {path}:{row['line']} pattern {pattern} ({row['launch']} to {row['capture']}) matches no group that an earlier pattern has not taken")
+                failures.add(f"{corner}: {row['line']} pattern {pattern} ({row['launch']} to {row['capture']}) matches no group that an earlier pattern has not taken")
     return reasons
 
 
@@ -175,7 +175,8 @@ def main():
     parser.add_argument("--report", action="append", default=[], metavar="CORNER=FILE", required=True,
                         help="path list of flow/crossing_paths.tcl for one corner")
     parser.add_argument("--corners", default="SS,FF", help="corners that must be given")
-    parser.add_argument("--reasons", required=True, help="CSV of launch, capture, endpoint patterns and reason")
+    parser.add_argument("--reasons", required=True, action="append",
+                        help="CSV of launch, capture, endpoint patterns and reason; given again, its rows follow")
     parser.add_argument("--out", required=True, help="reStructuredText table to write")
     parser.add_argument("--run", default=os.environ.get("MEASURE_RUN", ""), help="name of the run (default: $MEASURE_RUN)")
     args = parser.parse_args()
@@ -189,7 +190,7 @@ def main():
     for corner in corners:
         if corner not in reports:
             failures.add(f"no report for corner {corner}")
-    rows = read_reasons(args.reasons, failures)
+    rows = [row for path in args.reasons for row in read_reasons(path, failures)]
 
     tables = {}
     reasons = {}
@@ -200,7 +201,7 @@ def main():
         if groups is None:
             continue
         tables[corner] = groups
-        reasons.update(explain(groups, rows, corner, args.reasons, failures))
+        reasons.update(explain(groups, rows, corner, " and ".join(args.reasons), failures))
         for key, group in sorted(groups.items()):
             for check in CHECKS:
                 if group[check] is not None and group[check] < 0:
