@@ -114,6 +114,6 @@ port-compare`` gives equal outputs against release 1.0's RTL and the
 patched copy's (``runs/r14/port_compare.txt``). ``make views-check`` holds
 every one of the 1,163 pins and the size to release 1.1's abstract.
 
-Not run on r13: a release run, which was run on the changed layout of
-release 1.2 (``runs/r14_release_1_2.rst``) and on this base, and the hold
-correlation, which was last measured on r12 (9 ps margin).
+``signoff run signoff/fcib_tx.toml --release`` on r13 gave SIGNOFF PASS
+with 30 checks (``runs/r13/release.txt``). Not run on r13: the hold
+correlation, last measured on r12 (9 ps margin).
