@@ -29,7 +29,7 @@ set_register_policy keep
 set_keep_registers
 
 read_rtl -top $design_top {*}$::env(SYNTH_RTL)
-read_sdc -read_dir /opt/signoff $design_sdc
+read_sdc -read_dir /opt/signoff -read_dir constraints $design_sdc
 
 # clock gates stay as written, also one that is always enabled
 set clock_gates [get_cells -filter "ref_name =~ ICG*"]
