@@ -9,7 +9,11 @@ export FLOW_BUILD := $(BUILD)
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"] if not f.startswith("models/")))')
 # the flow's SDC and the files it sources; func.sdc and shift.sdc are for sign-off
 SDC_FILES := $(filter-out constraints/func.sdc constraints/shift.sdc,$(sort $(wildcard constraints/*.sdc)))
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+# a speed grade's settings, read after flow/settings.tcl, and its own SDCs
+FLOW_GRADE_SETTINGS ?=
+export FLOW_GRADE_SETTINGS
+GRADE_SDC_FILES ?=
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_GRADE_SETTINGS)
 
 .DEFAULT_GOAL := flow
 .PHONY: synth floorplan macros taps pdn scan spares place stitch repair detail flow cts timing shift grt route route-shift fill final gds layout check-floorplan picture picture-final doc-picture tool-versions clean-flow
@@ -33,7 +37,7 @@ define stage
 endef
 
 synth:
-	$(call stage,1_synth,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES),$(BUILD)/1_synth.v,\
+	$(call stage,1_synth,$(RTL_FILES) tools/synth.tcl flow/settings.tcl $(FLOW_GRADE_SETTINGS) $(SDC_FILES),$(BUILD)/1_synth.v,\
 	  SYNTH_NETLIST=$(BUILD)/1_synth.v SYNTH_RTL="$(RTL_FILES)" $(SYNTH))
 
 floorplan: synth
@@ -153,3 +157,4 @@ check-stitched: stitch
 ci:
 	python3 scripts/ci.py
 include eco/eco.mk
+include fast/fast.mk

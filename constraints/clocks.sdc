@@ -1,5 +1,15 @@
+# periods
+# A speed grade's own SDC sets the three core clock periods (ps) and the
+# scan ports' budget before it sources this file.
+if {![info exists clk_f_period]} {
+  set clk_f_period 941.176
+  set clk_h_period 1882.353
+  set clk_q_period 3764.706
+  set scan_port_delay 470
+}
+
 # clk_f
-create_clock -name clk_f -period 941.176 [get_ports clk_f]
+create_clock -name clk_f -period $clk_f_period [get_ports clk_f]
 set_clock_uncertainty -setup 30 [get_clocks clk_f]
 set_clock_uncertainty -hold 8 [get_clocks clk_f]
 

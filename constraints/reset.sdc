@@ -8,7 +8,7 @@ set_input_delay -clock clk_ring 0 [get_ports rst_ring_n]
 
 # rst_n reaches only its synchroniser, whose first stage must settle within
 # one clk_f period
-set_max_delay -ignore_clock_latency 941.176 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency $clk_f_period -from [get_ports rst_n]
 # no hold relation with an asynchronous pin
 set_false_path -hold -from [get_ports rst_n]
 

@@ -15,7 +15,7 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # Every signal between clk_ring and the three core clocks passes a
 # synchroniser, or is a word held stable under a handshake whose request
 # and acknowledge pass one.
-foreach {core_clock core_period} {clk_f 941.176 clk_h 1882.353 clk_q 3764.706} {
+foreach {core_clock core_period} [list clk_f $clk_f_period clk_h $clk_h_period clk_q $clk_q_period] {
   # ring to core: settles within one period of the receiving core clock
   set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_ring] -to [get_clocks $core_clock]
   # ring to core: no hold relation between unrelated clocks

@@ -10,7 +10,7 @@ set_load 5 $test_outputs
 # and gets no delay: it only selects the clock and reset bypasses.
 source /opt/signoff/sdc.tcl
 set test_clock [at_mean_arrival clk_f]
-set_input_delay {*}$test_clock -max 470 $test_inputs
+set_input_delay {*}$test_clock -max $scan_port_delay $test_inputs
 set_input_delay {*}$test_clock -min 0 $test_inputs
-set_output_delay {*}$test_clock -max 470 $test_outputs
+set_output_delay {*}$test_clock -max $scan_port_delay $test_outputs
 set_output_delay {*}$test_clock -min 0 $test_outputs

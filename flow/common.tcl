@@ -13,7 +13,7 @@ proc read_libraries {} {
   foreach corner $corners {
     set kit_corner [set ::corner_$corner]
     set files {}
-    foreach use {logic clock port_driver} {
+    foreach use {logic clock port_driver setup} {
       set flavour [flavour_tag [set ::${use}_flavour]]
       foreach group [set ::${use}_lib_groups] {
         set file [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_*.lib*]] 0]
@@ -21,7 +21,9 @@ proc read_libraries {} {
         if {$use eq "clock" && $group eq "SEQ" && [info exists ::clock_lib_dir]} {
           set file $::clock_lib_dir/[file tail $file]
         }
-        lappend files $file
+        if {$file ni $files} {
+          lappend files $file
+        }
       }
     }
     # the clock tree stage reads run-time copies of the memory views
@@ -50,6 +52,33 @@ proc read_physical {} {
   }
   foreach master $macro_masters {
     read_lef $platform_dir/lef/$master.lef
+  }
+}
+
+# Setup repair first with the flow's cells. Where ends still miss, logic
+# cells of the setup flavour, barred elsewhere, are freed for a second pass
+# that changes the cells of failing paths alone, so that they stand only on
+# paths that need them.
+proc setup_cells {} {
+  set cells {}
+  foreach group $::setup_lib_groups {
+    set pattern asap7sc7p5t_${group}_[flavour_tag $::setup_flavour]_*/*
+    foreach cell [get_lib_cells -quiet $pattern] {
+      if {![string match *xp* [get_name $cell]]} {
+        lappend cells $cell
+      }
+    }
+  }
+  return $cells
+}
+
+proc repair_setup {setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+  set cells [setup_cells]
+  if {[llength $cells] && [sta::worst_slack_cmd max] < $setup_margin} {
+    unset_dont_use $cells
+    repair_timing -setup -setup_margin $setup_margin -few_cells
+    set_dont_use $cells
   }
 }
 

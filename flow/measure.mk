@@ -6,9 +6,9 @@
 MEASURE := $(BUILD)/measure
 MEASURE_THREADS ?= 4
 MEASURE_CORNERS := SS FF
-MEASURE_COMMON := flow/settings.tcl flow/common.tcl
+MEASURE_COMMON := flow/settings.tcl flow/common.tcl $(FLOW_GRADE_SETTINGS)
 MEASURE_CORNER_SESSION := flow/measure_corner.tcl
-MEASURE_SDC := constraints/func.sdc $(filter-out constraints/shift.sdc constraints/fcib_tx.sdc,$(wildcard constraints/*.sdc))
+MEASURE_SDC := constraints/func.sdc $(filter-out constraints/shift.sdc constraints/fcib_tx.sdc,$(wildcard constraints/*.sdc)) $(GRADE_SDC_FILES)
 MEASURE_SESSION = MEASURE_DIR=$(MEASURE) MEASURE_THREADS=$(MEASURE_THREADS)
 
 CLOCK_FILES := $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/clocks.$(corner).txt)

@@ -15,5 +15,5 @@ read_libraries
 read_db $build_dir/6_final.odb
 read_spef $measure_dir/6_final.$kit_corner.spef
 set clock_tree_built 1
-set design_sdc constraints/func.sdc
+set design_sdc [dict get $mode_sdc func]
 read_constraints

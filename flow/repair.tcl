@@ -33,7 +33,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 
 report_worst_slack -max
 report_tns

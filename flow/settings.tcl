@@ -1,6 +1,7 @@
 # design
 set design_top fcib_tx
 set design_sdc constraints/fcib_tx.sdc
+set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
 set build_dir build/fcib_tx
 if {[info exists ::env(FLOW_BUILD)]} {
   set build_dir $::env(FLOW_BUILD)
@@ -20,6 +21,8 @@ set clock_flavour SL
 set clock_lib_groups {AO INVBUF SEQ}
 set port_driver_flavour R
 set port_driver_lib_groups {INVBUF}
+set setup_flavour SL
+set setup_lib_groups {}
 set corners {slow fast}
 set corner_slow SS
 set corner_fast FF
@@ -143,3 +146,11 @@ set hold_margin 9
 # The stock pattern *xp* bars them with the weak cells, so they are freed
 # again for hold repair alone.
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# views
+set parent_clk_f_period 941.176
+
+# a speed grade's own settings over these
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

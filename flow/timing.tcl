@@ -14,7 +14,7 @@ report_tns
 
 # setup, then hold at both corners
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 unset_dont_use $hold_delay_cells
 repair_hold $hold_margin
 

@@ -170,7 +170,7 @@ if {$main_corner && $functional} {
 # because write_timing_model counts a port's driving cell into every arc
 # from it. They are set again ahead of write_sdc.
 set clock_tree_built 1
-set design_sdc constraints/$mode.sdc
+set design_sdc [dict get $mode_sdc $mode]
 set driving_cells {}
 rename set_driving_cell set_driving_cell_now
 proc set_driving_cell {args} {

@@ -51,7 +51,7 @@ link_design $parent
 
 # the parent's own clocks, with the block's figures
 if {$mode eq "func"} {
-  create_clock -name clk_f -period 941.176 [get_ports clk_f]
+  create_clock -name clk_f -period $parent_clk_f_period [get_ports clk_f]
   set_clock_uncertainty -setup 30 [get_clocks clk_f]
   create_clock -name clk_ring -period 10000 [get_ports clk_ring]
   set_clock_uncertainty -setup 300 [get_clocks clk_ring]

@@ -1,0 +1,2 @@
+source constraints/fast/periods.sdc
+source constraints/func.sdc
