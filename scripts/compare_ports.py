@@ -2,7 +2,9 @@
 """Run every run of the locked bench on a reference RTL and on the working tree's, and compare every output of the top.
 
 With --eco-design, every run of the locked bench also runs on the RTL of a patched copy, whose outputs must equal
-the working tree's."""
+the working tree's. With --grade-design as well, the speed grade's copy and the patched copy run the locked bench,
+the grade's own bench and the grade's extra benches at the grade's clk_f period, with QUIET at 0 and at 1, and
+their outputs must be equal in every pair of runs."""
 
 import argparse
 import concurrent.futures
@@ -15,6 +17,8 @@ import sys
 import bench_runs
 
 MONITOR = os.path.join(bench_runs.ROOT, "tests", "compare", "fcib_port_monitor.sv")
+QUIET_PRESET = os.path.join(bench_runs.ROOT, "verif", "fcib_quiet_preset.sv")
+QUIET_MARK = "quiet preset: QUIET at 1"
 
 
 def extract(revision, folder):
@@ -28,19 +32,42 @@ def extract(revision, folder):
     subprocess.run(["tar", "-x", "-C", folder], input=archive.stdout, check=True)
 
 
+def read_json(path):
+    try:
+        with open(path) as handle:
+            return json.load(handle)
+    except (OSError, ValueError) as error:
+        raise bench_runs.BenchError(f"cannot read {path}: {error}")
+
+
 def rooted_tree(design_path, folder):
     """A folder whose design.json names, by absolute paths, the RTL of a design.json whose paths are from the root."""
-    try:
-        with open(design_path) as handle:
-            design = json.load(handle)
-    except (OSError, ValueError) as error:
-        raise bench_runs.BenchError(f"cannot read {design_path}: {error}")
+    design = read_json(design_path)
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     design["files"] = [os.path.join(bench_runs.ROOT, name) for name in design["files"]]
     with open(os.path.join(folder, "design.json"), "w") as handle:
         json.dump(design, handle, indent=2)
     return folder
+
+
+def copy_bench(design_path):
+    """The bench of a copy's design.json, whose paths are from the root, and its first clock's period."""
+    design = read_json(design_path)
+    try:
+        entry = design["bench"]
+        clock = design["clocks"][0]
+        copied = {"top": entry["top"], "files": [os.path.join(bench_runs.ROOT, name) for name in entry["files"]],
+                  "timescale": entry.get("timescale") or "1ns/1ps", "runs": list(entry["plusargs"])}
+        period = float(clock["period_ns"])
+    except (KeyError, IndexError, TypeError, ValueError) as error:
+        raise bench_runs.BenchError(f"{design_path} has no bench or first clock period ({error})")
+    if clock.get("port") != "clk_f":
+        raise bench_runs.BenchError(f"the first clock of {design_path} is {clock.get('port')}, not clk_f")
+    missing = [name for name in copied["files"] if not os.path.isfile(name)]
+    if missing or not copied["runs"]:
+        raise bench_runs.BenchError(f"the bench of {design_path} lacks its files or runs: {' '.join(missing)}")
+    return copied, f"{period:g}"
 
 
 def read_record(path, ports):
@@ -114,6 +141,14 @@ def first_difference(reference, candidate, widths, sides=("reference", "candidat
     return None
 
 
+def preset_seen(log):
+    try:
+        with open(log, errors="replace") as handle:
+            return any(line.startswith(QUIET_MARK) for line in handle)
+    except OSError:
+        return False
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", required=True,
@@ -125,10 +160,19 @@ def main():
     parser.add_argument("--extra", help="sign-off configuration whose [[extra_bench]] entries also run")
     parser.add_argument("--eco-design",
                         help="design.json of a patched copy, with paths from the root, whose RTL runs the locked bench")
+    parser.add_argument("--grade-design",
+                        help="design.json of the speed grade's copy, with paths from the root; its RTL and the "
+                             "patched copy's run at its first clock's period")
+    parser.add_argument("--grade-extra", help="sign-off configuration of the grade whose [[extra_bench]] entries "
+                                              "also run on both RTLs at the grade's period")
+    parser.add_argument("--quiet-preset", default=QUIET_PRESET,
+                        help="harness bound into the patched RTLs that sets QUIET to 1 under +quiet_preset")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
     arguments = parser.parse_args()
+    if arguments.grade_design and not arguments.eco_design:
+        parser.error("--grade-design needs --eco-design")
 
     out = os.path.abspath(arguments.out)
     bench = bench_runs.bench()
@@ -136,6 +180,7 @@ def main():
     top = bench_runs.read_design(bench_runs.ROOT)["top"]
     failed = []
 
+    # builds by side and bench, the patched RTLs with the QUIET preset
     try:
         benches = [bench] + (bench_runs.extra_benches(arguments.extra) if arguments.extra else [])
         reference_tree = arguments.reference_tree
@@ -145,86 +190,196 @@ def main():
         trees = {"reference": os.path.abspath(reference_tree), "candidate": os.path.abspath(arguments.candidate_tree)}
         if arguments.eco_design:
             trees["eco"] = rooted_tree(arguments.eco_design, os.path.join(out, "eco", "src"))
+        builds = {}
+        for side in ("reference", "candidate"):
+            for entry in benches:
+                builds[side, entry["top"]] = entry
+        if "eco" in trees:
+            builds["eco", bench["top"]] = bench
+
+        grade_benches = []
+        if arguments.grade_design:
+            trees["fast"] = rooted_tree(arguments.grade_design, os.path.join(out, "fast", "src"))
+            grade_bench, grade_period = copy_bench(arguments.grade_design)
+            if not os.path.isfile(arguments.quiet_preset):
+                raise bench_runs.BenchError(f"no QUIET preset {arguments.quiet_preset}")
+            grade_benches = [("locked", bench["top"], bench), ("patched", "patched/" + grade_bench["top"], grade_bench)]
+            if arguments.grade_extra:
+                grade_benches += [(entry["top"], entry["top"], entry)
+                                  for entry in bench_runs.extra_benches(arguments.grade_extra)]
+            for side in ("eco", "fast"):
+                for _, key, entry in grade_benches:
+                    builds[side, key] = entry
+
         widths = bench_runs.output_ports(trees["reference"], top)
         for side in trees:
             side_widths = bench_runs.output_ports(trees[side], top)
             if side_widths != widths:
                 raise bench_runs.BenchError(f"the outputs differ: reference {widths}, {side} {side_widths}")
 
-        # the patched copy runs the locked bench alone
         executables = {}
-        for side, tree in trees.items():
-            for entry in benches if side != "eco" else [bench]:
-                folder = os.path.join(out, side, entry["top"])
-                files = bench_runs.design_files(tree) + bench_runs.macro_models() + entry["files"] + [MONITOR]
-                print(f"compare: building {entry['top']} on the {side} RTL ({tree})", flush=True)
-                bench_runs.build(arguments.build, folder, entry["top"], files, bench["timescale"],
-                                 os.path.join(out, side, entry["top"] + ".build.log"))
-                executables[side, entry["top"]] = arguments.executable.format(dir=folder, top=entry["top"])
-                if not os.access(executables[side, entry["top"]], os.X_OK):
-                    raise bench_runs.BenchError(f"the build left no executable {executables[side, entry['top']]}")
+        for (side, key), entry in builds.items():
+            tree = trees[side]
+            folder = os.path.join(out, side, key)
+            files = bench_runs.design_files(tree) + bench_runs.macro_models() + entry["files"] + [MONITOR]
+            if side in ("eco", "fast"):
+                files.append(os.path.abspath(arguments.quiet_preset))
+            shown = entry["top"] if key == entry["top"] else f"{entry['top']} ({key.split('/')[0]})"
+            print(f"compare: building {shown} on the {side} RTL ({tree})", flush=True)
+            bench_runs.build(arguments.build, folder, entry["top"], files, entry.get("timescale") or bench["timescale"],
+                             os.path.join(out, side, key + ".build.log"))
+            executables[side, key] = arguments.executable.format(dir=folder, top=entry["top"])
+            if not os.access(executables[side, key], os.X_OK):
+                raise bench_runs.BenchError(f"the build left no executable {executables[side, key]}")
     except bench_runs.BenchError as error:
         print(f"compare: FAIL  {error}")
         return 1
 
     # runs of the locked bench keep their sign-off names, the others take their bench's top in front
     jobs = []
+
+    def add_job(group, name, side, key, plusargs, extra, folder):
+        os.makedirs(folder, exist_ok=True)
+        stem = os.path.join(folder, bench_runs.file_stem(name))
+        for stale in (stem + ".rec", stem + ".log"):
+            if os.path.exists(stale):
+                os.remove(stale)
+        jobs.append({"group": group, "name": name, "side": side, "executable": executables[side, key],
+                     "plusargs": plusargs, "extra": extra + [f"+port_record={stem}.rec"], "stem": stem})
+
+    names = []
     for entry in benches:
         for plusargs in entry["runs"]:
             name = bench_runs.run_name(plusargs)
             if entry is not bench:
                 name = f"{entry['top']}/{name}"
+            names.append(name)
             for side in trees if entry is bench else ["reference", "candidate"]:
-                folder = os.path.join(out, side, "runs")
-                os.makedirs(folder, exist_ok=True)
-                stem = os.path.join(folder, bench_runs.file_stem(name))
-                for stale in (stem + ".rec", stem + ".log"):
-                    if os.path.exists(stale):
-                        os.remove(stale)
-                jobs.append((name, side, executables[side, entry["top"]], plusargs, stem))
+                if side != "fast":
+                    add_job("release", name, side, entry["top"], plusargs, [period],
+                            os.path.join(out, side, "runs"))
 
+    # grade pairs at the grade's period, QUIET preset off and on
+    grade_names = []
+    for label, key, entry in grade_benches:
+        for plusargs in entry["runs"]:
+            name = f"{label} {bench_runs.run_name(plusargs)}"
+            grade_names.append((name, key))
+            for quiet in (0, 1):
+                extra = [f"+period_ns={grade_period}"] + (["+quiet_preset"] if quiet else [])
+                for side in ("eco", "fast"):
+                    add_job(f"quiet{quiet}", name, side, key, plusargs, extra,
+                            os.path.join(out, side, f"grade_quiet{quiet}", key))
+
+    # Some QUIET 1 runs only end at the bench's watchdog, so they start first.
+    order = {"quiet1": 0, "quiet0": 1, "release": 2}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {pool.submit(bench_runs.run, executable, plusargs, [period, f"+port_record={stem}.rec"],
-                               stem + ".log", arguments.timeout): (name, side)
-                   for name, side, executable, plusargs, stem in jobs}
+        futures = {pool.submit(bench_runs.run, job["executable"], job["plusargs"], job["extra"], job["stem"] + ".log",
+                               arguments.timeout): (job["group"], job["name"], job["side"])
+                   for job in sorted(jobs, key=lambda job: order[job["group"]])}
         verdicts = {futures[future]: future.result() for future in concurrent.futures.as_completed(futures)}
-    stems = {(name, side): stem for name, side, _, _, stem in jobs}
-    names = list(dict.fromkeys(name for name, *_ in jobs))
-    pairs = [(name, "reference", "candidate") for name in names]
-    if "eco" in trees:
-        pairs += [(name, "candidate", "eco") for name in names if (name, "eco") in stems]
+    stems = {(job["group"], job["name"], job["side"]): job["stem"] for job in jobs}
 
     records = {}
+
+    def record(group, name, side):
+        if (group, name, side) not in records:
+            records[group, name, side] = read_record(stems[group, name, side] + ".rec", widths)
+        return records[group, name, side]
+
+    # release pairs, both runs passing
+    pairs = [(name, "reference", "candidate") for name in names]
+    if "eco" in trees:
+        pairs += [(name, "candidate", "eco") for name in names if ("release", name, "eco") in stems]
     for name, first, second in pairs:
         problem = None
         for side in (first, second):
-            passed, reason = verdicts[name, side]
+            passed, reason = verdicts["release", name, side]
             if not passed:
-                problem = f"the {side} run failed: {reason}, log in {stems[name, side]}.log"
+                problem = f"the {side} run failed: {reason}, log in {stems['release', name, side]}.log"
                 break
         if problem is None:
             try:
-                for side in (first, second):
-                    if (name, side) not in records:
-                        records[name, side] = read_record(stems[name, side] + ".rec", widths)
+                difference = first_difference(record("release", name, first), record("release", name, second),
+                                              widths, (first, second))
             except bench_runs.BenchError as error:
-                problem = str(error)
-        if problem is None:
-            difference = first_difference(records[name, first], records[name, second], widths, (first, second))
+                difference, problem = None, str(error)
             if difference is not None:
                 problem = f"differs at {difference}"
         label = f"{name} ({first} and {second})" if "eco" in trees else name
         if problem is None:
-            changes = sum(len(group) for _, group in records[name, first][0])
-            print(f"compare: {label}: equal, {changes} output changes up to {records[name, first][1]} ps")
+            changes = sum(len(group) for _, group in records["release", name, first][0])
+            print(f"compare: {label}: equal, {changes} output changes up to {records['release', name, first][1]} ps")
         else:
             print(f"compare: {label}: FAIL  {problem}")
             failed.append(label)
 
+    # A grade pair needs equal outputs and equal verdicts. A bench failure on both RTLs is listed, since the
+    # grade's bench check judges it.
+    bench_misses = []
+    for quiet in (0, 1):
+        group = f"quiet{quiet}"
+        for name, _ in grade_names:
+            label = f"{name} at {grade_period} ns, QUIET {quiet} (eco and fast)"
+            problem = None
+            try:
+                for side in ("eco", "fast"):
+                    reason = verdicts[group, name, side][1]
+                    if reason.startswith(("no end after", "did not start")):
+                        raise bench_runs.BenchError(f"the {side} run failed: {reason}, log in "
+                                                    f"{stems[group, name, side]}.log")
+                    record(group, name, side)
+                if quiet:
+                    absent = [side for side in ("eco", "fast") if not preset_seen(stems[group, name, side] + ".log")]
+                    if absent:
+                        raise bench_runs.BenchError(f"no '{QUIET_MARK}' line in the {' and '.join(absent)} log")
+                difference = first_difference(record(group, name, "eco"), record(group, name, "fast"), widths,
+                                              ("eco", "fast"))
+                if difference is not None:
+                    raise bench_runs.BenchError(f"differs at {difference}")
+                (eco_passed, eco_reason), (fast_passed, fast_reason) = (verdicts[group, name, "eco"],
+                                                                        verdicts[group, name, "fast"])
+                if eco_passed != fast_passed:
+                    raise bench_runs.BenchError(f"the bench verdicts differ: eco {eco_reason}, fast {fast_reason}")
+            except bench_runs.BenchError as error:
+                problem = str(error)
+            if problem is None:
+                changes = sum(len(part) for _, part in records[group, name, "eco"][0])
+                verdict = "both BENCH PASS" if eco_passed else f"both fail the bench ({fast_reason})"
+                print(f"compare: {label}: equal, {changes} output changes up to {records[group, name, 'eco'][1]} ps, "
+                      f"{verdict}")
+                if not eco_passed:
+                    bench_misses.append(f"{name} QUIET {quiet}")
+            else:
+                print(f"compare: {label}: FAIL  {problem}")
+                failed.append(label)
+
+    # the preset must change some run
+    if grade_names:
+        compared = changed = 0
+        for name, _ in grade_names:
+            try:
+                quiet_off, quiet_on = record("quiet0", name, "fast"), record("quiet1", name, "fast")
+            except bench_runs.BenchError:
+                continue
+            compared += 1
+            changed += first_difference(quiet_off, quiet_on, widths) is not None
+        print(f"compare: QUIET at 1 changed the outputs of {changed} of {compared} runs on the fast RTL")
+        if changed == 0:
+            print("compare: FAIL  the QUIET preset changed no output in any run")
+            failed.append("QUIET preset")
+
+    total = len(pairs) + 2 * len(grade_names)
     if failed:
-        print(f"compare: FAIL  {len(failed)} of {len(pairs)} comparisons: {'; '.join(failed)}")
+        print(f"compare: FAIL  {len(failed)} of {total} comparisons: {'; '.join(failed)}")
         return 1
-    if "eco" in trees:
+    if bench_misses:
+        print(f"compare: {len(bench_misses)} grade runs fail the bench on both RTLs alike: {'; '.join(bench_misses)}")
+    if grade_names:
+        print(f"compare: PASS  all {len(names)} runs give equal outputs on the reference and candidate RTLs, "
+              f"all {len(pairs) - len(names)} runs of the locked bench on the candidate and eco RTLs, "
+              f"and all {2 * len(grade_names)} grade runs at {grade_period} ns on the eco and fast RTLs")
+    elif "eco" in trees:
         print(f"compare: PASS  all {len(names)} runs give equal outputs on the reference and candidate RTLs, "
               f"and all {len(pairs) - len(names)} runs of the locked bench on the candidate and eco RTLs")
     else:
