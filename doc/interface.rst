@@ -730,8 +730,10 @@ copy that a write to QUIET started has completed (STATUS bit 0 reads 0 again)
 is judged by the new value. A frame whose last beat was taken before that
 may be judged by either value, frame by frame. An engine reset clears the
 engine's copy to 0, and the copy that follows the reset sets it again, so
-frames dropped between the engine leaving reset and the end of that copy
-send their ERROR. A ring reset clears QUIET to 0 and copies it into the
+frames dropped between the engine leaving reset and the engine's load of
+that copy send their ERROR. The engine loads a copy before STATUS bit 0
+reads 0 again, so a frame whose last beat is taken before then may be
+judged by either value here too. A ring reset clears QUIET to 0 and copies it into the
 engine.
 
 Release 1.1 reads address 0x06 as 0 and ignores writes to it, as it does

@@ -8,7 +8,7 @@ FAST_PERIOD_NS := 0.855615
 FAST_PATCHES = $(ECO_PATCHES) $(sort $(wildcard fast/*.patch))
 FAST_SDC_FILES = $(SDC_FILES) $(sort $(wildcard constraints/fast/*.sdc))
 FAST_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(FAST_TREE)/design.json"))["files"] if not f.startswith("models/")))')
-FAST_CROSSING_REASONS = doc/crossing_paths.csv fast/crossing_paths.csv
+FAST_CROSSING_REASONS = fast/crossing_paths.csv
 
 # the copy's design file: the grade's clk_f period, and its flow settings
 define fast_design

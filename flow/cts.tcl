@@ -329,11 +329,11 @@ set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
 foreach clock {clk_f clk_h clk_q} {
   set count 0
   if {[dict get $arrivals $clock] < $latest - 10} {
-    set count [tune_chain ${clock}_root_delay [dict get $roots $clock] BUFx4_ASAP7_75t_SL $latest \
-      [list mean_arrival [dict get $samples $clock] $clock slow]]
+    set count [tune_chain ${clock}_root_delay [dict get $roots $clock] BUFx4_ASAP7_75t_SL \
+      [expr {$latest - [dict get $clock_tree_lead $clock]}] [list mean_arrival [dict get $samples $clock] $clock slow]]
   }
   puts [format "cts: %s tree %.1f ps at the slow corner, %d buffers ahead of its root for %.1f ps" \
-    $clock [dict get $arrivals $clock] $count $latest]
+    $clock [dict get $arrivals $clock] $count [expr {$latest - [dict get $clock_tree_lead $clock]}]]
 }
 
 # forwarded clocks

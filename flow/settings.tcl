@@ -86,6 +86,10 @@ set scan_skip {
   u_clkrst.hold_line* u_clkrst.wake_line* u_clkrst.rst_?$*
 }
 
+# clock tree
+# how far ahead of the latest tree each tree's mean arrival is aimed (ps)
+set clock_tree_lead {clk_f 0 clk_h 0 clk_q 0}
+
 # clock gates
 # A gate drives up to the flop count given here at each size, which keeps
 # its output slew near 45 ps at the slow corner with about 0.75 fF of pin
