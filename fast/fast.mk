@@ -43,7 +43,7 @@ FAST_TREE_COMMAND = ( rm -rf $(FAST_TREE) $(FAST_TREE).new && mkdir -p $(FAST_TR
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) FLOW_GRADE_SETTINGS=$(FAST_SETTINGS) \
   RTL_FILES="$(FAST_RTL_FILES)" SDC_FILES="$(FAST_SDC_FILES)" GRADE_SDC_FILES="$(sort $(wildcard constraints/fast/*.sdc))"
 
-.PHONY: fast-tree fast-synth fast-place fast-cts fast-grt fast-layout fast-views fast-measure fast-views-check
+.PHONY: fast-tree fast-synth fast-place fast-cts fast-grt fast-layout fast-views fast-measure fast-views-check fast-views-update
 
 fast-tree: private BUILD := $(FAST_BUILD)
 
@@ -73,3 +73,11 @@ fast-measure:
 
 fast-views-check:
 	@$(FAST_MAKE) views-check
+
+# the committed views: abstract, models, netlist and SDCs
+FAST_VIEWS_COMMITTED = fcib_tx.lef fcib_tx_SS.lib fcib_tx_FF.lib fcib_tx_TT.lib fcib_tx_shift_SS.lib fcib_tx_shift_FF.lib \
+  fcib_tx.v fcib_tx.sdc fcib_tx_shift.sdc
+
+fast-views-update:
+	@$(FAST_MAKE) views-update VIEWS_COMMIT=views/fast VIEWS_COMMITTED="$(FAST_VIEWS_COMMITTED)"
+	cd $(FAST_BUILD)/views && sha256sum fcib_tx.gds fcib_tx_SS.spef fcib_tx_FF.spef fcib_tx_TT.spef > $(CURDIR)/views/fast/large_views.sha256

@@ -130,3 +130,23 @@ built = "build/fcib_tx_fast/views/fcib_tx_FF.lib"
 [[rebuilt]]
 committed = "views/fast/fcib_tx_TT.lib"
 built = "build/fcib_tx_fast/views/fcib_tx_TT.lib"
+
+[[rebuilt]]
+committed = "views/fast/fcib_tx_shift_SS.lib"
+built = "build/fcib_tx_fast/views/fcib_tx_shift_SS.lib"
+
+[[rebuilt]]
+committed = "views/fast/fcib_tx_shift_FF.lib"
+built = "build/fcib_tx_fast/views/fcib_tx_shift_FF.lib"
+
+[[rebuilt]]
+committed = "views/fast/fcib_tx.v"
+built = "build/fcib_tx_fast/views/fcib_tx.v"
+
+[[rebuilt]]
+committed = "views/fast/fcib_tx.sdc"
+built = "build/fcib_tx_fast/views/fcib_tx.sdc"
+
+[[rebuilt]]
+committed = "views/fast/fcib_tx_shift.sdc"
+built = "build/fcib_tx_fast/views/fcib_tx_shift.sdc"
