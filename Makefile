@@ -128,25 +128,37 @@ include flow/hold.mk
 
 .PHONY: model check-stitched ci signoff
 
-# The whole sign-off of both levels: the base layout with its own checks,
-# then the metal-only change on it with its own. Every step runs, and the
-# target fails at the end if any of them failed.
+# The whole sign-off of the three levels: the base layout with its own
+# checks, the metal-only change on it with its own, and the speed grade with
+# its own. Every step runs, and the target fails at the end if any of them
+# failed. A level whose misses all stand in signoff/pending is named open.
 SIGNOFF_OUT ?= build/signoff/fcib_tx
 SIGNOFF_ECO_OUT ?= build/signoff/fcib_tx_eco1
+SIGNOFF_FAST_OUT ?= build/signoff/fcib_tx_fast
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 OWN_CHECKS = measure views-check equivalence-final scancheck-final xcheck-final
 OWN_CHECKS_ECO = measure views-check
+OWN_CHECKS_FAST = fast-measure fast-views-check fast-checks
 ECO_CROSSING_REASONS = doc/crossing_paths.csv eco/crossing_paths.csv
+SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1] + "/report.json"))["verdict"])'
 
-signoff: layout eco-layout eco-synth
-	@failed=""; \
+signoff: layout eco-layout eco-synth fast-views
+	@failed=""; open=""; \
 	signoff run signoff/fcib_tx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/fcib_tx_eco1.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-eco1"; \
 	for check in $(OWN_CHECKS_ECO); do $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) CROSSING_REASONS="$(ECO_CROSSING_REASONS)" || failed="$$failed $$check-eco1"; done; \
+	signoff run signoff/fcib_tx_fast.toml --out $(SIGNOFF_FAST_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-fast"; \
+	for check in $(OWN_CHECKS_FAST); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
+	for out in $(SIGNOFF_OUT) $(SIGNOFF_ECO_OUT) $(SIGNOFF_FAST_OUT); do \
+	  verdict=$$($(SIGNOFF_VERDICT) $$out) || verdict=none; \
+	  echo "make signoff: $$(basename $$out) $$verdict"; \
+	  [ "$$verdict" = OPEN ] && open="$$open $$(basename $$out)"; \
+	  [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || failed="$$failed verdict-$$(basename $$out)"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: all passed"
+	echo "make signoff: all passed$${open:+, open with pending rows:$$open}"
 
 model:
 	$(MAKE) -C model/murphi model

@@ -21,6 +21,11 @@ STEPS = [
                       "--out", "build/signoff/ci-eco1-function"]),
     ("eco-early", ["signoff", "run", "signoff/fcib_tx_eco1.toml", "--early", "build/fcib_tx_eco1/1_synth.v",
                    "--out", "build/signoff/ci-eco1-early"]),
+    ("fast-function", ["signoff", "run", "signoff/fcib_tx_fast.toml", "--only", "lock,design,bench",
+                       "--out", "build/signoff/ci-fast-function"]),
+    ("fast-placement", ["make", "fast-detail"]),
+    ("fast-early", ["signoff", "run", "signoff/fcib_tx_fast.toml", "--early", "build/fcib_tx_fast/3_4_detail.def",
+                    "--out", "build/signoff/ci-fast-early"]),
 ]
 
 
