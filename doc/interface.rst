@@ -173,6 +173,44 @@ Timing at the ports
      - clk_f pin at 100 MHz
      - 0 to 5,000 ps
 
+Speed grade
+~~~~~~~~~~~
+
+The block comes in two grades with the same function, pins, pin places,
+outline and registers. Release 1.2 (level ``fcib_tx``, with its change
+``fcib_tx_eco1``) runs clk_f at 1,062.5 MHz, and the speed grade of release
+1.3 (level ``fcib_tx_fast``) at 1,168.75 MHz. For the parent only the clock
+frequencies change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - release 1.2
+     - speed grade
+   * - clk_f
+     - 1,062.5 MHz (941.176 ps)
+     - 1,168.75 MHz (855.615 ps)
+   * - fc_clk (clk_f / 2)
+     - 531.25 MHz
+     - 584.375 MHz
+   * - dsc_clk (clk_f / 4)
+     - 265.625 MHz
+     - 292.1875 MHz
+   * - clk_ring
+     - 100 MHz
+     - 100 MHz
+   * - clk_f in shift mode
+     - 100 MHz
+     - 100 MHz
+
+The external delays of the table above hold for both grades. Every count
+of cycles in this page is in cycles of the grade's own clocks, so a time
+set in clk_ring cycles (a ring access) spans about 11.7 clk_f cycles in the
+speed grade against 10.6 in release 1.2. QUIET (0x06) exists in both, and a
+driver tells release 1.2 or later from release 1.1 by the probe of section
+QUIET. The ID register reads the same in both grades.
+
 Reset
 -----
 

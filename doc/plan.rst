@@ -1534,3 +1534,178 @@ gave 66 mV (9.4%) on r05. With M7 at the pitch of M6 and M8 and M9 at
 straps take about 15% of that layer's tracks. The memories' M4 supply pins
 join the core's M6 straps through an M5 mesh of 5.4 um pitch over each
 memory.
+
+Speed grade
+-----------
+
+Release 1.3 adds a speed grade, level ``fcib_tx_fast``, for routers whose
+link clocks run 10% faster. It carries release 1.2's function, release
+1.1's RTL with the QUIET patch of eco/, synthesised and laid out as a whole
+design in release 1.1's outline. ``make fast-tree`` builds the grade's copy
+of the sources in ``build/fcib_tx_fast/tree`` (the eco/ patches, then any
+patch of fast/, and the grade's clk_f period in its design.json). The three
+QUIET flops are ordinary flops there: they are scanned, their clock gate
+is sized by load and they sit in the tree's balance.
+
+clk_f runs at 11 times the 106.25 MHz reference where release 1.2 runs at
+10 times, and clk_h and clk_q are still divided from it on the block.
+Jitter and margin do not shrink with the period, so the setup and hold
+uncertainties keep their values:
+
+.. list-table:: Clocks of the grade
+   :header-rows: 1
+
+   * - clock
+     - release 1.2 (ps)
+     - grade (ps)
+     - setup, hold uncertainty (ps)
+   * - clk_f
+     - 941.176
+     - 855.615 (1,168.75 MHz)
+     - 30, 8
+   * - clk_h
+     - 1,882.353
+     - 1,711.23
+     - 55, 8
+   * - clk_q
+     - 3,764.706
+     - 3,422.46
+     - 110, 8
+   * - clk_ring
+     - 10,000
+     - 10,000
+     - 300, 8
+   * - shift, from the clk_f pin
+     - 10,000
+     - 10,000
+     - 300, 8
+
+Most of each outside delay is the neighbour's clock to output and the wire
+between, which a faster clock does not shorten, and the descriptor
+neighbour is across the die (DR-22). The outside delays therefore keep
+their values and the block takes the whole cut. The inside budget is the
+period less the outside delay and the setup uncertainty:
+
+.. list-table:: Port budgets in func mode
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside delay (ps)
+     - inside, release 1.2 (ps)
+     - inside, grade (ps)
+   * - ``fc_``
+     - clk_h_fwd
+     - 750
+     - 1,077
+     - 906
+   * - ``ib_``
+     - clk_f
+     - 330
+     - 581
+     - 496
+   * - ``dsc_``
+     - clk_q_fwd
+     - 2,070
+     - 1,585
+     - 1,242
+   * - ``ring_``
+     - clk_ring
+     - 5,000
+     - 4,700
+     - 4,700
+   * - ``scan_``
+     - clk_f
+     - 470, grade 428
+     - 441
+     - 398
+
+Every port register stands beside its pin (Floorplan), so these budgets
+hold. Shift mode keeps 5,000 ps on every port. The scan ports have no
+function in func mode. They get half the clk_f period there, by the rule
+that gave 470 ps at 941 ps, so that no end is unconstrained (DR-21).
+r13's worst func path, scan_in[15] into u_xqe.pool_dqpn[57]/SI, takes
+402.6 ps inside, which leaves about +25 ps at 428 ps where 470 ps would
+give -17 ps.
+
+The grade's SDCs are ``constraints/fast/func.sdc`` for sign-off's func
+mode and ``constraints/fast/fcib_tx.sdc`` for the flow. Both set the
+periods and the scan ports' budget (``constraints/fast/periods.sdc``) and
+source the shared files, whose defaults are release 1.2's values. Shift
+mode reads ``constraints/shift.sdc`` as in release 1.2.
+
+The flow's own SDC leaves scan_en free so that hold is repaired on shift
+paths, and release 1.2's timed it against clk_f at the scan ports' budget.
+r13's trace showed 1,585 buffers serving those paths alone, which sign-off
+never times, since it holds scan_en at 0 in func and at 1 in shift. scan_en
+changes only between shift and capture, with clk_f at the 100 MHz shift
+clock, so the grade's flow gives it the shift budget, 5,000 ps outside of
+a 10,000 ps limit (set_max_delay). scan_in to the scan inputs stays timed in
+func mode, because a scan input's setup check does not depend on scan_en.
+
+The synchronisers' settling shrinks with clk_q. Two stages into clk_q give
+the first stage 3,422 less about 105 ps, 3,317 ps, against 3,660 ps in
+release 1.2. That is 2.4 ns beyond the 1 GHz figure of Synchroniser depth,
+a factor of about 10^26, so two stages still serve. The crossing reasons of
+``signoff/fcib_tx_fast.toml`` give the grade's settling, and
+``fast/crossing_paths.csv`` gives the reasons of the synchronous crossing
+paths of the grade's layout.
+
+Cells start from release 1.2's rule: LVT logic and flops and SLVT on the
+clock path. RVT is never the start, because its flops' clock to output and
+its clock cells cost the insertion targets (DR-24). Setup repair runs first
+with LVT alone. Where ends still miss, a second pass frees the SLVT logic
+cells and changes the cells of failing paths alone (``repair_setup`` in
+``flow/common.tcl``, ``setup_lib_groups`` in ``fast/settings.tcl``), so
+that SLVT logic stands only on paths that need it at SS, within the
+requirements' 25% share.
+
+Dynamic power grows with the clock, so the memories' stated power is
+scaled by 1.1, to 3.3 mW for each payload and context macro and 1.1 mW for
+the others, and the cell power goal to 24.4 x 1.1 = 26.84 mW at TT on the
+workload. IR drop is judged with the scaled memory powers.
+
+The grade keeps release 1.1's outline, notch, pin places and pin order, so
+that it drops into release 1.2's place in the router, and the LEF check
+holds its abstract to release 1.1's. Macros and standard cells may be
+placed anew inside it. The memory paths and u_pkt's PSN add and ICRC tree
+met the grade's period at placement with release 1.2's macro places, so the
+floorplan is release 1.2's, and the grade carries the same 50 spare islands.
+
+The clock trees are built as in release 1.2, except that the clk_f tree is
+aimed 15 ps ahead of the divided trees' mean arrival (``clock_tree_lead``).
+Routing puts the clk_f tree later against the divided trees than the
+placement estimate that aims it, and in the grade's first layout (r17) its
+last register came 17 ps over the 350 ps insertion target.
+
+.. list-table:: Targets of the grade
+   :header-rows: 1
+
+   * - figure
+     - target
+   * - setup, func and shift, SS, TT and FF
+     - at least 0
+   * - hold, every corner, both modes
+     - at least 0
+   * - skew in each domain and at the crossing registers
+     - at most 80 ps
+   * - insertion at SS
+     - at most 350 ps (clk_f), 420 ps (clk_h, clk_q)
+   * - clock slew at TT
+     - at most 60 ps
+   * - SLVT share
+     - at most 25% of the cells
+   * - IR drop, each rail, scaled memory powers
+     - at most 3%
+   * - utilisation of the L, spares in
+     - 53%
+   * - placed cells
+     - at most 61,792
+   * - cell power on the workload at TT
+     - at most 26.84 mW
+   * - clk_f cycles a 2,048-byte frame
+     - at most 66
+   * - credit return to beat
+     - at most 5 cycles
+   * - spares
+     - about 1% of the cells, no logic more than about 25 um from an island
