@@ -294,3 +294,55 @@ release 1.1 found, against the requirements and the figures of r10.
        run ring_quiet writes and reads QUIET, and fails on the release 1.1
        RTL: passes (``runs/r14/port_compare.txt``)
 
+
+.. list-table:: Release 1.3, the 1,168.75 MHz speed grade
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - DR-21
+     - Changing only scan_en in the grade's flow leaves r13's worst func
+       path, scan_in[15] into u_xqe.pool_dqpn[57]/SI, at its 470 ps
+       budget: a scan input's setup check does not depend on scan_en, and
+       its 402.6 ps inside read -17.0 ps at 855.6 ps.
+     - high
+     - In func mode the grade gives the scan ports half its clk_f period,
+       428 ps, by the rule that gave 470 ps.
+     - the grade's whole sign-off on r19 against its limits, with the
+       scan_in paths in the record's ten worst ends
+       (``runs/r19_release_1_3.rst``)
+   * - DR-22
+     - Outside delays scaled with the period (dsc_ 1,882 ps) would let the
+       block pass while the parent missed by up to 188 ps, since the
+       neighbours' clock to output and the wires do not shrink.
+     - high
+     - The grade's locked limits keep 750, 330 and 2,070 ps, and the block
+       takes the whole cut (906, 496 and 1,242 ps inside).
+     - the grade's whole sign-off on r19 against those limits, and the port
+       paths' slack by interface in its record
+   * - DR-23
+     - Cycle equality with release 1.2 in every bench run cannot hold,
+       because clk_ring stays at 100 MHz and a ring access is 11.7 clk_f
+       cycles in the grade against 10.6, so outputs move by whole cycles.
+     - high
+     - Cycle equality is asked between the grade's RTL and release 1.2's
+       patched RTL in the same bench at the grade's periods, and the
+       benches and power figures run at the grade's periods.
+     - run r16: both benches at the grade's periods, 11 of 12 runs each;
+       reset_timing rests on the old ratio and is listed in
+       signoff/pending; ``make port-compare`` at 855.615 ps, 56 pairs
+       equal with QUIET at 0 and at 1
+   * - DR-24
+     - Starting the grade's cells at RVT would cost the insertion targets,
+       since r13 has no RVT cell after DR-10 found RVT flops about 23 ps
+       slower in clock to output and RVT clock cells over the targets.
+     - medium
+     - The grade starts from release 1.2's rule (LVT logic and flops, SLVT
+       clock path) and frees SLVT logic only for a setup pass on failing
+       paths, within the 25% share.
+     - the grade's Vt mix by kind of path and its insertion at SS in each
+       domain, in the record of r19
