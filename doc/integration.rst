@@ -347,6 +347,33 @@ deep in the notch (``runs/r10/drc_draws.rst``). Up to 64,740 markers a draw in
 rules that stock blocks break too were not judged. The parent's own DRC of
 the merged GDS must cover the windows that no draw took.
 
+Speed grade
+-----------
+
+Release 1.3 adds a speed grade of the block, level ``fcib_tx_fast`` (run
+r19), with clk_f at 1,168.75 MHz (855.615 ps). It drops into release 1.2's
+place: its LEF has release 1.1's outline, notch, 1,163 pins and pin order,
+its function is release 1.2's with QUIET, and the port budgets of *fcib_tx
+interface* hold unchanged. The parent changes only its clocks: clk_f at
+855.615 ps, so that fc_clk and dsc_clk come out at 1,711.23 and
+3,422.46 ps, and clk_ring and the shift clock stay at 100 MHz. The lines
+under Parent constraints serve both grades as written, and ``make
+fast-views-check`` runs them against the grade's models.
+
+The grade's views are in ``views/fast``, written by ``make fast-views``
+into ``build/fcib_tx_fast/views``; the GDS and the SPEFs are left out of
+the repository for their size, and ``views/fast/large_views.sha256`` holds
+their sums from r19. On r19 the delay from the clk_f pin to fc_clk is
+411.2 ps late at SS and 256.2 ps at FF, and to dsc_clk 314.9 and 191.3 ps.
+The standard cells draw 24.6 mW on the workload at TT, against 22.0 mW in
+release 1.2, and the whole block 152.4 mW with the memories' stated power
+scaled by 1.1. Static IR drop is 2.04% on VDD and 2.38% on VSS, judged as for
+release 1.2.
+
+The grade carries the same 50 spare islands as release 1.2's base, none
+of them used, so that it can take a metal change of its own in the way
+that section Spare cells and metal-only changes gives.
+
 Hand-off views
 --------------
 
