@@ -203,6 +203,62 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 0
      - 47,326 synthesis of the patched copy; 60,272 routed, 29 spares used
      - 53.6% routed
+   * - r15
+     - 9c16e77
+     - QUIET's missing cases in the patched bench, on the patched RTL at
+       both clk_f periods; mutants again
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench only
+     - 
+   * - r16
+     - 03807b5
+     - both benches on the grade's RTL at 855.615 ps; port comparison at
+       the grade's period
+     - 
+     - 
+     - 
+     - 
+     - 
+     - bench only
+     - 
+   * - r17
+     - f755fe7
+     - the speed grade's first layout (fcib_tx_fast): whole sign-off,
+       setup and hold met; clk_f insertion 367.1 ps over the 350 target
+     - +53 (func SS)
+     - 0
+     - +4.5 (func FF)
+     - 0
+     - 0
+     - 47,327 / 55,687
+     - 52.6% routed
+   * - r18
+     - f755fe7 and a setting
+     - r17 with no skew on purpose in the tree builder: tree unchanged,
+       dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r19
+     - 9f02369
+     - the grade with the clk_f tree aimed 15 ps ahead: whole sign-off
+       passes every layout check, bench open on the locked reset_timing
+       case (DR-23); release 1.3
+     - +55 (func SS)
+     - 0
+     - +4.1 (func FF), +8.2 (shift FF)
+     - 0
+     - 0
+     - 47,327 / 55,805
+     - 52.6% routed
 
 Records of the runs that decided something:
 
@@ -219,3 +275,6 @@ Records of the runs that decided something:
    r12_release_1_1
    r13_release_1_2_base
    r14_release_1_2
+   r15_quiet_cases
+   r16_grade_bench
+   r19_release_1_3
