@@ -13,7 +13,7 @@ FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) FLOW_GRADE_SETTINGS
   RTL_FILES="$(FAST_RTL_FILES)" SDC_FILES="$(FAST_SDC_FILES)" GRADE_SDC_FILES="$(sort $(wildcard constraints/fast/*.sdc))" \
   CHECKS_BUILD=$(FAST_BUILD)/checks
 
-.PHONY: fast-synth fast-place fast-detail fast-cts fast-grt fast-layout fast-views fast-measure fast-views-check fast-views-update fast-checks
+.PHONY: fast-synth fast-place fast-detail fast-cts fast-grt fast-layout fast-views fast-measure fast-views-check fast-views-update fast-checks fast-doc-picture
 
 fast-synth: fast-tree
 	@$(FAST_MAKE) synth
@@ -35,6 +35,10 @@ fast-layout: fast-tree
 
 fast-views: fast-layout
 	@$(FAST_MAKE) views
+
+# the README's picture, of the grade's layout
+fast-doc-picture: fast-tree
+	@$(FAST_MAKE) doc-picture
 
 fast-measure:
 	@$(FAST_MAKE) measure CROSSING_REASONS="$(FAST_CROSSING_REASONS)"
