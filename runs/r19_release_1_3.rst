@@ -7,10 +7,13 @@ RTL with the eco/ patches) synthesised and laid out anew at clk_f
 spare islands (plan, Speed grade). It was built with 8 threads by the flow
 of commit 9f02369, and a clean clone of 95e1646 built the same routed DEF
 byte for byte (md5 cf5514ab34e1434f99eb88ce6e28e6e6). The whole sign-off
-with ``--record`` passed every check of the layout; bench and gatesim are
-open on the locked reset_timing case, and coverage and mutants, which need
-every run to pass, on the same case (DR-23, ``runs/r16_grade_bench.rst``,
-``signoff/pending``). The tables' figures come from that run
+with ``--record``, in ``make signoff`` of that clone, gave SIGNOFF OPEN
+with 25 checks passed (``runs/r19/signoff.txt``, ``runs/r19/make_signoff.txt``):
+every check of the layout passes, bench and gatesim are open on the locked
+reset_timing case, and coverage and mutants, which need every run to pass,
+on the same case (DR-23, ``runs/r16_grade_bench.rst``, ``signoff/pending``).
+``--release``, which allows no open item, gave SIGNOFF FAIL on those four
+checks, with 26 passed and record 19 of 19 (``runs/r19/release.txt``). The tables' figures come from that run
 (``build/signoff/fast-r19``) and ``make fast-measure``, by
 ``scripts/run_figures.py`` (``runs/r19/figures_r19.txt``, and
 ``runs/r19/figures_r13.txt`` for r13 from its whole run) and

@@ -33,3 +33,20 @@ fcib_tx_eco1,setup_slack_ns,0.06865
 fcib_tx_eco1,synth_cells,47326
 fcib_tx_eco1,timed_endpoints,66806
 fcib_tx_eco1,wire_length_um,681367
+fcib_tx_fast,bench_clkf_cycles_per_frame,66
+fcib_tx_fast,bench_credit_to_beat_cycles,3
+fcib_tx_fast,bench_cycles,5141
+fcib_tx_fast,cell_area_um2,9547.12
+fcib_tx_fast,cell_power_mw,24.5805
+fcib_tx_fast,core_area_um2,57733.2
+fcib_tx_fast,die_area_um2,59828.3
+fcib_tx_fast,excepted_endpoints,348
+fcib_tx_fast,exceptions,12
+fcib_tx_fast,hold_slack_ns,0.004053
+fcib_tx_fast,max_delays_ns,15.9893
+fcib_tx_fast,period_ns,0.855615
+fcib_tx_fast,power_mw,152.386
+fcib_tx_fast,setup_slack_ns,0.055002
+fcib_tx_fast,synth_cells,47327
+fcib_tx_fast,timed_endpoints,66808
+fcib_tx_fast,wire_length_um,715605
