@@ -5,12 +5,13 @@ CHECK_MODELS = $(sort $(wildcard models/*.sv))
 CHECK_CHAINS = $(shell sed -n 's/^set scan_chain_count //p' flow/settings.tcl)
 
 # slow-corner libraries as synthesis reads them, the memories last
+CHECK_MACROS ?= fakeram_256x64 fakeram7_256x34 fakeregfile_64x64
 CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 check_lib = $(firstword $(sort $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(1)_$(2)_SS_nldm_*.lib*)))
 CHECK_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(call check_lib,$(group),LVT)) \
   $(foreach group,AO INVBUF SEQ,$(call check_lib,$(group),SLVT)) \
   $(call check_lib,INVBUF,RVT) \
-  $(foreach macro,fakeram_256x64 fakeram7_256x34 fakeregfile_64x64,$(CHECK_LIB_DIR)/$(macro).lib)
+  $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib)
 
 .PHONY: equivalence equivalence-place equivalence-stitch equivalence-detail equivalence-final xcheck xcheck-rtl xcheck-synth xcheck-final scancheck scancheck-final randomstart
 

@@ -37,3 +37,4 @@ unit-synth:
 	    { tail -20 $(UNIT_SYNTH_DIR)/$$1.log; exit 1; }; \
 	  echo "$$1: $$(grep -E '^(cells|registers) ' $(UNIT_SYNTH_DIR)/$$1.log | tr '\n' ' ' | sed 's/ $$//')"; \
 	done
+include tools/proof.mk

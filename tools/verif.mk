@@ -10,18 +10,22 @@ BENCH_EXE = {dir}/V{top}
 
 # every run of the bench and of the extra benches on the release 1.0 RTL and
 # on this tree's, every run of the bench on this tree's RTL and on the
-# patched copy's, and every run of the locked, the grade's and the extra
+# patched copy's, every run of the locked, the grade's and the extra
 # benches on the patched copy's RTL and the grade's at the grade's period,
-# with QUIET at 0 and at 1, outputs compared
+# and every run of the locked, the derivative's and its extra benches on the
+# patched copy's RTL and the derivative's at the patched copy's period, with
+# QUIET at 0 and at 1, outputs compared
 COMPARE_REFERENCE ?= baa8b6a
 COMPARE_ECO_DESIGN ?= $(ECO_TREE)/design.json
 COMPARE_GRADE_DESIGN ?= $(FAST_TREE)/design.json
+COMPARE_WIDE_DESIGN ?= $(WIDE_TREE)/design.json
 COMPARE_OPTIONS ?=
 
-port-compare: $(VERIF_CELLS) eco-tree fast-tree
+port-compare: $(VERIF_CELLS) eco-tree fast-tree wide-tree
 	python3 scripts/compare_ports.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
 	  --reference $(COMPARE_REFERENCE) --extra signoff/fcib_tx.toml --eco-design $(COMPARE_ECO_DESIGN) \
 	  --grade-design $(COMPARE_GRADE_DESIGN) --grade-extra signoff/fcib_tx_fast.toml \
+	  --wide-design $(COMPARE_WIDE_DESIGN) --wide-extra signoff/fcib_tx_wide.toml \
 	  --out $(VERIF_BUILD)/compare --jobs $(VERIF_THREADS) $(COMPARE_OPTIONS)
 
 # DR-15: the own bench that resets the engine under an open snapshot read
