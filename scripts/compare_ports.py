@@ -4,7 +4,9 @@
 With --eco-design, every run of the locked bench also runs on the RTL of a patched copy, whose outputs must equal
 the working tree's. With --grade-design as well, the speed grade's copy and the patched copy run the locked bench,
 the grade's own bench and the grade's extra benches at the grade's clk_f period, with QUIET at 0 and at 1, and
-their outputs must be equal in every pair of runs."""
+their outputs must be equal in every pair of runs. With --wide-design, the derivative's copy and the patched copy
+run the locked bench, the derivative's bench and its extra benches in the same way at the patched copy's clk_f
+period."""
 
 import argparse
 import concurrent.futures
@@ -165,6 +167,11 @@ def main():
                              "patched copy's run at its first clock's period")
     parser.add_argument("--grade-extra", help="sign-off configuration of the grade whose [[extra_bench]] entries "
                                               "also run on both RTLs at the grade's period")
+    parser.add_argument("--wide-design",
+                        help="design.json of the derivative's copy, with paths from the root; its RTL and the "
+                             "patched copy's run at the patched copy's first clock's period")
+    parser.add_argument("--wide-extra", help="sign-off configuration of the derivative whose [[extra_bench]] "
+                                             "entries also run on both RTLs at that period")
     parser.add_argument("--quiet-preset", default=QUIET_PRESET,
                         help="harness bound into the patched RTLs that sets QUIET to 1 under +quiet_preset")
     parser.add_argument("--out", required=True)
@@ -173,6 +180,12 @@ def main():
     arguments = parser.parse_args()
     if arguments.grade_design and not arguments.eco_design:
         parser.error("--grade-design needs --eco-design")
+    if arguments.wide_design and not arguments.eco_design:
+        parser.error("--wide-design needs --eco-design")
+    if arguments.grade_extra and not arguments.grade_design:
+        parser.error("--grade-extra needs --grade-design")
+    if arguments.wide_extra and not arguments.wide_design:
+        parser.error("--wide-extra needs --wide-design")
 
     out = os.path.abspath(arguments.out)
     bench = bench_runs.bench()
@@ -211,6 +224,28 @@ def main():
                 for _, key, entry in grade_benches:
                     builds[side, key] = entry
 
+        # The derivative runs at release 1.2's period, the patched copy's. Its benches reuse the patched copy's
+        # builds of the same files, and take a key of their own where a bench of that top differs.
+        wide_benches = []
+        if arguments.wide_design:
+            trees["wide"] = rooted_tree(arguments.wide_design, os.path.join(out, "wide", "src"))
+            wide_bench, _ = copy_bench(arguments.wide_design)
+            _, wide_period = copy_bench(arguments.eco_design)
+            if not os.path.isfile(arguments.quiet_preset):
+                raise bench_runs.BenchError(f"no QUIET preset {arguments.quiet_preset}")
+            wide_benches = [("locked", bench["top"], bench),
+                            ("patched", "wide-patched/" + wide_bench["top"], wide_bench)]
+            if arguments.wide_extra:
+                for entry in bench_runs.extra_benches(arguments.wide_extra):
+                    key = entry["top"]
+                    shared = builds.get(("eco", key))
+                    if shared is not None and shared["files"] != entry["files"]:
+                        key = "wide-extra/" + key
+                    wide_benches.append((entry["top"], key, entry))
+            for side in ("eco", "wide"):
+                for _, key, entry in wide_benches:
+                    builds[side, key] = entry
+
         widths = bench_runs.output_ports(trees["reference"], top)
         for side in trees:
             side_widths = bench_runs.output_ports(trees[side], top)
@@ -222,7 +257,7 @@ def main():
             tree = trees[side]
             folder = os.path.join(out, side, key)
             files = bench_runs.design_files(tree) + bench_runs.macro_models() + entry["files"] + [MONITOR]
-            if side in ("eco", "fast"):
+            if side in ("eco", "fast", "wide"):
                 files.append(os.path.abspath(arguments.quiet_preset))
             shown = entry["top"] if key == entry["top"] else f"{entry['top']} ({key.split('/')[0]})"
             print(f"compare: building {shown} on the {side} RTL ({tree})", flush=True)
@@ -255,24 +290,31 @@ def main():
                 name = f"{entry['top']}/{name}"
             names.append(name)
             for side in trees if entry is bench else ["reference", "candidate"]:
-                if side != "fast":
+                if side not in ("fast", "wide"):
                     add_job("release", name, side, entry["top"], plusargs, [period],
                             os.path.join(out, side, "runs"))
 
-    # grade pairs at the grade's period, QUIET preset off and on
-    grade_names = []
-    for label, key, entry in grade_benches:
-        for plusargs in entry["runs"]:
-            name = f"{label} {bench_runs.run_name(plusargs)}"
-            grade_names.append((name, key))
-            for quiet in (0, 1):
-                extra = [f"+period_ns={grade_period}"] + (["+quiet_preset"] if quiet else [])
-                for side in ("eco", "fast"):
-                    add_job(f"quiet{quiet}", name, side, key, plusargs, extra,
-                            os.path.join(out, side, f"grade_quiet{quiet}", key))
+    # grade and derivative pairs, each against the patched copy with the QUIET preset off and on
+    pair_sets = []
+    if grade_benches:
+        pair_sets.append({"kind": "grade", "side": "fast", "group": "quiet", "folder": "grade_quiet",
+                          "period": grade_period, "benches": grade_benches, "names": []})
+    if wide_benches:
+        pair_sets.append({"kind": "derivative", "side": "wide", "group": "wide_quiet", "folder": "wide_quiet",
+                          "period": wide_period, "benches": wide_benches, "names": []})
+    for pair_set in pair_sets:
+        for label, key, entry in pair_set["benches"]:
+            for plusargs in entry["runs"]:
+                name = f"{label} {bench_runs.run_name(plusargs)}"
+                pair_set["names"].append(name)
+                for quiet in (0, 1):
+                    extra = [f"+period_ns={pair_set['period']}"] + (["+quiet_preset"] if quiet else [])
+                    for side in ("eco", pair_set["side"]):
+                        add_job(f"{pair_set['group']}{quiet}", name, side, key, plusargs, extra,
+                                os.path.join(out, side, f"{pair_set['folder']}{quiet}", key))
 
     # Some QUIET 1 runs only end at the bench's watchdog, so they start first.
-    order = {"quiet1": 0, "quiet0": 1, "release": 2}
+    order = {"quiet1": 0, "wide_quiet1": 0, "quiet0": 1, "wide_quiet0": 1, "release": 2}
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         futures = {pool.submit(bench_runs.run, job["executable"], job["plusargs"], job["extra"], job["stem"] + ".log",
                                arguments.timeout): (job["group"], job["name"], job["side"])
@@ -314,78 +356,82 @@ def main():
             print(f"compare: {label}: FAIL  {problem}")
             failed.append(label)
 
-    # A grade pair needs equal outputs and equal verdicts. A bench failure on both RTLs is listed, since the
-    # grade's bench check judges it.
-    bench_misses = []
-    for quiet in (0, 1):
-        group = f"quiet{quiet}"
-        for name, _ in grade_names:
-            label = f"{name} at {grade_period} ns, QUIET {quiet} (eco and fast)"
-            problem = None
-            try:
-                for side in ("eco", "fast"):
-                    reason = verdicts[group, name, side][1]
-                    if reason.startswith(("no end after", "did not start")):
-                        raise bench_runs.BenchError(f"the {side} run failed: {reason}, log in "
-                                                    f"{stems[group, name, side]}.log")
-                    record(group, name, side)
-                if quiet:
-                    absent = [side for side in ("eco", "fast") if not preset_seen(stems[group, name, side] + ".log")]
-                    if absent:
-                        raise bench_runs.BenchError(f"no '{QUIET_MARK}' line in the {' and '.join(absent)} log")
-                difference = first_difference(record(group, name, "eco"), record(group, name, "fast"), widths,
-                                              ("eco", "fast"))
-                if difference is not None:
-                    raise bench_runs.BenchError(f"differs at {difference}")
-                (eco_passed, eco_reason), (fast_passed, fast_reason) = (verdicts[group, name, "eco"],
-                                                                        verdicts[group, name, "fast"])
-                if eco_passed != fast_passed:
-                    raise bench_runs.BenchError(f"the bench verdicts differ: eco {eco_reason}, fast {fast_reason}")
-            except bench_runs.BenchError as error:
-                problem = str(error)
-            if problem is None:
-                changes = sum(len(part) for _, part in records[group, name, "eco"][0])
-                verdict = "both BENCH PASS" if eco_passed else f"both fail the bench ({fast_reason})"
-                print(f"compare: {label}: equal, {changes} output changes up to {records[group, name, 'eco'][1]} ps, "
-                      f"{verdict}")
-                if not eco_passed:
-                    bench_misses.append(f"{name} QUIET {quiet}")
-            else:
-                print(f"compare: {label}: FAIL  {problem}")
-                failed.append(label)
+    # A pair needs equal outputs and equal verdicts. A bench failure on both RTLs is listed, since the bench
+    # check of the grade or the derivative judges it.
+    for pair_set in pair_sets:
+        other = pair_set["side"]
+        pair_set["misses"] = []
+        for quiet in (0, 1):
+            group = f"{pair_set['group']}{quiet}"
+            for name in pair_set["names"]:
+                label = f"{name} at {pair_set['period']} ns, QUIET {quiet} (eco and {other})"
+                problem = None
+                try:
+                    for side in ("eco", other):
+                        reason = verdicts[group, name, side][1]
+                        if reason.startswith(("no end after", "did not start")):
+                            raise bench_runs.BenchError(f"the {side} run failed: {reason}, log in "
+                                                        f"{stems[group, name, side]}.log")
+                        record(group, name, side)
+                    if quiet:
+                        absent = [side for side in ("eco", other)
+                                  if not preset_seen(stems[group, name, side] + ".log")]
+                        if absent:
+                            raise bench_runs.BenchError(f"no '{QUIET_MARK}' line in the {' and '.join(absent)} log")
+                    difference = first_difference(record(group, name, "eco"), record(group, name, other), widths,
+                                                  ("eco", other))
+                    if difference is not None:
+                        raise bench_runs.BenchError(f"differs at {difference}")
+                    (eco_passed, eco_reason), (other_passed, other_reason) = (verdicts[group, name, "eco"],
+                                                                              verdicts[group, name, other])
+                    if eco_passed != other_passed:
+                        raise bench_runs.BenchError(f"the bench verdicts differ: eco {eco_reason}, "
+                                                    f"{other} {other_reason}")
+                except bench_runs.BenchError as error:
+                    problem = str(error)
+                if problem is None:
+                    changes = sum(len(part) for _, part in records[group, name, "eco"][0])
+                    verdict = "both BENCH PASS" if eco_passed else f"both fail the bench ({other_reason})"
+                    print(f"compare: {label}: equal, {changes} output changes up to "
+                          f"{records[group, name, 'eco'][1]} ps, {verdict}")
+                    if not eco_passed:
+                        pair_set["misses"].append(f"{name} QUIET {quiet}")
+                else:
+                    print(f"compare: {label}: FAIL  {problem}")
+                    failed.append(label)
 
-    # the preset must change some run
-    if grade_names:
+        # the preset must change some run
         compared = changed = 0
-        for name, _ in grade_names:
+        for name in pair_set["names"]:
             try:
-                quiet_off, quiet_on = record("quiet0", name, "fast"), record("quiet1", name, "fast")
+                quiet_off = record(f"{pair_set['group']}0", name, other)
+                quiet_on = record(f"{pair_set['group']}1", name, other)
             except bench_runs.BenchError:
                 continue
             compared += 1
             changed += first_difference(quiet_off, quiet_on, widths) is not None
-        print(f"compare: QUIET at 1 changed the outputs of {changed} of {compared} runs on the fast RTL")
+        print(f"compare: QUIET at 1 changed the outputs of {changed} of {compared} runs on the {other} RTL")
         if changed == 0:
-            print("compare: FAIL  the QUIET preset changed no output in any run")
-            failed.append("QUIET preset")
+            print(f"compare: FAIL  the QUIET preset changed no output in any run on the {other} RTL")
+            failed.append(f"QUIET preset on the {other} RTL")
 
-    total = len(pairs) + 2 * len(grade_names)
+    total = len(pairs) + sum(2 * len(pair_set["names"]) for pair_set in pair_sets)
     if failed:
         print(f"compare: FAIL  {len(failed)} of {total} comparisons: {'; '.join(failed)}")
         return 1
-    if bench_misses:
-        print(f"compare: {len(bench_misses)} grade runs fail the bench on both RTLs alike: {'; '.join(bench_misses)}")
-    if grade_names:
-        print(f"compare: PASS  all {len(names)} runs give equal outputs on the reference and candidate RTLs, "
-              f"all {len(pairs) - len(names)} runs of the locked bench on the candidate and eco RTLs, "
-              f"and all {2 * len(grade_names)} grade runs at {grade_period} ns on the eco and fast RTLs")
-    elif "eco" in trees:
-        print(f"compare: PASS  all {len(names)} runs give equal outputs on the reference and candidate RTLs, "
-              f"and all {len(pairs) - len(names)} runs of the locked bench on the candidate and eco RTLs")
-    else:
+    for pair_set in pair_sets:
+        if pair_set["misses"]:
+            print(f"compare: {len(pair_set['misses'])} {pair_set['kind']} runs fail the bench on both RTLs alike: "
+                  f"{'; '.join(pair_set['misses'])}")
+    if "eco" not in trees:
         print(f"compare: PASS  all {len(names)} runs give equal outputs on both RTLs")
+        return 0
+    parts = [f"all {len(names)} runs give equal outputs on the reference and candidate RTLs",
+             f"all {len(pairs) - len(names)} runs of the locked bench on the candidate and eco RTLs"]
+    parts += [f"all {2 * len(pair_set['names'])} {pair_set['kind']} runs at {pair_set['period']} ns on the eco and "
+              f"{pair_set['side']} RTLs" for pair_set in pair_sets]
+    print(f"compare: PASS  {', '.join(parts[:-1])}, and {parts[-1]}")
     return 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
