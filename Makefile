@@ -79,7 +79,7 @@ timing: cts
 	$(call stage,4_2_timing,$(BUILD)/4_1_cts.odb flow/timing.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) $(SDC_FILES),$(BUILD)/4_2_timing.odb,$(PNR) flow/timing.tcl)
 
 shift: timing
-	$(call stage,4_3_shift,$(BUILD)/4_2_timing.odb flow/shift.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) constraints/shift.sdc constraints/derate.sdc,$(BUILD)/4_3_shift.odb,$(PNR) flow/shift.tcl)
+	$(call stage,4_3_shift,$(BUILD)/4_2_timing.odb flow/shift.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) constraints/shift.sdc constraints/derate.sdc $(GRADE_SDC_FILES),$(BUILD)/4_3_shift.odb,$(PNR) flow/shift.tcl)
 
 grt: shift
 	$(call stage,5_1_grt,$(BUILD)/4_3_shift.odb flow/grt.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_1_grt.odb,$(PNR) flow/grt.tcl)
@@ -88,7 +88,7 @@ route: grt
 	$(call stage,5_2_route,$(BUILD)/5_1_grt.odb flow/route.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) $(SDC_FILES),$(BUILD)/5_2_route.odb,$(PNR) flow/route.tcl)
 
 route-shift: route
-	$(call stage,5_3_shift,$(BUILD)/5_2_route.odb flow/route_shift.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) constraints/shift.sdc constraints/derate.sdc,$(BUILD)/5_3_shift.odb,$(PNR) flow/route_shift.tcl)
+	$(call stage,5_3_shift,$(BUILD)/5_2_route.odb flow/route_shift.tcl $(FLOW_COMMON) $(ROUTED_REPAIR_HOOK) constraints/shift.sdc constraints/derate.sdc $(GRADE_SDC_FILES),$(BUILD)/5_3_shift.odb,$(PNR) flow/route_shift.tcl)
 
 fill: route-shift
 	$(call stage,5_4_fill,$(BUILD)/5_3_shift.odb flow/fill.tcl $(FLOW_COMMON) $(SDC_FILES),$(BUILD)/5_4_fill.odb,$(PNR) flow/fill.tcl)
@@ -128,30 +128,35 @@ include flow/hold.mk
 
 .PHONY: model check-stitched ci signoff
 
-# The whole sign-off of the three levels: the base layout with its own
-# checks, the metal-only change on it with its own, and the speed grade with
-# its own. Every step runs, and the target fails at the end if any of them
-# failed. A level whose misses all stand in signoff/pending is named open.
+# The whole sign-off of the four levels: the derivative with wide payload
+# memories, the base layout, the metal-only change on the base and the speed
+# grade, each with its own checks. Every step runs, and the target fails at
+# the end if any of them failed. A level whose misses all stand in
+# signoff/pending is named open.
 SIGNOFF_OUT ?= build/signoff/fcib_tx
 SIGNOFF_ECO_OUT ?= build/signoff/fcib_tx_eco1
 SIGNOFF_FAST_OUT ?= build/signoff/fcib_tx_fast
+SIGNOFF_WIDE_OUT ?= build/signoff/fcib_tx_wide
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 OWN_CHECKS = measure views-check equivalence-final scancheck-final xcheck-final
 OWN_CHECKS_ECO = measure views-check
 OWN_CHECKS_FAST = fast-measure fast-views-check fast-checks
+OWN_CHECKS_WIDE = wide-check-floorplan wide-measure wide-views-check wide-checks
 ECO_CROSSING_REASONS = doc/crossing_paths.csv eco/crossing_paths.csv
 SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1] + "/report.json"))["verdict"])'
 
-signoff: layout eco-layout eco-synth fast-views
+signoff: layout eco-layout eco-synth fast-views wide-views
 	@failed=""; open=""; \
+	signoff run signoff/fcib_tx_wide.toml --out $(SIGNOFF_WIDE_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-wide"; \
+	for check in $(OWN_CHECKS_WIDE); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/fcib_tx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
 	signoff run signoff/fcib_tx_eco1.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-eco1"; \
 	for check in $(OWN_CHECKS_ECO); do $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) CROSSING_REASONS="$(ECO_CROSSING_REASONS)" || failed="$$failed $$check-eco1"; done; \
 	signoff run signoff/fcib_tx_fast.toml --out $(SIGNOFF_FAST_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-fast"; \
 	for check in $(OWN_CHECKS_FAST); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	for out in $(SIGNOFF_OUT) $(SIGNOFF_ECO_OUT) $(SIGNOFF_FAST_OUT); do \
+	for out in $(SIGNOFF_WIDE_OUT) $(SIGNOFF_OUT) $(SIGNOFF_ECO_OUT) $(SIGNOFF_FAST_OUT); do \
 	  verdict=$$($(SIGNOFF_VERDICT) $$out) || verdict=none; \
 	  echo "make signoff: $$(basename $$out) $$verdict"; \
 	  [ "$$verdict" = OPEN ] && open="$$open $$(basename $$out)"; \
@@ -170,3 +175,4 @@ ci:
 	python3 scripts/ci.py
 include eco/eco.mk
 include fast/fast.mk
+include wide/wide.mk

@@ -26,6 +26,11 @@ STEPS = [
     ("fast-placement", ["make", "fast-detail"]),
     ("fast-early", ["signoff", "run", "signoff/fcib_tx_fast.toml", "--early", "build/fcib_tx_fast/3_4_detail.def",
                     "--out", "build/signoff/ci-fast-early"]),
+    ("wide-function", ["signoff", "run", "signoff/fcib_tx_wide.toml", "--only", "lock,design,bench",
+                       "--out", "build/signoff/ci-wide-function"]),
+    ("wide-placement", ["make", "wide-detail", "wide-check-floorplan"]),
+    ("wide-early", ["signoff", "run", "signoff/fcib_tx_wide.toml", "--early", "build/fcib_tx_wide/3_4_detail.def",
+                    "--out", "build/signoff/ci-wide-early"]),
 ]
 
 

@@ -1,0 +1,2 @@
+source constraints/func.sdc
+source constraints/wide/memories.sdc

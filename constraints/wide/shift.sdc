@@ -1,0 +1,2 @@
+source constraints/shift.sdc
+source constraints/wide/memories.sdc

@@ -1,0 +1,33 @@
+# the derivative with wide payload memories
+
+# design
+set design_sdc constraints/wide/fcib_tx.sdc
+set mode_sdc {func constraints/wide/func.sdc shift constraints/wide/shift.sdc}
+set shift_sdc constraints/wide/shift.sdc
+set macro_masters {fakeram7_256x256 fakeram_256x64 fakeram7_256x34 fakeregfile_64x64}
+
+# macro placement
+# Each payload bank is one fakeram7_256x256 with all of its pins on one
+# 84 um edge. Banks 0 and 1 stand on the north edge of the west leg and
+# banks 2 and 3 on its south edge, each pair with its pin edges facing
+# across a register band that opens towards the middle of the leg. The
+# south pair's east edge with its halo stays west of the south pin row,
+# which starts with clk_f at x = 109.87 um (DR-25).
+set payload_plan wide
+set wide_left {north 22.0 south 22.0}
+set wide_band {north 26.0 south 19.0}
+set wide_mouth_depth 6.0
+set macro_count 10
+set pin_clear_masters {fakeram7_256x256}
+
+# spare cells
+# No island stands in a wide memory's pin-escape area, the strip of this
+# depth (um) in front of its pin edge.
+set spare_clear_masters {fakeram7_256x256}
+set spare_pin_clearance 5.0
+
+# placement
+# The bands hold the payload registers, so the rest of the logic gathers
+# between the two band mouths. A lower density spreads it into the open
+# rows east of the south pair.
+set place_density 0.50
