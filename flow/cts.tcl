@@ -339,10 +339,8 @@ foreach clock {clk_f clk_h clk_q} {
 # forwarded clocks
 # fc_clk and dsc_clk leave through bypass muxes of their own. A chain of
 # clock buffers between each mux and its port buffer brings the port to the
-# mean arrival of the registers of its interface at the slow corner. fc_clk
-# is set 80 ps later: its 530 input registers against one output then meet
-# hold with their input buffer alone, where the derates on both clock paths
-# would otherwise ask for delay cells on every input.
+# mean arrival of the registers of its interface at the slow corner, plus
+# the offset of the settings.
 proc port_registers {patterns forwarded_port} {
   set inputs {}
   set outputs {}
@@ -374,7 +372,8 @@ proc port_registers {patterns forwarded_port} {
   return [get_pins [lsort -unique $clock_pins]]
 }
 
-foreach {port clock forwarded patterns offset} {fc_clk clk_h clk_h_fwd {fc_*} 80 dsc_clk clk_q clk_q_fwd {dsc_*} 0} {
+foreach {port clock forwarded patterns} {fc_clk clk_h clk_h_fwd {fc_*} dsc_clk clk_q clk_q_fwd {dsc_*}} {
+  set offset [dict get $forwarded_clock_offset $port]
   set registers [port_registers $patterns $port]
   set port_buffer [[[$block findBTerm $port] getNet] getFirstOutput]
   set loads [get_pins [[$port_buffer getInst] getName]/A]

@@ -97,8 +97,10 @@ puts "hold: $count hold buffers feed logic"
 # clock arrival at a sample of the registers, in functional mode
 set_case_analysis 0 [get_ports test_mode]
 set pins {}
+# spare flops have their clock pins tied and no clock
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {![string match {fake*} [get_property [get_cells -of $pin] ref_name]]} {
+  set cell [get_cells -of $pin]
+  if {![string match {fake*} [get_property $cell ref_name]] && ![string match ${spare_prefix}* [get_full_name $cell]]} {
     lappend pins $pin
   }
 }

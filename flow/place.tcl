@@ -4,6 +4,53 @@ open_stage 2_6_spares
 set block [ord::get_db_block]
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_routing_layer_min-$routing_layer_max
 
+# register bands
+# A wide payload pair's write-data, capture and command registers, with
+# their clock gates, stand in the band between the pair's pin edges, clear
+# of the halos. Left free, the placer pulls them to the logic in the middle
+# of the leg and leaves every memory pin on a long wire.
+if {$payload_plan eq "wide"} {
+  set halo [ord::microns_to_dbu $macro_row_halo]
+  foreach {pair banks} {0 {0 1} 1 {2 3}} {
+    lassign $banks west east
+    set west_box [[$block findInst "u_stg.g_bank\\\[$west\\\].u_ram.u_macro"] getBBox]
+    set east_box [[$block findInst "u_stg.g_bank\\\[$east\\\].u_ram.u_macro"] getBBox]
+    set region [odb::dbRegion_create $block band$pair]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {[$west_box xMax] + $halo}] [$west_box yMin] [expr {[$east_box xMin] - $halo}] [$west_box yMax]
+    set group [odb::dbGroup_create $region band$pair]
+    set members 0
+    foreach inst [$block getInsts] {
+      set name [string map {\\ ""} [$inst getName]]
+      if {[regexp "^u_stg\\.g_bank\\\[($west|$east)\\\]\\." $name] && ![[$inst getMaster] isBlock]} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    # The registers give QN, so an inverter drives each memory input. It
+    # stands in the band too, or the wire runs out to the mouth and back.
+    foreach bank [list $west $east] {
+      set memory [$block findInst "u_stg.g_bank\\\[$bank\\\].u_ram.u_macro"]
+      foreach iterm [$memory getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set inst [$driver getInst]
+        if {[regexp {^(INV|BUF)} [[$inst getMaster] getName]] && [$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          incr members
+        }
+      }
+    }
+    puts "place: band$pair holds $members cells"
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 # The checks that hold every landing: no unconstrained endpoint, no

@@ -3,7 +3,7 @@ source $::env(ROUTED_REPAIR_HOOK)
 
 # shift-mode hold on extracted wires, as in the shift stage before routing
 set clock_tree_built 1
-open_stage 5_2_route constraints/shift.sdc
+open_stage 5_2_route $shift_sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_routing_layer_min-$routing_layer_max
 

@@ -2,6 +2,8 @@
 set design_top fcib_tx
 set design_sdc constraints/fcib_tx.sdc
 set mode_sdc {func constraints/func.sdc shift constraints/shift.sdc}
+# the flow's shift stages
+set shift_sdc constraints/shift.sdc
 set build_dir build/fcib_tx
 if {[info exists ::env(FLOW_BUILD)]} {
   set build_dir $::env(FLOW_BUILD)
@@ -55,6 +57,12 @@ set macro_channel 10.0
 set macro_row_halo 2.0
 set macro_grid_halo 1.0
 set channel_mouth_depth 6.0
+# narrow: four fakeram_256x64 columns a bank (release 1.2)
+set payload_plan narrow
+set macro_count 22
+# The floorplan check fails a pin inside the footprint or halo of a macro
+# of these masters (DR-25).
+set pin_clear_masters {}
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -89,6 +97,14 @@ set scan_skip {
 # clock tree
 # how far ahead of the latest tree each tree's mean arrival is aimed (ps)
 set clock_tree_lead {clk_f 0 clk_h 0 clk_q 0}
+
+# forwarded clocks
+# Each forwarded clock's port is aimed this much (ps, slow corner) after the
+# mean arrival of its interface's registers. fc_clk is set later: its 530
+# input registers against one output then meet hold with their input buffer
+# alone, where the derates on both clock paths would otherwise ask for delay
+# cells on every input.
+set forwarded_clock_offset {fc_clk 80 dsc_clk 0}
 
 # clock gates
 # A gate drives up to the flop count given here at each size, which keeps
@@ -133,6 +149,9 @@ set spare_mix {
   buf BUFx2_ASAP7_75t_L 1
 }
 set spare_rows 2
+# masters whose pin-escape areas hold no island, and their depth (um)
+set spare_clear_masters {}
+set spare_pin_clearance 0
 
 # placement
 set place_density 0.62

@@ -8,7 +8,7 @@ source $::env(ROUTED_REPAIR_HOOK)
 # are repaired here under the sign-off shift constraints, with the margin of
 # every other path. Setup in shift has the 100 MHz period and is not at risk.
 set clock_tree_built 1
-open_stage 4_2_timing constraints/shift.sdc
+open_stage 4_2_timing $shift_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min

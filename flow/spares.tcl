@@ -100,6 +100,35 @@ set x_origin [$core xMin]
 set y_origin [$core yMin]
 set step [expr {4 * $site_width}]
 
+# pin-escape areas of the masters named in the settings: the strip in front
+# of each one's pin edge, west in R0 and east when mirrored
+set keepouts {}
+set clearance [ord::microns_to_dbu $spare_pin_clearance]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $spare_clear_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    lappend keepouts [list [$box xMax] [$box yMin] [expr {[$box xMax] + $clearance}] [$box yMax]]
+  } else {
+    lappend keepouts [list [expr {[$box xMin] - $clearance}] [$box yMin] [$box xMin] [$box yMax]]
+  }
+}
+set island_width [tcl::mathfunc::max {*}$chunk_widths]
+set island_height [expr {$spare_rows * $row_height}]
+
+proc in_keepout {x y} {
+  global keepouts island_width island_height
+  foreach keepout $keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x < $x1 && $x0 < $x + $island_width && $y < $y1 && $y0 < $y + $island_height} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Each island goes to the free place nearest its grid point within the
 # point's own grid square. A square with no such place (all macro or
 # notch) holds no logic and gets no island.
@@ -124,6 +153,9 @@ for {set line 0} {$line < $lines} {incr line} {
     set found {}
     foreach candidate [lsort -integer -index 0 $candidates] {
       lassign $candidate distance x y
+      if {[llength $keepouts] && [in_keepout $x $y]} {
+        continue
+      }
       set places {}
       foreach width $chunk_widths {
         set row_y [expr {$y + [llength $places] * $row_height}]
@@ -182,6 +214,7 @@ for {set line 0} {$line < $lines} {incr line} {
     puts [format "spares: %s at %.3f %.3f" $island [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
 }
+puts "spares: [llength $keepouts] pin-escape areas kept clear"
 puts "spares: $islands islands of [llength $cells] cells, $spare_count cells, $tie_loads tied inputs"
 
 save_stage 2_6_spares

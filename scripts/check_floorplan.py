@@ -241,8 +241,15 @@ def check_macros(design, sizes, lists, settings, failures):
     channel = float(settings["macro_channel"])
     notch = notch_of(design["die"])
     macros = {name: c for name, c in design["components"].items() if c["master"] in lists["macro_masters"]}
-    failures.check(len(macros) == 22, f"22 macros ({len(macros)} found)")
+    expected = int(settings.get("macro_count", "22"))
+    failures.check(len(macros) == expected, f"{expected} macros ({len(macros)} found)")
     boxes = {name: placed_box(c, sizes) for name, c in macros.items()}
+    clear = lists.get("pin_clear_masters", [])
+    check_pins_clear(design, {n: b for n, b in boxes.items() if macros[n]["master"] in clear}, notch,
+                     float(settings["macro_row_halo"]), margin, failures, " of " + (", ".join(clear) or "no listed master"))
+    # the other macros' covered pins are shown, not judged
+    others = {n: b for n, b in boxes.items() if macros[n]["master"] not in clear}
+    check_pins_clear(design, others, notch, float(settings["macro_row_halo"]), margin, None, " of the other macros")
     for name, component in sorted(macros.items()):
         failures.check(component["orient"] in ("N", "FN"), f"{name} upright, found {component['orient']}")
         failures.check(component["status"] == "FIXED", f"{name} fixed")
@@ -273,6 +280,48 @@ def check_macros(design, sizes, lists, settings, failures):
                     break
     loose = sorted(set(boxes) - edge_touching)
     failures.check(not loose, f"every macro is flush with the core edge or stacked on one that is ({len(loose)} not{': ' + loose[0] if loose else ''})")
+
+
+def check_pins_clear(design, boxes, notch, halo, margin, failures, which):
+    # A pin lies inside a macro's footprint or halo when its place along its
+    # edge falls within the macro's extent with the halo, and the macro with
+    # its halo reaches the core margin of that edge, so that no register can
+    # stand between the pin and the macro (DR-25).
+    if notch is None:
+        return
+    edges = {
+        "west": lambda box: (box[0], (box[1], box[3]), 1),
+        "south": lambda box: (box[1], (box[0], box[2]), 0),
+        "east": lambda box: (notch["width"] - box[2], (box[1], box[3]), 1),
+        "north": lambda box: (notch["height"] - box[3], (box[0], box[2]), 0),
+    }
+    covered = []
+    for name, pin in sorted(design["pins"].items()):
+        if pin["supply"] or pin["location"] is None:
+            continue
+        side = pin_side(pin["location"], design["die"], notch)
+        if side == "notch":
+            x, y = pin["location"]
+            if abs(x - notch["x"]) < PIN_TOLERANCE:
+                reach = lambda box: (notch["x"] - box[2], (box[1], box[3]), 1)
+            else:
+                reach = lambda box: (notch["y"] - box[3], (box[0], box[2]), 0)
+        elif side in edges:
+            reach = edges[side]
+        else:
+            continue
+        for macro, box in sorted(boxes.items()):
+            distance, (low, high), axis = reach(box)
+            along = pin["location"][axis]
+            if distance - halo <= margin + EDGE_TOLERANCE and low - halo < along < high + halo:
+                covered.append(f"{name} under {macro}")
+                break
+    text = (f"no pin inside the footprint or {halo:g} um halo{which} ({len(boxes)} macros, {len(covered)} pins found"
+            f"{': ' + ', '.join(covered[:4]) if covered else ''})")
+    if failures is None:
+        print("note  " + text)
+    else:
+        failures.check(not covered, text)
 
 
 def check_layers(design, settings, failures):
