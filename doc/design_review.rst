@@ -346,3 +346,82 @@ release 1.1 found, against the requirements and the figures of r10.
        paths, within the 25% share.
      - the grade's Vt mix by kind of path and its insertion at SS in each
        domain, in the record of r19
+
+.. list-table:: Release 1.4, the derivative with wide payload memories
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - DR-25
+     - The south pair laid out as the north one, with a 26 um band, would
+       end at 114.5 um and reach 116.5 um with its 2 um halo, over the
+       first 20 pins of the south row: clk_f at 109.87 um, rst_n,
+       test_mode, scan_en and scan_in[0] to [15]. No cell can stand
+       between a pin and a macro that covers it, so the first clock
+       buffers of clk_f and the first flops of the scan chains would stand
+       away from their pins, against the 350 ps insertion target and the
+       scan ports' 470 ps.
+     - high
+     - The south band is 19 um, so the pair ends at 107.5 um, 109.5 um
+       with its halo, west of clk_f. The floorplan check fails any pin
+       inside the footprint or halo of a fakeram7_256x256.
+     - the derivative's floorplan check on its first placement: no pin
+       inside the footprint or 2 um halo of the four fakeram7_256x256
+       (0 pins found). The record of the derivative's final layout gives
+       clk_f insertion at SS and the func-mode paths from scan_in.
+   * - DR-26
+     - Read as written, the requirements give 3.0 mW to a payload macro of
+       64 bits a row and 1.0 mW to every other macro, so a
+       fakeram7_256x256 would be judged at 1.0 or 3.0 mW, while it serves
+       the accesses of four columns. Its supply pins are M4 stripes across
+       its body under an M1 to M4 obstruction, and the core grid joins the
+       rails to M5 without reaching M4, so the bank's current enters only
+       where M5 straps land on those stripes.
+     - high
+     - A wide macro is counted at 4 x 3.0 = 12.0 mW, and the context, with
+       a master entry of its own, at 1.0 mW
+       (``signoff/fcib_tx_wide.limits.toml``). The macro grid's M5 straps
+       at 5.4 um pitch cross the whole body of each wide macro and join
+       its M4 stripes from above.
+     - the grid stage of the derivative's first floorplan finds every
+       shape of VDD and VSS connected, with the macro grid over all ten
+       macros. The record of the derivative's final layout gives the
+       static IR drop of each rail and its worst point.
+   * - DR-27
+     - The macro's pin centres lie 0.012 um above a multiple of the
+       0.048 um M4 pitch in its own frame. Flipped in y (MX or R180), the
+       centres move to 0.036 um, 0.024 um off the M4 tracks at an origin
+       on the grid, and none of the 523 pins lies on a track.
+     - medium
+     - Only R0 and MY are used. The west bank of each pair is MY and the
+       east bank R0, so both pin edges face the band. The floorplan check
+       fails a macro that is not upright (N or FN).
+     - the derivative's floorplan check on its first placement: banks 0
+       and 2 upright, found FN (MY), banks 1 and 3 upright, found N (R0),
+       each with a channel in front of its pins: passes
+   * - DR-28
+     - Nothing compares the derivative's staging with release 1.2's.
+       Sign-off's equivalence holds the derivative's netlist to its own
+       RTL, and a bench finds a column in the wrong 64 bits of the wide
+       row, or a command set that differs from the four copies it
+       replaces, only where its stimulus reads that row back.
+     - high
+     - The staging units of both releases are checked for equivalence
+       with each payload memory cut at its pins (wrappers in
+       ``wide/proof/``), registers free, so that the checker joins each
+       bank's four command copies into one set. Every locked, patched and
+       own bench run is compared at the ports on release 1.2's patched
+       RTL and the derivative's.
+     - ``make wide-staging-proof``: EQUIVALENT, 1,811 compare points, 1,481
+       of them outputs, 120 command flops joined into the bank sets, 16 s.
+       ``make wide-staging-proof-swap``, with two read columns of bank 1
+       swapped: NOT-EQUIVALENT. ``make port-compare``: the 56 derivative
+       pairs at 0.941176 ns equal with QUIET at 0 and at 1, 154 s for
+       all 140 comparisons, and 48 of 84 comparisons failed on a copy
+       with two write columns of bank 0 swapped. ``signoff run
+       signoff/fcib_tx_wide.toml --only lock,design,bench`` at release
+       1.2's clocks, all 12 bench runs: passes

@@ -374,6 +374,118 @@ The grade carries the same 50 spare islands as release 1.2's base, none
 of them used, so that it can take a metal change of its own in the way
 that section Spare cells and metal-only changes gives.
 
+Derivative with wide payload memories
+-------------------------------------
+
+Release 1.4 adds a derivative of the block, level ``fcib_tx_wide``, for a
+parent whose memory list, test and repair want fewer and larger macros. It
+drops into release 1.2's place with release 1.1's outline and notch, the
+same 1,163 pins in the same order, release 1.2's clocks and port budgets,
+and release 1.2's function with QUIET (*fcib_tx interface*, Derivative
+with wide payload memories). The lines under Parent constraints serve it as
+written. The block holds 10 macros of the kit in place of 22:
+
+.. list-table:: Memories of the derivative
+   :header-rows: 1
+
+   * - instance
+     - master
+     - words by bits
+     - count
+     - use
+   * - u_stg.g_bank[b].u_ram.u_macro, b = 0 to 3
+     - fakeram7_256x256
+     - 256 by 256
+     - 4
+     - staging, one macro a bank
+   * - u_xqe.g_ctx[c].u_ram.u_macro, c = 0 to 3
+     - fakeram_256x64
+     - 256 by 64
+     - 4
+     - exchange context, one macro a column
+   * - u_xqe.u_ord_ram.u_macro
+     - fakeram7_256x34
+     - 256 by 34
+     - 1
+     - message slots
+   * - u_xqe.u_qps_ram.u_macro
+     - fakeregfile_64x64
+     - 64 by 64
+     - 1
+     - per-QP words
+
+The four payload macros replace release 1.2's 16 fakeram_256x64
+u_stg.g_bank[b].g_col[c].u_ram.u_macro. Each holds a bank's whole 256-bit
+row in one word and is written and read as a whole word, with one enable,
+write and address and no write mask. Bank b holds what release 1.2 held in
+its four columns, column c in bits 64c to 64c+63. A memory test of the
+parent therefore sees four payload memories of 256 words of 256 bits, each
+written and read 256 bits at a time, in place of 16 of 256 words of 64
+bits. The other six memories, their names and their use are release 1.2's,
+and the context's four columns are still written one at a time or in
+subsets. The wide memory's timing view is typical only and is derated as
+the others, and it is an empty cell in the GDS, as they are. The power
+and IR drop estimates count 12.0 mW for a wide memory and 1.0 mW for every
+other (*fcib_tx plan*, Derivative with wide payload memories).
+
+The macros stand at these places on the derivative's first floorplan, each
+given by the lower left corner of its placed outline. The engine's six are
+where release 1.2 has them.
+
+.. list-table:: Macro places of the derivative (um)
+   :header-rows: 1
+
+   * - instance
+     - lower left corner
+     - orientation
+     - pin edge
+   * - u_stg.g_bank[0].u_ram.u_macro
+     - 22.0, 153.6
+     - MY
+     - east
+   * - u_stg.g_bank[1].u_ram.u_macro
+     - 81.25, 153.6
+     - R0
+     - west
+   * - u_stg.g_bank[2].u_ram.u_macro
+     - 22.0, 2.16
+     - MY
+     - east
+   * - u_stg.g_bank[3].u_ram.u_macro
+     - 74.25, 2.16
+     - R0
+     - west
+   * - u_xqe.g_ctx[0].u_ram.u_macro
+     - 230.654, 2.16
+     - R0
+     - west
+   * - u_xqe.g_ctx[1].u_ram.u_macro
+     - 230.654, 45.12
+     - R0
+     - west
+   * - u_xqe.g_ctx[2].u_ram.u_macro
+     - 230.654, 88.08
+     - R0
+     - west
+   * - u_xqe.g_ctx[3].u_ram.u_macro
+     - 203.934, 2.16
+     - MY
+     - east
+   * - u_xqe.u_ord_ram.u_macro
+     - 211.724, 45.12
+     - MY
+     - east
+   * - u_xqe.u_qps_ram.u_macro
+     - 212.294, 88.08
+     - MY
+     - east
+
+The payload pairs stand on the north and south edges of the west leg with
+their pin edges facing a register band, 26 um wide in the north and 19 um
+in the south. ``make wide-views`` writes the derivative's views into
+``build/fcib_tx_wide/views``, and ``make wide-views-update`` copies them to
+``views/wide``.
+
 Hand-off views
 --------------
 

@@ -211,6 +211,17 @@ speed grade against 10.6 in release 1.2. QUIET (0x06) exists in both, and a
 driver tells release 1.2 or later from release 1.1 by the probe of section
 QUIET. The ID register reads the same in both grades.
 
+Derivative with wide payload memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 adds a derivative, level ``fcib_tx_wide``, which holds each
+payload bank in one larger memory. At its ports it is release 1.2: the same
+pins and pin places, the same registers with QUIET and the same ID, the
+same function, and release 1.2's clocks and port timing as given above. A
+driver cannot tell the two apart and has no need to. Only the list of
+memories inside the block and their test change (*Integration notes*,
+section Derivative with wide payload memories).
+
 Reset
 -----
 

@@ -1709,3 +1709,216 @@ last register came 17 ps over the 350 ps insertion target.
      - at most 5 cycles
    * - spares
      - about 1% of the cells, no logic more than about 25 um from an island
+
+Derivative with wide payload memories
+-------------------------------------
+
+Release 1.4 adds a derivative, level ``fcib_tx_wide``, for parents whose
+memory list, memory test and repair want fewer and larger macros. Each
+payload bank is one fakeram7_256x256 in place of four fakeram_256x64. The
+rest is release 1.2: its function with QUIET, its clocks (clk_f at
+941.176 ps, clk_h and clk_q divided by 2 and 4 from it, clk_ring at
+100 MHz), its port budgets, and release 1.1's outline, notch, pins and
+pin order. The derivative is synthesised and laid out as a whole design.
+
+Memories
+~~~~~~~~
+
+A bank is written and read as a whole 256-bit row, so its four columns
+share enable, write and address. Release 1.2 keeps a command register set
+(ram_ce, ram_we, ram_addr) for each column only as a copy for drive. In
+the derivative one fakeram7_256x256, 256 words of 256 bits, holds a bank at
+u_stg.g_bank[b].u_ram.u_macro, with column c in bits 64c to 64c+63 of its
+word, so the pages of section Staging keep their rows. A bank has one
+command register set of 10 flops where release 1.2 has four, so the block
+holds 40 command flops in place of 160, 120 fewer. The 256 write-data and
+256 capture registers of a bank stay as they are, with their clock gates.
+
+The exchange context keeps its four fakeram_256x64 (u_xqe.g_ctx[c]),
+because the engine writes subsets of a context row (ctx_we 1100, 1000 and
+0100) and no wide memory of the kit has a write mask. The message slots and
+the per-QP words are unchanged.
+
+.. list-table:: Memories of release 1.2 and of the derivative
+   :header-rows: 1
+
+   * - instance
+     - master
+     - size (um)
+     - release 1.2
+     - derivative
+   * - u_stg.g_bank[b].g_col[c].u_ram.u_macro
+     - fakeram_256x64
+     - 16.72 by 42
+     - 16
+     - 0
+   * - u_stg.g_bank[b].u_ram.u_macro
+     - fakeram7_256x256
+     - 33.25 by 84
+     - 0
+     - 4
+   * - u_xqe.g_ctx[c].u_ram.u_macro
+     - fakeram_256x64
+     - 16.72 by 42
+     - 4
+     - 4
+   * - u_xqe.u_ord_ram.u_macro
+     - fakeram7_256x34
+     - 8.93 by 42
+     - 1
+     - 1
+   * - u_xqe.u_qps_ram.u_macro
+     - fakeregfile_64x64
+     - 8.36 by 28
+     - 1
+     - 1
+   * - all
+     -
+     -
+     - 22
+     - 10
+
+A fakeram7_256x256 covers 2,793 um2, against 4 x 702.24 = 2,808.96 um2 for
+the four columns that it replaces. The macros of release 1.2 cover
+20 x 702.24 + 375.06 + 234.08 = 14,653.94 um2, and those of the derivative
+4 x 2,793 + 4 x 702.24 + 375.06 + 234.08 = 14,590.10 um2, 63.84 um2 less.
+
+The wide memory's views give the narrow one's access time (218 ps clock to
+output, 50 ps setup and hold). They are typical only, and the block derates
+them by 10% as the others (``constraints/wide/memories.sdc``). Its 523
+signal pins stand on one 84 um edge at 0.144 um pitch on M4, twice the pin
+density of a fakeram_256x64, which has 139 on 42 um. It obstructs M1 to M4,
+and its supply pins are M4 stripes across its body, which the M5 straps of
+the macro grid join from above (DR-26).
+
+The requirements give 3.0 mW to a payload macro of 64 bits a row and
+1.0 mW to every other macro. A wide macro serves the accesses of four
+columns and is counted at 4 x 3.0 = 12.0 mW. Sign-off takes one power for
+each master, and the context memories, now the only fakeram_256x64, take
+the 1.0 mW of the other memories. The memories come to
+4 x 12.0 + 4 x 1.0 + 1.0 + 1.0 = 54 mW, where release 1.2 counts
+20 x 3.0 + 1.0 + 1.0 = 62 mW, because its context shares the payload's
+master. IR drop is judged with these figures.
+
+Floorplan
+~~~~~~~~~
+
+Banks 0 and 1 stand on the north edge of the west leg and banks 2 and 3 on
+its south edge, flush with the core edge, where release 1.2's payload
+groups stand. In each pair the west bank is mirrored (MY) and the east bank
+is R0, so that both pin edges face a register band between them. The band
+opens towards the middle of the leg, where rotator 1, the write staging and
+the reader stand. MX and R180 would put the pin centres 0.024 um off the M4
+tracks at an origin on the grid (DR-27). The engine's six macros keep
+release 1.2's places.
+
+A band serves the 1,046 pins of two wide macros over 84 um, where a 10 um
+channel of release 1.2 serves 556 pins of four columns over 84.96 um. The
+bands are 26 um wide between the pin edges in the north and 19 um in the
+south. The south width is bounded by the south pin row, which starts with
+clk_f at x = 109.87 um and has rst_n, test_mode, scan_en and the 16 scan_in
+pins within the next 5 um. A pin inside a macro's footprint or its 2 um
+halo leaves no room for its first cell, so the south pair with its halo
+must end west of clk_f. With its west edge at x = 22 um, as in release
+1.2, its east edge is at 22 + 2 x 33.25 + 19 = 107.5 um, or 109.5 um with
+the halo (DR-25). The north edge of the leg carries no pins, and the north
+pair ends at 114.5 um. The floorplan check fails any pin inside a wide
+macro's footprint or halo.
+
+The write-data, capture and command registers of a pair, their clock gates
+and the inverters that drive the memory inputs are held in the band by a
+placement region between the two halos, 22 um wide in the north and 15 um
+in the south. Soft blockages 6 um deep on either side cover each band's
+mouth, and no spare island stands in the 5 um pin-escape strip in front of
+a wide macro's pin edge. With the payload registers in the bands, the rest
+of the logic gathers between the two band mouths, and a placement density
+of 0.50 (0.62 in release 1.2) spreads it into the open rows east of the
+south pair.
+
+Targets
+~~~~~~~
+
+The derivative keeps the targets of release 1.2's base. Only the memory
+powers behind the IR drop and the macro count follow the new memories.
+
+.. list-table:: Targets of the derivative
+   :header-rows: 1
+
+   * - figure
+     - target
+     - against release 1.2
+   * - setup, func and shift, SS, TT and FF
+     - at least 0
+     - unchanged
+   * - hold, every corner, both modes
+     - at least 0
+     - unchanged
+   * - skew in each domain and at the crossing registers
+     - at most 80 ps
+     - unchanged
+   * - insertion at SS
+     - at most 350 ps (clk_f), 420 ps (clk_h, clk_q)
+     - unchanged
+   * - clock slew at TT
+     - at most 60 ps
+     - unchanged
+   * - SLVT share
+     - at most 25% of the cells
+     - unchanged
+   * - IR drop, each rail
+     - at most 3%, with 54 mW of memory power
+     - 62 mW of memory power in release 1.2
+   * - utilisation of the L, spares in
+     - 53%
+     - unchanged
+   * - placed cells
+     - at most 61,792
+     - unchanged
+   * - cell power on the workload at TT
+     - at most 24.4 mW
+     - unchanged, release 1.1's goal
+   * - clk_f cycles a 2,048-byte frame
+     - at most 66
+     - unchanged
+   * - credit return to beat
+     - at most 5 cycles
+     - unchanged
+   * - DRC, LVS, routing
+     - no violation
+     - unchanged
+   * - spares
+     - about 1% of the cells, no logic more than about 25 um from an island
+     - unchanged
+   * - macros
+     - 10
+     - 22 in release 1.2
+   * - outline, notch, pins and pin order
+     - release 1.2's
+     - unchanged
+   * - function
+     - release 1.2's at every port, QUIET at 0 and at 1
+     - new
+
+Build
+~~~~~
+
+``make wide-tree`` builds the derivative's copy of the sources in
+``build/fcib_tx_wide/tree``: the eco/ patches, then ``wide/memory.patch``,
+which adds the bank wrapper fcib_sram_256x256 and one command register set
+a bank in fcib_staging. Its design file names ``wide/settings.tcl`` and
+``constraints/wide/fcib_tx.sdc``. ``make wide-layout`` synthesises and lays
+out the copy in ``build/fcib_tx_wide``, and ``signoff run
+signoff/fcib_tx_wide.toml`` signs it off against the locked limits of
+``signoff/fcib_tx_wide.limits.toml``. ``make signoff`` runs that level with
+the other three. The benches and gate-level runs take the project's model
+of the memory, ``models/fakeram7_256x256.sv``.
+
+Sign-off's func and shift modes read ``constraints/wide/func.sdc`` and
+``constraints/wide/shift.sdc``, which are release 1.2's with the wide
+memory's derate. The scan ports keep 470 ps in func mode, and the flow's
+SDC gives scan_en the shift budget, as the grade's flow does (section
+Speed grade).
+
+The derivative's staging unit is checked for equivalence with release
+1.2's, with the memories cut at their pins, and the derivative's RTL gives
+release 1.2's outputs in every locked, patched and own bench run (DR-28).
