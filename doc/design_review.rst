@@ -357,14 +357,14 @@ release 1.1 found, against the requirements and the figures of r10.
      - fix
      - covered by, state
    * - DR-25
-     - The south pair laid out as the north one, with a 26 um band, would
-       end at 114.5 um and reach 116.5 um with its 2 um halo, over the
-       first 20 pins of the south row: clk_f at 109.87 um, rst_n,
-       test_mode, scan_en and scan_in[0] to [15]. No cell can stand
-       between a pin and a macro that covers it, so the first clock
-       buffers of clk_f and the first flops of the scan chains would stand
-       away from their pins, against the 350 ps insertion target and the
-       scan ports' 470 ps.
+     - The plan placed each pair as 33.25 + 30 + 33.25 um from 22 um off the
+       west edge, flush with the south edge, so bank 3 would cover x 85.25
+       to 118.5 um. The south pin row starts with clk_f at x 109.87 um and
+       carries rst_n, test_mode, scan_en, scan_in and scan_out to
+       118.46 um: 35 pins would fall under the macro and eight more inside
+       its halo. No register could stand beside them, u_clkrst would leave
+       the clk_f pin, where clk_f had 2.6 ps of insertion in hand (r13),
+       and the scan chains could not begin near their pins.
      - high
      - The south band is 19 um, so the pair ends at 107.5 um, 109.5 um
        with its halo, west of clk_f. The floorplan check fails any pin
@@ -374,19 +374,14 @@ release 1.1 found, against the requirements and the figures of r10.
        (0 pins found). The record of the derivative's final layout gives
        clk_f insertion at SS and the func-mode paths from scan_in.
    * - DR-26
-     - Read as written, the requirements give 3.0 mW to a payload macro of
-       64 bits a row and 1.0 mW to every other macro, so a
-       fakeram7_256x256 would be judged at 1.0 or 3.0 mW, while it serves
-       the accesses of four columns. Its supply pins are M4 stripes across
-       its body under an M1 to M4 obstruction, and the core grid joins the
-       rails to M5 without reaching M4, so the bank's current enters only
-       where M5 straps land on those stripes.
-     - high
-     - A wide macro is counted at 4 x 3.0 = 12.0 mW, and the context, with
-       a master entry of its own, at 1.0 mW
-       (``signoff/fcib_tx_wide.limits.toml``). The macro grid's M5 straps
-       at 5.4 um pitch cross the whole body of each wide macro and join
-       its M4 stripes from above.
+     - The plan counted 525 pins on the wide macro's edge. It has 523
+       signal pins there, and VDD and VSS are M4 stripes across its body
+       under its M1 to M4 obstruction, which the core grid's rails and M5
+       straps do not reach by themselves.
+     - low
+     - The count is corrected. The macro grid's M5 straps at 5.4 um pitch
+       cross the whole body of each wide macro and join its M4 stripes
+       from above, as they do for the narrow memories.
      - the grid stage of the derivative's first floorplan finds every
        shape of VDD and VSS connected, with the macro grid over all ten
        macros. The record of the derivative's final layout gives the
@@ -396,7 +391,7 @@ release 1.1 found, against the requirements and the figures of r10.
        0.048 um M4 pitch in its own frame. Flipped in y (MX or R180), the
        centres move to 0.036 um, 0.024 um off the M4 tracks at an origin
        on the grid, and none of the 523 pins lies on a track.
-     - medium
+     - low
      - Only R0 and MY are used. The west bank of each pair is MY and the
        east bank R0, so both pin edges face the band. The floorplan check
        fails a macro that is not upright (N or FN).
@@ -404,12 +399,12 @@ release 1.1 found, against the requirements and the figures of r10.
        and 2 upright, found FN (MY), banks 1 and 3 upright, found N (R0),
        each with a channel in front of its pins: passes
    * - DR-28
-     - Nothing compares the derivative's staging with release 1.2's.
-       Sign-off's equivalence holds the derivative's netlist to its own
-       RTL, and a bench finds a column in the wrong 64 bits of the wide
-       row, or a command set that differs from the four copies it
-       replaces, only where its stimulus reads that row back.
-     - high
+     - The plan asked for the wide macro's pins to be joined bit for bit to
+       those of the four narrow macros that it replaces. That holds for the
+       data, but not for the commands: one ce, we and addr from one command
+       register set stand against four copies, 120 flops fewer, so a proof
+       that pairs pins and registers by name cannot close.
+     - low
      - The staging units of both releases are checked for equivalence
        with each payload memory cut at its pins (wrappers in
        ``wide/proof/``), registers free, so that the checker joins each
