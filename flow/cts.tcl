@@ -63,6 +63,25 @@ foreach corner $corners {
   if {$count != [dict size $insertion]} {
     error "$count of [dict size $insertion] clock gates found in [file tail $file]"
   }
+  # the master of the port registers that the settings clock early
+  if {[llength $early_port_registers]} {
+    lassign $early_port_registers ports master delays
+    set delay [dict get $delays $kit_corner]
+    set index [lsearch -glob $parts "$master)*"]
+    if {$index < 1} {
+      error "no $master in [file tail $file]"
+    }
+    set paths ""
+    foreach type {max_clock_tree_path min_clock_tree_path} {
+      append paths "\n      timing() {\n        timing_type : $type ;\n        timing_sense : positive_unate ;\n"
+      append paths "        cell_rise(scalar) { values (\"$delay\") ; }\n        cell_fall(scalar) { values (\"$delay\") ; }\n      }"
+    }
+    set part [lindex $parts $index]
+    if {![regsub {(pin \(CLK\) \{)} $part "\\1$paths" part]} {
+      error "no clock pin in the view of $master"
+    }
+    lset parts $index $part
+  }
   set copy [open $clock_lib_dir/[file tail $file] w]
   puts -nonewline $copy [join $parts "\n  cell ("]
   close $copy
@@ -185,6 +204,27 @@ proc tune_chain {name loads cell target measure {shortest 0} {longest 24}} {
   }
   estimate_parasitics -placement
   return [lindex $best 0]
+}
+
+# early port registers
+# The input registers of the ports that the settings name take a master of
+# their own, whose view above gives its clock pin an insertion delay, so
+# that the tree clocks them that much ahead of the rest of their tree.
+if {[llength $early_port_registers]} {
+  lassign $early_port_registers ports master delays
+  set inputs [get_ports -filter "direction == input" $ports]
+  set swapped 0
+  foreach pin [get_pins -quiet [get_fanout -from $inputs -endpoints_only]] {
+    set cell [get_cells -of $pin]
+    if {[get_name $pin] eq "D" && [string match {SDFH*} [get_property $cell ref_name]]} {
+      set inst [$block findInst [get_full_name $cell]]
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr swapped
+      }
+    }
+  }
+  puts "cts: $swapped input registers of $ports clocked ahead as $master"
 }
 
 # trees

@@ -106,6 +106,11 @@ set clock_tree_lead {clk_f 0 clk_h 0 clk_q 0}
 # cells on every input.
 set forwarded_clock_offset {fc_clk 80 dsc_clk 0}
 
+# Input registers of these ports take this master, whose clock pin the tree
+# stage gives this insertion delay (ps by corner), so that they are clocked
+# ahead of the rest of their tree: {ports master {SS delay FF delay}}.
+set early_port_registers {}
+
 # clock gates
 # A gate drives up to the flop count given here at each size, which keeps
 # its output slew near 45 ps at the slow corner with about 0.75 fF of pin

@@ -31,3 +31,11 @@ set spare_pin_clearance 5.0
 # between the two band mouths. A lower density spreads it into the open
 # rows east of the south pair.
 set place_density 0.50
+
+# clock tree
+# The fc_ input registers stand along the whole west edge, at the far end
+# of the clk_h tree, while shift mode times their inputs against the mean
+# clk_f arrival: in r20 they held 899 of the 3,410 hold buffers. They take
+# a master of their own, whose clock pin the tree stage gives an insertion
+# delay, so that the tree clocks them ahead of the rest of clk_h.
+set early_port_registers {fc_* SDFHx1_ASAP7_75t_SL {SS 30 FF 20}}
