@@ -26,11 +26,6 @@ set pin_clear_masters {fakeram7_256x256}
 set spare_clear_masters {fakeram7_256x256}
 set spare_pin_clearance 5.0
 
-# placement
-# The bands hold the payload registers, so the rest of the logic gathers
-# between the two band mouths. A lower density spreads it into the open
-# rows east of the south pair.
-set place_density 0.50
 
 # clock tree
 # The fc_ input registers stand along the whole west edge, at the far end
@@ -39,3 +34,8 @@ set place_density 0.50
 # a master of their own, whose clock pin the tree stage gives an insertion
 # delay, so that the tree clocks them ahead of the rest of clk_h.
 set early_port_registers {fc_* SDFHx1_ASAP7_75t_SL {SS 30 FF 20}}
+
+# Routing puts the clk_f tree later than the placement estimate that aims
+# it: in r21 its last register came 7.5 ps over the 350 ps insertion target.
+# It is aimed 15 ps ahead, as in the grade.
+set clock_tree_lead {clk_f 15 clk_h 0 clk_q 0}

@@ -6,8 +6,9 @@ include wide/tree.mk
 WIDE_SETTINGS := wide/settings.tcl
 WIDE_SDC_FILES = $(SDC_FILES) $(sort $(wildcard constraints/wide/*.sdc))
 WIDE_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(f for f in json.load(open("$(WIDE_TREE)/design.json"))["files"] if not f.startswith("models/")))')
-# release 1.2's crossings: the memory patch adds none
-WIDE_CROSSING_REASONS = doc/crossing_paths.csv eco/crossing_paths.csv
+# release 1.2's crossings, of which the memory patch adds none, with the
+# derivative's own chain crossings and none through the spares
+WIDE_CROSSING_REASONS = wide/crossing_paths.csv
 
 # the flow's variables for every stage of the derivative
 WIDE_MAKE = $(MAKE) --no-print-directory BUILD=$(WIDE_BUILD) FLOW_GRADE_SETTINGS=$(WIDE_SETTINGS) \
