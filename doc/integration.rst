@@ -428,9 +428,9 @@ the others, and it is an empty cell in the GDS, as they are. The power
 and IR drop estimates count 12.0 mW for a wide memory and 1.0 mW for every
 other (*fcib_tx plan*, Derivative with wide payload memories).
 
-The macros stand at these places on the derivative's first floorplan, each
-given by the lower left corner of its placed outline. The engine's six are
-where release 1.2 has them.
+The macros stand at these places in run r22, each given by the lower left
+corner of its placed outline. The engine's six are where release 1.2 has
+them.
 
 .. list-table:: Macro places of the derivative (um)
    :header-rows: 1
@@ -482,7 +482,12 @@ where release 1.2 has them.
 
 The payload pairs stand on the north and south edges of the west leg with
 their pin edges facing a register band, 26 um wide in the north and 19 um
-in the south. ``make wide-views`` writes the derivative's views into
+in the south. Inside, the ``fc_`` input registers are clocked ahead of the
+rest of clk_h, so fc_clk, which is still aimed 80 ps after their mean
+arrival, leaves earlier than in release 1.2: 376 ps after the clk_f pin at
+SS on the flow's estimate of r22, against 410 ps in r13. The timing models
+in ``views/wide`` give the arc, and the port budgets are unchanged.
+``make wide-views`` writes the derivative's views into
 ``build/fcib_tx_wide/views``, and ``make wide-views-update`` copies them to
 ``views/wide``.
 

@@ -1830,10 +1830,20 @@ and the inverters that drive the memory inputs are held in the band by a
 placement region between the two halos, 22 um wide in the north and 15 um
 in the south. Soft blockages 6 um deep on either side cover each band's
 mouth, and no spare island stands in the 5 um pin-escape strip in front of
-a wide macro's pin edge. With the payload registers in the bands, the rest
-of the logic gathers between the two band mouths, and a placement density
-of 0.50 (0.62 in release 1.2) spreads it into the open rows east of the
-south pair.
+a wide macro's pin edge. Placement keeps release 1.2's density of 0.62. A
+density of 0.50 spread the logic that gathers between the two band mouths
+and cut the global-route overflow from about 170 to 43, but it also spread
+the gated register groups, so that 21 clock gates needed the largest size
+and one of them still gave 60.6 ps of clock slew at TT (r20). At 0.62 the
+router closes the remaining overflow of about 110 with no marker.
+
+The ``fc_`` input registers stand along the whole west edge, at the far end
+of the clk_h tree, while shift mode times their inputs against the mean
+clk_f arrival. They take a master of their own (SDFHx1 in SLVT), whose
+clock pin the tree stage gives 30 ps of insertion at SS and 20 ps at FF,
+so that the tree clocks them ahead of the rest of clk_h. The clk_f tree is
+aimed 15 ps ahead of the divided trees, as in the speed grade, because
+routing puts it later than the placement estimate.
 
 Targets
 ~~~~~~~
