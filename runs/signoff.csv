@@ -50,3 +50,20 @@ fcib_tx_fast,setup_slack_ns,0.055002
 fcib_tx_fast,synth_cells,47327
 fcib_tx_fast,timed_endpoints,66808
 fcib_tx_fast,wire_length_um,715605
+fcib_tx_wide,bench_clkf_cycles_per_frame,66
+fcib_tx_wide,bench_credit_to_beat_cycles,3
+fcib_tx_wide,bench_cycles,5092
+fcib_tx_wide,cell_area_um2,9519.52
+fcib_tx_wide,cell_power_mw,22.0998
+fcib_tx_wide,core_area_um2,57733.2
+fcib_tx_wide,die_area_um2,59828.3
+fcib_tx_wide,excepted_endpoints,348
+fcib_tx_wide,exceptions,12
+fcib_tx_wide,hold_slack_ns,0.007184
+fcib_tx_wide,max_delays_ns,16.5882
+fcib_tx_wide,period_ns,0.941176
+fcib_tx_wide,power_mw,93.9708
+fcib_tx_wide,setup_slack_ns,0.105225
+fcib_tx_wide,synth_cells,47546
+fcib_tx_wide,timed_endpoints,66088
+fcib_tx_wide,wire_length_um,754279
