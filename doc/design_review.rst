@@ -371,8 +371,10 @@ release 1.1 found, against the requirements and the figures of r10.
        inside the footprint or halo of a fakeram7_256x256.
      - the derivative's floorplan check on its first placement: no pin
        inside the footprint or 2 um halo of the four fakeram7_256x256
-       (0 pins found). The record of the derivative's final layout gives
-       clk_f insertion at SS and the func-mode paths from scan_in.
+       (0 pins found), and on a copy with bank 3 moved 3 um east it fails
+       on 11 pins. r22: clk_f insertion 332.7 ps at SS, the worst
+       func-mode scan_in path +105.2 ps at SS and scan_in hold +16.3 ps at
+       FF (``runs/r22_release_1_4.rst``).
    * - DR-26
      - The plan counted 525 pins on the wide macro's edge. It has 523
        signal pins there, and VDD and VSS are M4 stripes across its body
@@ -384,8 +386,9 @@ release 1.1 found, against the requirements and the figures of r10.
        from above, as they do for the narrow memories.
      - the grid stage of the derivative's first floorplan finds every
        shape of VDD and VSS connected, with the macro grid over all ten
-       macros. The record of the derivative's final layout gives the
-       static IR drop of each rail and its worst point.
+       macros. r22: static IR drop 1.41% on VDD, worst at bank 3's supply
+       pin, and 1.41% on VSS, worst at the northwest corner
+       (``runs/r22_release_1_4.rst``).
    * - DR-27
      - The macro's pin centres lie 0.012 um above a multiple of the
        0.048 um M4 pitch in its own frame. Flipped in y (MX or R180), the
@@ -397,7 +400,8 @@ release 1.1 found, against the requirements and the figures of r10.
        fails a macro that is not upright (N or FN).
      - the derivative's floorplan check on its first placement: banks 0
        and 2 upright, found FN (MY), banks 1 and 3 upright, found N (R0),
-       each with a channel in front of its pins: passes
+       each with a channel in front of its pins: passes, also on r22; a
+       copy with bank 1 flipped in y fails (``runs/r22/floorplan_bad.txt``)
    * - DR-28
      - The plan asked for the wide macro's pins to be joined bit for bit to
        those of the four narrow macros that it replaces. That holds for the

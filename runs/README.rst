@@ -259,6 +259,40 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 0
      - 47,327 / 55,805
      - 52.6% routed
+   * - r20
+     - 2fdc5c3
+     - the derivative's first layout, density 0.50: whole sign-off fails
+       clock slew at TT (60.6 ps), its chain-end crossing entry and the
+       views, committed after it began
+     - +118.3 (func SS)
+     - 0
+     - +2.6 (func FF)
+     - 55
+     - 0
+     - 47,546 / 57,263
+     - not measured
+   * - r21
+     - bb397fd
+     - r20 with the fc_ input registers clocked ahead: routed, clk_f
+       insertion 357.5 ps over its target (measure only)
+     - +54.3 (global route)
+     - 0
+     - not signed off
+     - 203
+     - 0 router markers
+     - 47,546 / 56,706
+     - 52.4% routed
+   * - r22
+     - f87b224
+     - the derivative at density 0.62, clk_f aimed 15 ps ahead: whole
+       sign-off PASS; release 1.4
+     - +105.2 (func SS)
+     - 0
+     - +7.2 (func FF), +8.3 (shift FF)
+     - 109
+     - 0
+     - 47,546 / 56,981
+     - 52.4% routed
 
 Records of the runs that decided something:
 
@@ -278,3 +312,4 @@ Records of the runs that decided something:
    r15_quiet_cases
    r16_grade_bench
    r19_release_1_3
+   r22_release_1_4
