@@ -227,6 +227,36 @@ def parse_seeds(text):
     return seeds
 
 
+def target_squares(texts, xs, ys):
+    """Windows named as 'column,line' or overlapped by 'x0,y0,x1,y1' rectangles in um."""
+    columns, lines = len(xs) - 1, len(ys) - 1
+    squares = set()
+    for text in texts:
+        try:
+            values = [float(value) for value in text.split(",")]
+        except ValueError:
+            fail(f"--targets {text}: not numbers with commas between them")
+        if len(values) == 2:
+            if not all(value.is_integer() for value in values):
+                fail(f"--targets {text}: a window is given as whole numbers 'column,line'")
+            i, j = map(int, values)
+            if not (0 <= i < columns and 0 <= j < lines):
+                fail(f"--targets {text}: no such window on the {columns} by {lines} grid")
+            squares.add((i, j))
+        elif len(values) == 4:
+            x0, y0, x1, y1 = values
+            if not (x0 < x1 and y0 < y1):
+                fail(f"--targets {text}: a rectangle is given as its lower left and upper right corners")
+            if x0 < xs[0] or y0 < ys[0] or x1 > xs[-1] or y1 > ys[-1]:
+                fail(f"--targets {text}: the rectangle reaches outside the die box "
+                     f"({xs[0]:.3f}, {ys[0]:.3f}) to ({xs[-1]:.3f}, {ys[-1]:.3f})")
+            squares |= {(i, j) for i in range(columns) if xs[i] < x1 and xs[i + 1] > x0
+                        for j in range(lines) if ys[j] < y1 and ys[j + 1] > y0}
+        else:
+            fail(f"--targets {text}: give 'column,line' or 'x0,y0,x1,y1'")
+    return squares
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the layout")
@@ -237,6 +267,8 @@ def main():
     parser.add_argument("--judged", help="file of squares already judged, as drc_windows.py --write writes")
     parser.add_argument("--pick", type=int, default=0, help="seeds to pick, one after another, for the most squares not yet judged")
     parser.add_argument("--search", default="0:100000", help="seeds to search when picking")
+    parser.add_argument("--targets", nargs="+", help="pick only for these windows, each given as 'column,line' "
+                        "or as a rectangle 'x0,y0,x1,y1' in um that takes every window it overlaps")
     parser.add_argument("--write", help="write the predicted squares of --predict, one line per window")
     parser.add_argument("--write-union", help="write the union of the --predict draws, as drc_windows.py --write does")
     args = parser.parse_args()
@@ -251,6 +283,11 @@ def main():
           f"{len(wiring.corners)} signal shapes, {int(wires.sum())} of them in the grid, at most {int(wires.max())} in a window")
     empty = int((wires == 0).sum())
     print(f"windows with no signal shape: {empty}")
+
+    targets = None
+    if args.targets:
+        targets = target_squares(args.targets, xs, ys)
+        print(f"target windows: {len(targets)}, " + " ".join(f"{i},{j}" for i, j in sorted(targets)))
 
     if args.predict:
         rows, union = [], set()
@@ -272,8 +309,14 @@ def main():
         bit = {square: 1 << at for at, square in enumerate(squares)}
         left = sum(bit[square] for square in squares if square not in judged)
         print(f"not yet judged: {left.bit_count()} of {columns * lines} windows")
+        if targets is not None:
+            left &= sum(bit[square] for square in targets)
+            print(f"target windows not yet judged: {left.bit_count()} of {len(targets)}")
         candidates = {seed: sum(bit[square] for square in draw(top, seed, wires)) for seed in parse_seeds(args.search)}
         for _ in range(args.pick):
+            if targets is not None and not left:
+                print("every target window is taken")
+                break
             seed = max(candidates, key=lambda seed: ((candidates[seed] & left).bit_count(), -seed))
             drawn = candidates.pop(seed)
             gain = (drawn & left).bit_count()
