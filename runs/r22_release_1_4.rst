@@ -254,8 +254,20 @@ that dsc_out_data[124:127] lie in the halo of u_xqe.g_ctx[3], an engine
 macro that stands where release 1.2 has it; release 1.2's own south column
 has clk_f in its halo.
 
+DRC
+---
+
+The default draw of the whole sign-off and four seeds picked with
+``scripts/drc_seeds.py --targets`` for the 63 windows over the wide
+memories' pin edges and the register bands all passed with no violation,
+and judged all 63 of them, 287 of the 600 windows in all
+(``runs/r22/drc_draws.rst``).
+
 Not run or left open
 --------------------
+
+* About 178 windows with wiring, none of them over a pin edge or a band,
+  were never drawn.
 
 * The count of hold buffers is not below r13's, as above.
 * The memory views are typical only, so the memory paths, power and IR
