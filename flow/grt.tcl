@@ -28,7 +28,9 @@ report_tns
 # of the 2,656 hold buffers of this stage.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+if {$grt_setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 detailed_placement
 global_route -end_incremental
 

@@ -7,6 +7,9 @@ set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_r
 
 detailed_route -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max \
   -output_drc $build_dir/5_2_route.drc.rpt -verbose 1
+if {$routed_insertion_target > 0} {
+  source flow/tree_balance.tcl
+}
 
 # repair on extracted wires
 # The estimates before routing put the fc_ registers' clock about 20 ps

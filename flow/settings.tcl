@@ -83,6 +83,9 @@ set macro_strap_pitch 5.4
 # scan
 set scan_chain_count 16
 set scan_band_height 10.0
+# bands: every tree in bands of rows, the chains cut from one order
+# fan: every chain starts beside the scan pins, see flow/stitch.tcl
+set scan_chain_plan bands
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 set clock_path_flops {u_clkrst.h_n$* u_clkrst.q_n$*}
 
@@ -95,6 +98,11 @@ set scan_skip {
 }
 
 # clock tree
+# latest clk_f register arrival (ps, slow corner) that the clk_f root chain
+# is cut back to on extracted wires; 0 leaves the chain as the tree stage
+# built it
+set routed_insertion_target 0
+
 # how far ahead of the latest tree each tree's mean arrival is aimed (ps)
 set clock_tree_lead {clk_f 0 clk_h 0 clk_q 0}
 
@@ -169,6 +177,8 @@ set clock_routing_layer_min M4
 # on the same endpoints, as derived in the plan (Hold margin).
 set setup_margin 0
 set hold_margin 9
+# setup repair on global routes
+set grt_setup_repair 1
 
 # delay cells for hold repair
 # The stock pattern *xp* bars them with the weak cells, so they are freed
