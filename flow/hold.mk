@@ -20,10 +20,13 @@ $(HOLD_FILES) &: $(BUILD)/$(HOLD_STAGE).odb flow/hold_report.tcl flow/settings.t
 	  tail -20 $(HOLD_DIR)/hold_report.log; rm -f $(HOLD_FILES); exit 1; \
 	fi
 
+# a CSV with columns class and budget, which fails the report on a class over it
+HOLD_BUDGET ?=
+
 hold-report: $(HOLD_FILES)
 	python3 scripts/hold_buffers.py --netlist $(HOLD_DIR)/$(HOLD_STAGE).netlist.tsv --slacks $(HOLD_DIR)/$(HOLD_STAGE).hold.tsv \
 	  $(foreach stage,$(HOLD_EARLIER),--stage $(stage)=$(BUILD)/$(stage).def) --final $(HOLD_STAGE) \
-	  --buffers $(HOLD_DIR)/hold_buffers.tsv --table $(HOLD_DIR)/hold_buffers.rst
+	  --buffers $(HOLD_DIR)/hold_buffers.tsv --table $(HOLD_DIR)/hold_buffers.rst $(if $(HOLD_BUDGET),--budget $(HOLD_BUDGET))
 
 hold-correlation: hold-report
 	python3 scripts/hold_correlation.py --netlist $(HOLD_DIR)/$(HOLD_STAGE).netlist.tsv --slacks $(HOLD_DIR)/$(HOLD_STAGE).hold.tsv \

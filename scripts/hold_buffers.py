@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import csv
 import os
 import re
 
@@ -32,6 +33,12 @@ CLASS_ORDER = (
     + [f"crossing {launch} to {capture}" for launch in CORE_CLOCKS for capture in CORE_CLOCKS if launch != capture]
     + ["memory inputs", "gate enables", "scan SI", "scan_en", "ports", "ring", "other"]
 )
+
+# the ports class goes by the interface of its port, named by prefix
+PORT_INTERFACES = ("fc_", "dsc_", "ib_", "ring_")
+PORT_CLASSES = [f"ports {prefix}" for prefix in PORT_INTERFACES] + ["ports other"]
+TABLE_ORDER = [item for name in CLASS_ORDER for item in (PORT_CLASSES if name == "ports" else [name])]
+BIT = re.compile(r"\[\d+\]$")
 
 
 class Unclassified(Exception):
@@ -333,8 +340,8 @@ def chains_of(netlist, buffers):
     return chains
 
 
-def chain_class(netlist, chain, slacks, through, domains):
-    """Class of the path that binds a chain: the worst one through it, as the flow times it."""
+def chain_ends(netlist, chain):
+    """Register, memory and port inputs that a chain reaches, directly or through logic."""
     ends = set()
     for load in chain["loads"]:
         kind = netlist.kind(load[0])
@@ -347,6 +354,12 @@ def chain_class(netlist, chain, slacks, through, domains):
             raise Unclassified(f"chain {chain['head']} feeds {load[0]}/{load[1]} ({netlist.master[load[0]]})")
     if not ends:
         raise Unclassified(f"chain {chain['head']} reaches no endpoint")
+    return ends
+
+
+def chain_class(netlist, chain, slacks, through, domains):
+    """Class of the path that binds a chain: the worst one through it, as the flow times it."""
+    ends = chain_ends(netlist, chain)
     starts = startpoints_to(netlist, chain["input"])
     if not starts:
         raise Unclassified(f"chain {chain['head']} has no startpoint")
@@ -385,6 +398,61 @@ def chain_class(netlist, chain, slacks, through, domains):
     return classes.pop(), min(ends), min(starts), None
 
 
+def path_port(netlist, start, end):
+    """The port of a ports path: its input port at the start, else the output port that ends it."""
+    if start[0] == "PIN" and netlist.ports.get(start[1]) == "INPUT":
+        return start[1]
+    if end[0] == "PIN" and netlist.ports.get(end[1]) == "OUTPUT":
+        return end[1]
+    raise Unclassified(f"ports path from {'/'.join(start)} to {'/'.join(end)} has no port")
+
+
+def port_class(name):
+    for prefix in PORT_INTERFACES:
+        if name.startswith(prefix):
+            return f"ports {prefix}"
+    return "ports other"
+
+
+def chain_port(netlist, chain, start, end, timed, domains):
+    """Ports subclass of a chain and its port. A chain that the flow does not time has no single path,
+    so every ports path through it must lead to the same interface."""
+    port = path_port(netlist, start, end)
+    if not timed:
+        pairs = [(first, last) for first in startpoints_to(netlist, chain["input"]) for last in chain_ends(netlist, chain)]
+        found = {port_class(path_port(netlist, first, last)) for first, last in pairs
+                 if classify(netlist, first, last, domains) == "ports"}
+        if found != {port_class(port)}:
+            raise Unclassified(f"untimed chain {chain['head']} leads to ports of {sorted(found)}")
+    return port_class(port), port
+
+
+def read_budget(path, known):
+    """Buffer budget of each class named in a CSV file with columns class and budget."""
+    try:
+        lines = open(path, newline="").read().splitlines()
+    except OSError as error:
+        raise SystemExit(f"FAIL  cannot read {path} ({error.strerror})")
+    rows = [(number, row) for number, row in enumerate(csv.reader(lines), 1) if any(cell.strip() for cell in row)]
+    if not rows or [cell.strip() for cell in rows[0][1]] != ["class", "budget"]:
+        raise SystemExit(f"FAIL  {path}: the first line is not class,budget")
+    budgets = {}
+    for number, row in rows[1:]:
+        if len(row) != 2:
+            raise SystemExit(f"FAIL  {path}:{number}: {len(row)} fields, not 2")
+        name, value = row[0].strip(), row[1].strip()
+        if name not in known:
+            raise SystemExit(f"FAIL  {path}:{number}: unknown class {name!r} (known: {', '.join(known)})")
+        if name in budgets:
+            raise SystemExit(f"FAIL  {path}:{number}: class {name} budgeted twice")
+        if not value.isdigit():
+            raise SystemExit(f"FAIL  {path}:{number}: budget {value!r} of {name} is not a whole number")
+        budgets[name] = int(value)
+    if not budgets:
+        raise SystemExit(f"FAIL  {path} budgets no class")
+    return budgets
+
+
 def stage_of_each(buffers, stages):
     """The first stage whose database holds each buffer, and the buffers that a later stage dropped."""
     first = {}
@@ -415,8 +483,10 @@ def main():
     parser.add_argument("--final", required=True, help="name of the routed stage")
     parser.add_argument("--buffers", required=True, help="TSV written with one row for each hold buffer")
     parser.add_argument("--table", required=True, help="reStructuredText table written")
+    parser.add_argument("--budget", help="CSV of class,budget: fail when a class or all has more buffers")
     args = parser.parse_args()
 
+    budgets = read_budget(args.budget, TABLE_ORDER + ["ports", "all"]) if args.budget else {}
     netlist = Netlist(args.netlist)
     slacks, through = read_slacks(args.slacks)
     stages = []
@@ -438,9 +508,13 @@ def main():
     except Unclassified as error:
         raise SystemExit(f"FAIL  {error}")
     rows = []
+    ports = collections.Counter()
     for chain in chains:
         try:
             found, end, start, slack = chain_class(netlist, chain, slacks, through, domains)
+            if found == "ports":
+                found, port = chain_port(netlist, chain, start, end, slack is not None, domains)
+                ports[(found, BIT.sub("", port))] += len(chain["members"])
         except (Unclassified, KeyError) as error:
             failures.append(f"chain {chain['head']}: {error}")
             continue
@@ -471,16 +545,26 @@ def main():
     for chain in {row[4]: row[5] for row in rows}.items():
         chain_counts[chain[1]] += 1
     total = len(rows)
+    sizes = collections.Counter(row[5] for row in rows)
+    sizes["ports"] = sum(sizes[name] for name in PORT_CLASSES)
+    sizes["all"] = total
+
+    # a budgeted class gets its row even without buffers
     body = []
-    for name in CLASS_ORDER:
+    for name in TABLE_ORDER:
         count = sum(counts[(name, stage)] for stage in columns)
-        if not count:
+        if not count and name not in budgets:
             continue
         body.append([name] + [f"{counts[(name, stage)]:,}" for stage in columns]
                     + [f"{count:,}", f"{100.0 * count / total:.1f}%", f"{areas[name]:,.1f}", f"{chain_counts[name]:,}"])
-    body.append(["all"] + [f"{sum(counts[(name, stage)] for name in CLASS_ORDER):,}" for stage in columns]
+    body.append(["all"] + [f"{sum(counts[(name, stage)] for name in TABLE_ORDER):,}" for stage in columns]
                 + [f"{total:,}", "100%", f"{sum(areas.values()):,.1f}", f"{len(chains):,}"])
-    text = table(body, columns + ["buffers", "share", "area (um2)", "chains"])
+    header = columns + ["buffers", "share", "area (um2)", "chains"]
+    if budgets:
+        header.append("budget")
+        for row in body:
+            row.append(f"{budgets[row[0]]:,}" if row[0] in budgets else "-")
+    text = table(body, header)
     with open(args.table, "w") as out:
         out.write(text)
     print(text)
@@ -490,6 +574,19 @@ def main():
     cells = sum(1 for name in netlist.master if netlist.kind(name) not in ("physical", "macro"))
     print(f"hold buffers: {total} in {len(chains)} chains, {sum(areas.values()):.1f} um2, "
           f"{100.0 * total / cells:.1f}% of {cells} cells (standard cells without taps) in {args.final}")
+    if sizes["ports"] or "ports" in budgets:
+        split = ", ".join(f"{name[6:]} {sizes[name]:,}" for name in PORT_CLASSES if sizes[name])
+        others = ", ".join(f"{port} {count:,}" for (name, port), count in sorted(ports.items()) if name == "ports other")
+        limit = f", budget {budgets['ports']:,}" if "ports" in budgets else ""
+        print(f"ports: {sizes['ports']:,} hold buffers ({split or 'none'}{limit}), ports other: {others or 'none'}")
+
+    if budgets:
+        over = [name for name in TABLE_ORDER + ["ports", "all"] if name in budgets and sizes[name] > budgets[name]]
+        for name in over:
+            print(f"over budget: {name} has {sizes[name]:,} hold buffers, budget {budgets[name]:,}")
+        if over:
+            raise SystemExit(f"FAIL  {len(over)} of {len(budgets)} budgeted classes over budget ({args.budget})")
+        print(f"PASS  {len(budgets)} budgeted classes within budget ({args.budget})")
 
 
 if __name__ == "__main__":
