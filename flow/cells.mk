@@ -3,7 +3,7 @@
 # buffer. Both read the stage files of BUILD as they are and rebuild no
 # stage. The replay works on copies in its own folder.
 
-CELLS_DIR ?= /var/cache/fcib_tx/cells/$(notdir $(BUILD))
+CELLS_DIR ?= $(BUILD)/cells
 CELLS_STAGES ?= 2_1_floorplan 2_2_macros 2_3_taps 2_4_pdn 2_5_scan 2_6_spares 3_1_place 3_2_stitch \
   3_3_repair 3_4_detail 4_1_cts 4_2_timing 4_3_shift 5_1_grt 5_2_route 5_3_shift 5_4_fill 6_final
 # the hold table of hold-report, where it has been made
@@ -28,7 +28,7 @@ added-cells:
 # saves its stage there. Each replayed DEF must hold the instances of the
 # stage's own, or the target fails. On r13, 4 threads gave the instances of
 # the 8-thread stage runs exactly.
-TRACE_OUT ?= /var/cache/fcib_tx/trace/$(notdir $(BUILD))
+TRACE_OUT ?= $(BUILD)/trace
 TRACE_THREADS ?= 4
 TRACE_RUNS ?= 3_2_stitch:3_3_repair:flow/repair.tcl 4_1_cts:4_2_timing:flow/timing.tcl 4_3_shift:5_1_grt:flow/grt.tcl
 
