@@ -125,44 +125,68 @@ include tools/checks.mk
 include flow/measure.mk
 include flow/views.mk
 include flow/hold.mk
+include flow/cells.mk
 
 .PHONY: model check-stitched ci signoff
 
-# The whole sign-off of the four levels: the derivative with wide payload
-# memories, the base layout, the metal-only change on the base and the speed
-# grade, each with its own checks. Every step runs, and the target fails at
-# the end if any of them failed. A level whose misses all stand in
-# signoff/pending is named open.
+# The whole sign-off of the five levels: revision B, the derivative with
+# wide payload memories, the base layout, the metal-only change on the base
+# and the speed grade, each with its own checks. The levels are targets of
+# their own, so that make -j runs them side by side. Every step runs, and
+# the target fails at the end if any of them failed. A level whose misses
+# all stand in signoff/pending is named open.
 SIGNOFF_OUT ?= build/signoff/fcib_tx
 SIGNOFF_ECO_OUT ?= build/signoff/fcib_tx_eco1
 SIGNOFF_FAST_OUT ?= build/signoff/fcib_tx_fast
 SIGNOFF_WIDE_OUT ?= build/signoff/fcib_tx_wide
+SIGNOFF_REVB_OUT ?= build/signoff/fcib_tx_revb
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 OWN_CHECKS = measure views-check equivalence-final scancheck-final xcheck-final
 OWN_CHECKS_ECO = measure views-check
 OWN_CHECKS_FAST = fast-measure fast-views-check fast-checks
 OWN_CHECKS_WIDE = wide-check-floorplan wide-measure wide-views-check wide-checks
+OWN_CHECKS_REVB = revb-measure revb-views-check revb-checks revb-scan-plan revb-hold-budget
 ECO_CROSSING_REASONS = doc/crossing_paths.csv eco/crossing_paths.csv
 SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1] + "/report.json"))["verdict"])'
 
-signoff: layout eco-layout eco-synth fast-views wide-views
+# $(call signoff_level,CONFIG,OUT,CHECKS,CHECK_ARGS): the level's failed
+# steps go to OUT.failed, which the summary reads
+define signoff_level
+	@mkdir -p $(dir $(2)); rm -f $(2).failed; failed=""; \
+	signoff run $(1) --out $(2) $(SIGNOFF_ARGS) || failed="$$failed sign-off-$$(basename $(2))"; \
+	for check in $(3); do $(MAKE) --no-print-directory $$check $(4) || failed="$$failed $$check-$$(basename $(2))"; done; \
+	echo "$$failed" > $(2).failed
+endef
+
+.PHONY: signoff-revb signoff-wide signoff-base signoff-eco1 signoff-fast
+
+signoff-revb: revb-views
+	$(call signoff_level,signoff/fcib_tx_revb.toml,$(SIGNOFF_REVB_OUT),$(OWN_CHECKS_REVB))
+
+signoff-wide: wide-views
+	$(call signoff_level,signoff/fcib_tx_wide.toml,$(SIGNOFF_WIDE_OUT),$(OWN_CHECKS_WIDE))
+
+signoff-base: layout signoff-views
+	$(call signoff_level,signoff/fcib_tx.toml,$(SIGNOFF_OUT),$(OWN_CHECKS))
+
+signoff-eco1: eco-layout eco-synth
+	$(call signoff_level,signoff/fcib_tx_eco1.toml,$(SIGNOFF_ECO_OUT),$(OWN_CHECKS_ECO),BUILD=$(ECO_BUILD) CROSSING_REASONS="$(ECO_CROSSING_REASONS)")
+
+signoff-fast: fast-views
+	$(call signoff_level,signoff/fcib_tx_fast.toml,$(SIGNOFF_FAST_OUT),$(OWN_CHECKS_FAST))
+
+signoff: signoff-revb signoff-wide signoff-base signoff-eco1 signoff-fast
 	@failed=""; open=""; \
-	signoff run signoff/fcib_tx_wide.toml --out $(SIGNOFF_WIDE_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-wide"; \
-	for check in $(OWN_CHECKS_WIDE); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	signoff run signoff/fcib_tx.toml --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off"; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	signoff run signoff/fcib_tx_eco1.toml --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-eco1"; \
-	for check in $(OWN_CHECKS_ECO); do $(MAKE) --no-print-directory $$check BUILD=$(ECO_BUILD) CROSSING_REASONS="$(ECO_CROSSING_REASONS)" || failed="$$failed $$check-eco1"; done; \
-	signoff run signoff/fcib_tx_fast.toml --out $(SIGNOFF_FAST_OUT) $(SIGNOFF_ARGS) || failed="$$failed sign-off-fast"; \
-	for check in $(OWN_CHECKS_FAST); do $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; done; \
-	for out in $(SIGNOFF_WIDE_OUT) $(SIGNOFF_OUT) $(SIGNOFF_ECO_OUT) $(SIGNOFF_FAST_OUT); do \
+	for out in $(SIGNOFF_REVB_OUT) $(SIGNOFF_WIDE_OUT) $(SIGNOFF_OUT) $(SIGNOFF_ECO_OUT) $(SIGNOFF_FAST_OUT); do \
+	  steps=$$(cat $$out.failed 2>/dev/null) || steps=" no-record-$$(basename $$out)"; \
+	  failed="$$failed$$steps"; \
 	  verdict=$$($(SIGNOFF_VERDICT) $$out) || verdict=none; \
 	  echo "make signoff: $$(basename $$out) $$verdict"; \
 	  [ "$$verdict" = OPEN ] && open="$$open $$(basename $$out)"; \
 	  [ "$$verdict" = PASS ] || [ "$$verdict" = OPEN ] || failed="$$failed verdict-$$(basename $$out)"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: all passed$${open:+, open with pending rows:$$open}"
 
 model:
@@ -176,3 +200,4 @@ ci:
 include eco/eco.mk
 include fast/fast.mk
 include wide/wide.mk
+include revb/revb.mk

@@ -31,6 +31,10 @@ STEPS = [
     ("wide-placement", ["make", "wide-detail", "wide-check-floorplan"]),
     ("wide-early", ["signoff", "run", "signoff/fcib_tx_wide.toml", "--early", "build/fcib_tx_wide/3_4_detail.def",
                     "--out", "build/signoff/ci-wide-early"]),
+    ("revb-placement", ["make", "revb-detail", "revb-scan-plan"]),
+    ("revb-early", ["signoff", "run", "signoff/fcib_tx_revb.toml", "--early", "build/fcib_tx_revb/3_4_detail.def",
+                    "--out", "build/signoff/ci-revb-early"]),
+    ("hold-budget", ["python3", "-m", "pytest", "-q", "scripts/test_hold_buffers.py"]),
 ]
 
 

@@ -1,0 +1,32 @@
+# revision B: release 1.2's function, laid out anew
+
+# design
+set design_sdc constraints/revb/fcib_tx.sdc
+
+# scan chains
+# The chains start at the flops nearest their scan_in pins, which all sit
+# together on the south edge, so each chain leaves its pin on a short wire.
+set scan_chain_plan fan
+
+# clock tree
+# The fc_ input registers stand along the west edge at the far end of the
+# clk_h tree, and the dsc_ input registers on the clk_q tree, while shift
+# mode times every input against the mean clk_f arrival: in r13 their
+# inputs held 1,240 of the 3,518 hold buffers. They take a master of their
+# own, whose clock pin the tree stage gives an insertion delay, so that the
+# tree clocks them ahead of the rest of their trees. At 30 ps (slow corner)
+# as in release 1.4 the fc_ class kept 753 buffers (b3), at 45 ps 429 (c0).
+set early_port_registers {{fc_* dsc_*} SDFHx1_ASAP7_75t_SL {SS 45 FF 30}}
+
+# The root chain of clk_f is aimed at the divided trees with the placement
+# estimate, which puts clk_f about 13 ps early against routing (b3: 356.2
+# ps at the slow corner). On extracted wires the chain is cut back until
+# the latest clk_f register is clocked within this time.
+set routed_insertion_target 345
+
+# global route
+# The setup repair on global routes also pads hold in that view, which puts
+# the clk_f and clk_h trees 10 to 30 ps late against clk_q: in r13 it added
+# 759 hold buffers, and 1,509 in b1. Setup met there with 10 ps in hand in
+# b1, and the routed repair takes setup and hold on extracted wires.
+set grt_setup_repair 0
