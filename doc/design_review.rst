@@ -240,13 +240,13 @@ release 1.1 found, against the requirements and the figures of r10.
        engine's gate (+493 ps at SS): passes
    * - DR-17
      - Keeping the notch's share while the die shrinks shrinks the notch, so
-       the IB link layer no longer fits and the ib_ pins move against a
+       the IB link layer no longer fits and the ``ib_`` pins move against a
        330 ps budget.
      - high
-     - The notch keeps its r10 size (113.832 by 99.36 um) and its ib_ pin
+     - The notch keeps its r10 size (113.832 by 99.36 um) and its ``ib_`` pin
        positions; the area comes off the west and south edges.
      - the LEF check of ``make views-check`` on r12 compares the notch and
-       all 269 ib_ pins with release 1.0's abstract: passes
+       all 269 ``ib_`` pins with release 1.0's abstract: passes
 
 .. list-table:: Release 1.2, spare cells and a metal-only change
    :header-rows: 1
@@ -316,7 +316,7 @@ release 1.1 found, against the requirements and the figures of r10.
        scan_in paths in the record's ten worst ends
        (``runs/r19_release_1_3.rst``)
    * - DR-22
-     - Outside delays scaled with the period (dsc_ 1,882 ps) would let the
+     - Outside delays scaled with the period (``dsc_`` 1,882 ps) would let the
        block pass while the parent missed by up to 188 ps, since the
        neighbours' clock to output and the wires do not shrink.
      - high
@@ -424,3 +424,89 @@ release 1.1 found, against the requirements and the figures of r10.
        with two write columns of bank 0 swapped. ``signoff run
        signoff/fcib_tx_wide.toml --only lock,design,bench`` at release
        1.2's clocks, all 12 bench runs: passes
+
+.. list-table:: Release 1.5, revision B
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - DR-29
+     - The plan asked for at most 1,759 hold buffers, half of r13's, but
+       with the ports class at r22's 1,185, scan SI at 391 and the small
+       classes at 212 that leaves no crossing buffer at all, and a lead of
+       the clk_f tree that would cut the crossings moves the mean clk_f
+       arrival against which shift mode times every input.
+     - high
+     - At most 2,000 hold buffers, with a budget for each class derived
+       from its mechanism in ``revb/hold_budget.csv``. clk_f insertion of
+       at most 350 ps is met by the tree's own structure: the root chain
+       is cut on extracted wires, with no lead of a whole tree.
+     - ``make revb-hold-budget`` (``make hold-report`` against
+       ``revb/hold_budget.csv``) on r23, and clk_f insertion at SS in
+       ``runs/r23_release_1_5.rst``: open until r23 is recorded
+   * - DR-30
+     - The plan counted the buffers on func-mode scan_en paths and the
+       rebuffers after placement as separate causes, though most served
+       the same scan_en nets, so 47,462 + 6,009 + 1,759 = 55,230 cells
+       missed 55,000 even with the hold target met.
+     - high
+     - Every added cell of r13 is traced to its stage and step (``make
+       added-cells``), and the bound is 47,462 after synthesis, about
+       5,500 added besides hold buffers (r19 5,126, r22 6,009) and at
+       most 2,000 hold buffers. Each repair rule keeps a bound with its
+       reason: Liberty slew and capacitance limits, no fanout or
+       wire-length limit, setup margin 0, hold margin 9 ps.
+     - the table of every added cell by stage and cause in
+       ``runs/r23_release_1_5.rst`` (``make added-cells``), and
+       sign-off's placed_cells goal of at most 55,000: open until r23 is
+       recorded
+   * - DR-31
+     - Sizing cells down to setup of 0 after closure left no room for a
+       metal change, which may resize no base cell. r14's spare AND in
+       own_push's path added 67.0 ps at SS, and u_pkt's PSN and ICRC paths
+       held only +68.7 to +98 ps in r13.
+     - high
+     - Sizing keeps every func register path at SS at least +50 ps,
+       derived in the plan from r14's change, and the record reports the
+       slack that sizing left.
+     - the ten worst SS ends and the worst func register path at SS in
+       ``runs/r23_release_1_5.rst``. Revision B's flow does not yet size
+       cells down after closure, so the sizing part is open.
+   * - DR-32
+     - The cell power goal of 21.5 mW assumed r13's clock network, while
+       the later layouts of this function rebuilt their trees with more
+       cells and drew more (r22 22.10 mW at the same clock).
+     - high
+     - The goal is r13's 21.98 mW less about half the hold buffers' share
+       of the combinational power (0.24 mW) and 0.15 mW of sizing above
+       the 50 ps floor, with 0.1 mW allowed for a rebuilt tree: at most
+       21.7 mW.
+     - sign-off's cell_power_mw goal on revision B, with power by part and
+       by unit in ``runs/r23_release_1_5.rst``: open until r23 is recorded
+   * - DR-33
+     - "No buffer on a func-mode scan_en path" left open how hold buffers
+       on scan_en count, though the flow's minimum delay of 0 on scan_en
+       lets hold repair buffer its SE paths, which neither sign-off mode
+       times.
+     - low
+     - No setup buffer on a func-mode scan_en path, and every buffer left
+       on a scan_en net is accounted for by the check that inserted it.
+       Sign-off allows no hold buffer on scan_en.
+     - the count of buffers on scan_en nets by stage and check in
+       ``runs/r23_release_1_5.rst`` (``make added-cells``), and sign-off's
+       ``[[inserted]]`` hold scan_en = 0: open until r23 is recorded
+   * - DR-34
+     - The plan called the ports class 512 fc_data bits, but of r13's
+       1,306 port buffers about 1,000 are on fc_data and 223 on
+       dsc_in_data into u_xqe.u_dsc_in.pin_word on the clk_q tree, which
+       the ``fc_`` registers' fix does not reach.
+     - low
+     - The ``dsc_`` input registers are clocked ahead with the ``fc_``
+       registers, and the ports class is budgeted by interface.
+     - ``make hold-report`` with the ports class split by interface
+       (``fc_``, ``dsc_``, ``ib_``, ``ring_``, other) on r23: open until
+       r23 is recorded

@@ -310,10 +310,10 @@ Sign-off of run r12 measured the block's own grid, fed at its M9 pins, at
 2.13% on VDD and 2.04% on VSS (139.0 mW of the workload at TT, 0.70 V). The
 parent's grid, from its bumps to the block's M9 pins, is left 0.87%
 (6.1 mV) on VDD and 0.96% (6.7 mV) on VSS. Release 1.0 (r10) drew 149.0 mW
-and left the parent 0.38% on VDD. These figures are estimates,
-because the memories' power is counted as 3.0 mW for each fakeram_256x64
-and 1.0 mW for each other memory, as the specification gives it, and not
-from a view of the memory.
+and left the parent 0.38% on VDD. These figures are estimates, because
+116.5 mW of r12's 139.0 mW are the memories', which sign-off counts as the
+power of each memory's kit view plus the specification's 3.0 mW for each
+fakeram_256x64 and 1.0 mW for each other memory (62 mW in all).
 
 Memories
 --------
@@ -366,9 +366,10 @@ the repository for their size, and ``views/fast/large_views.sha256`` holds
 their sums from r19. On r19 the delay from the clk_f pin to fc_clk is
 411.2 ps late at SS and 256.2 ps at FF, and to dsc_clk 314.9 and 191.3 ps.
 The standard cells draw 24.6 mW on the workload at TT, against 22.0 mW in
-release 1.2, and the whole block 152.4 mW with the memories' stated power
-scaled by 1.1. Static IR drop is 2.04% on VDD and 2.38% on VSS, judged as for
-release 1.2.
+release 1.2, and the whole block 152.4 mW. Of that, 127.8 mW are the
+memories', their stated power scaled by 1.1 (68.2 mW) added to 59.6 mW from
+the kit's views at the faster clock. Static IR drop at this power is 2.04%
+on VDD and 2.38% on VSS.
 
 The grade carries the same 50 spare islands as release 1.2's base, none
 of them used, so that it can take a metal change of its own in the way
@@ -425,8 +426,10 @@ bits. The other six memories, their names and their use are release 1.2's,
 and the context's four columns are still written one at a time or in
 subsets. The wide memory's timing view is typical only and is derated as
 the others, and it is an empty cell in the GDS, as they are. The power
-and IR drop estimates count 12.0 mW for a wide memory and 1.0 mW for every
-other (*fcib_tx plan*, Derivative with wide payload memories).
+and IR drop estimates add 12.0 mW for a wide memory and 1.0 mW for every
+other to the power of its kit view, which is about 3.0 mW for a wide memory,
+so run r22 counts 71.9 mW of memories (*fcib_tx plan*, Derivative with wide
+payload memories).
 
 The macros stand at these places in run r22, each given by the lower left
 corner of its placed outline. The engine's six are where release 1.2 has
@@ -490,6 +493,39 @@ in ``views/wide`` give the arc, and the port budgets are unchanged.
 ``make wide-views`` writes the derivative's views into
 ``build/fcib_tx_wide/views``, and ``make wide-views-update`` copies them to
 ``views/wide``.
+
+Revision B
+----------
+
+Release 1.5 adds revision B of the block, level ``fcib_tx_revb``, for new
+parents. It is release 1.2 with QUIET, synthesised and laid out anew with
+fewer cells. Its flow no longer buffers scan_en for a func-mode budget,
+clocks the ``fc_`` and ``dsc_`` input registers ahead of their trees, and
+holds the hold buffers to a budget for each class of paths (*fcib_tx plan*,
+Revision B). A parent gains a block with fewer placed cells and hold
+buffers and lower cell power on the workload. The run record
+``runs/r23_release_1_5.rst`` gives the figures against release 1.2.
+
+Nothing else changes for the parent. The RTL is release 1.2's patched RTL,
+with no change of its own, and sign-off's equivalence check covers the
+routed netlist against it. The LEF has release 1.1's outline, notch, 1,163
+pins and pin order, which the views check (``make revb-views-check``)
+holds against release 1.1's LEF, so revision B drops into release 1.2's
+place. The clocks, the port budgets of *fcib_tx interface* and the lines
+under Parent constraints are release 1.2's, and the 22 memories stand
+where release 1.2 has them. The 50 spare islands are planned as in release
+1.2's base, so that revision B can take a metal change of its own as
+section Spare cells and metal-only changes gives.
+
+fc_clk is still aimed 80 ps after the mean clock arrival of the ``fc_``
+input registers, and dsc_clk at that of the ``dsc_`` input registers, so
+both leave earlier than in release 1.2 now that these registers are
+clocked ahead, as fc_clk does in the derivative. The timing models give
+the delays from the clk_f pin to fc_clk and dsc_clk, and the port budgets
+are unchanged. ``make revb-views`` writes the views into
+``build/fcib_tx_revb/views``, and ``make revb-views-update`` copies them to
+``views/revb``, with the sums of the GDS and the SPEFs in
+``views/revb/large_views.sha256``.
 
 Hand-off views
 --------------

@@ -1663,7 +1663,10 @@ requirements' 25% share.
 Dynamic power grows with the clock, so the memories' stated power is
 scaled by 1.1, to 3.3 mW for each payload and context macro and 1.1 mW for
 the others, and the cell power goal to 24.4 x 1.1 = 26.84 mW at TT on the
-workload. IR drop is judged with the scaled memory powers.
+workload. Sign-off adds the scaled powers to each memory's power from the
+kit's view, which grows with the clock as well, so IR drop in run r19 is
+judged with 127.8 mW of memories, 68.2 mW from the limits and 59.6 mW
+from the views.
 
 The grade keeps release 1.1's outline, notch, pin places and pin order, so
 that it drops into release 1.2's place in the router, and the LEF check
@@ -1695,7 +1698,8 @@ last register came 17 ps over the 350 ps insertion target.
      - at most 60 ps
    * - SLVT share
      - at most 25% of the cells
-   * - IR drop, each rail, scaled memory powers
+   * - IR drop, each rail, with the scaled memory powers added to the
+       views' own
      - at most 3%
    * - utilisation of the L, spares in
      - 53%
@@ -1798,7 +1802,12 @@ each master, and the context memories, now the only fakeram_256x64, take
 the 1.0 mW of the other memories. The memories come to
 4 x 12.0 + 4 x 1.0 + 1.0 + 1.0 = 54 mW, where release 1.2 counts
 20 x 3.0 + 1.0 + 1.0 = 62 mW, because its context shares the payload's
-master. IR drop is judged with these figures.
+master. Sign-off adds these figures to each memory's power from the kit's
+view, and IR drop is judged with the sum. The views give every memory
+master the same clock energy and leakage, so a wide memory draws about
+3.0 mW in its view, as one payload column of release 1.2 does. Run r22
+counts 71.9 mW of memories (54 mW from the limits, 17.9 mW from the views)
+against 116.5 mW in r13 (62 and 54.5 mW).
 
 Floorplan
 ~~~~~~~~~
@@ -1848,8 +1857,9 @@ routing puts it later than the placement estimate.
 Targets
 ~~~~~~~
 
-The derivative keeps the targets of release 1.2's base. Only the memory
-powers behind the IR drop and the macro count follow the new memories.
+The derivative keeps the targets of release 1.2's base. Only the limits'
+memory powers, which sign-off adds to the views' own for the IR drop, and
+the macro count follow the new memories.
 
 .. list-table:: Targets of the derivative
    :header-rows: 1
@@ -1876,8 +1886,9 @@ powers behind the IR drop and the macro count follow the new memories.
      - at most 25% of the cells
      - unchanged
    * - IR drop, each rail
-     - at most 3%, with 54 mW of memory power
-     - 62 mW of memory power in release 1.2
+     - at most 3%, with the limits' 54 mW of memory power added to the
+       views' (71.9 mW in r22)
+     - the limits' 62 mW in release 1.2 (116.5 mW in r13)
    * - utilisation of the L, spares in
      - 53%
      - unchanged
@@ -1932,3 +1943,466 @@ Speed grade).
 The derivative's staging unit is checked for equivalence with release
 1.2's, with the memories cut at their pins, and the derivative's RTL gives
 release 1.2's outputs in every locked, patched and own bench run (DR-28).
+
+Revision B
+----------
+
+Release 1.5 adds revision B, level ``fcib_tx_revb``, a second revision of
+release 1.2 for new parents. It carries release 1.2's function, release
+1.1's RTL with the QUIET patch of eco/, and takes back the cells and power
+that release 1.2's flow spent, each at its cause. The design itself does not
+change: revision B has no logic patch of its own (``revb/`` holds no
+``.patch``), so its RTL is release 1.2's patched RTL, and the block is
+synthesised and laid out anew. Clocks, modes, uncertainties, port budgets,
+outline, notch, pins, pin order and the 22 macros with their places are
+release 1.2's, and the 50 spare islands are planned as in release 1.2's
+base, so that revision B can take a metal change. Utilisation of the L
+falls below 53% by the area taken back, because the outline stays.
+
+Where release 1.2's flow spent cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+r13 routes 60,250 cells for 47,462 after synthesis. ``make added-cells``
+(``scripts/added_cells.py``) gives every added cell of r13 by the stage and
+the step that added it:
+
+.. list-table:: Cells added to r13 after synthesis
+   :header-rows: 1
+
+   * - cause
+     - cells in r13
+     - in revision B
+   * - synthesis cells removed
+     - -307
+     - as before
+   * - port buffers (696 in, 445 out)
+     - 1,141
+     - kept, the parent's drive and load stand at the pin
+   * - spares
+     - 600
+     - kept
+   * - lockup latches, tie cells
+     - 3, 14
+     - more latches where the fanned chains pass between trees
+   * - tree buffers, the flow's clock delay chains
+     - 286, 39
+     - rebuilt
+   * - hold buffers (3_3_repair 8, 4_2_timing 2,319, 4_3_shift 281,
+       5_1_grt 759, 5_2_route 73, 5_3_shift 78)
+     - 3,518
+     - at most 2,000, by class
+   * - buffers of the timing-driven global placement's repair, 3_1_place
+     - 3,874
+     - less the scan_en tree
+   * - repair_design buffers (16 for slew or slew and capacitance)
+     - 17
+     - the same rules
+   * - setup repair buffers (3_3_repair 1,877, 4_2_timing 1,578, 5_1_grt 11)
+     - 3,466
+     - less the scan_en tree, none on global routes
+   * - rebuilt logic
+     - 137
+     - as before
+   * - all
+     - 12,788
+     -
+
+5,020 of these cells form the buffer tree of scan_en (3_1_place 2,051,
+3_3_repair 1,421 and 4_2_timing 1,546, all for setup), which the flow's
+SDC timed against clk_f at the scan ports' func budget. Sign-off holds
+scan_en constant in both modes, so none of them serves a signed-off path
+(DR-30).
+
+The 759 hold buffers of 5_1_grt were added by the setup repair on global
+routes, which pads hold in that view as well. Its clock estimate puts the
+clk_f and clk_h trees 10 to 30 ps late against clk_q, so it padded the
+crossings into clk_f that routing did not need.
+
+Changes of the flow
+~~~~~~~~~~~~~~~~~~~
+
+Revision B's settings (``revb/settings.tcl``) and its flow SDC
+(``constraints/revb/fcib_tx.sdc``) change five things against release 1.2:
+
+* scan_en is timed as the speed grade times it, with the shift budget of
+  5,000 ps from the mean clk_f arrival within a 10,000 ps limit, so that no
+  setup repair buffers a func-mode scan_en path. Its minimum delay stays
+  0, so hold repair can still reach its SE paths, and sign-off's
+  ``[[inserted]]`` table fails any hold buffer on a scan_en net (DR-33).
+* The input registers of the ``fc_`` and ``dsc_`` ports (808 in trial c0)
+  take SDFHx1 in
+  SLVT, whose clock pin the tree stage gives 45 ps of insertion at SS and
+  30 ps at FF (``early_port_registers``), so that the tree clocks them
+  ahead of the rest of clk_h and clk_q.
+* The setup repair on global routes is left out (``grt_setup_repair``).
+  Setup met there with 10 ps in hand in trial b1, and the repair on
+  extracted wires after routing takes setup and hold.
+* After detailed routing, the clk_f root chain loses one buffer at a time
+  on extracted wires until the latest clk_f register is clocked within
+  345 ps at SS (``routed_insertion_target``, ``flow/tree_balance.tcl``).
+  The tree stage aims the chain with the placement estimate, which puts
+  clk_f about 13 ps early against routing: trial b3 came to 356.2 ps, and
+  one buffer less on b3's routes gave 334.5 ps.
+* Scan chains are fanned out from the scan pins (``scan_chain_plan fan`` in
+  ``flow/stitch.tcl``). Each chain starts on one of the 16 places nearest
+  the scan pins, then takes its share of one tree at a time, going each
+  time to the nearest place left, so that an SI hop stays short and within
+  a tree. A lockup latch joins the parts where a chain passes from one tree
+  to the next. ``make revb-scan-plan`` fails a chain whose first flop is
+  more than 25 um from its scan_in pin.
+
+Three other fixes were tried and dropped. Clocking the clk_f capture
+registers that only clk_h and clk_q registers feed ahead (trial b2) moved
+384 buffers into the class within clk_f, because u_stg.beat_data feeds
+the pipeline into u_stg.previous_data, and clk_f insertion came to
+373.9 ps at SS. Divider flops and bypass muxes moved beside the clk_f pin,
+so that every tree starts there (b4), made the divided trees 49 ps later.
+The tree builder's distance between buffers (50 um), cluster diameter
+(25 um) and skew bound (45 ps) did not lower the latest divided tree
+(c1 to c3, 392, 341 and 340 ps on the estimate).
+
+Repair rules
+~~~~~~~~~~~~
+
+Each repair rule of the flow keeps a bound with a reason (DR-30):
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - bound in revision B
+     - reason
+   * - repair_design, slew and capacitance
+     - the kit's Liberty limits
+     - the cells' delays are characterised only within them, and 16 of the
+       17 repair_design buffers of r13 were for slew or slew and
+       capacitance
+   * - repair_design, fanout
+     - none
+     - the slew and capacitance limits already bound a wide net, and a
+       fanout limit would buffer nets that need it for neither
+   * - repair_design, wire length
+     - none
+     - a long wire is bounded by its slew limit, which buffered r13's
+       long wires with no length limit given
+   * - setup repair
+     - margin 0
+     - sign-off's limit is 0, and the constraints already carry the setup
+       uncertainty and the 5% derate
+   * - hold repair
+     - margin 9 ps
+     - the difference between the flow's two-corner repair and sign-off's
+       one corner at a time, derived in Hold margin
+
+Hold buffers
+~~~~~~~~~~~~
+
+Revision B holds at most 2,000 hold buffers. ``make revb-hold-budget``
+runs ``make hold-report`` against ``revb/hold_budget.csv`` and fails on any
+class over its budget. Each budget follows from the mechanism that makes
+the class:
+
+.. list-table:: Hold buffers by class
+   :header-rows: 1
+
+   * - class
+     - r13
+     - trial b3
+     - trial c0
+     - budget
+   * - ports ``fc_``
+     - 1,015
+     - 753
+     - 429
+     - 300
+   * - ports ``dsc_``
+     - 225
+     - 178
+     - 148
+     - 150
+   * - ports ``ring_``, ``ib_``, other
+     - 46, 11, 9
+     - 45, 4, 3
+     - 73, 4, 2
+     - 50, 10, 10
+   * - crossing clk_h to clk_f
+     - 872
+     - 826
+     - 799
+     - 400
+   * - crossing clk_q to clk_f
+     - 737
+     - 441
+     - 430
+     - 300
+   * - crossing clk_f to clk_q
+     - 89
+     - 186
+     - 194
+     - 120
+   * - crossing clk_f to clk_h
+     - 1
+     - 4
+     - 4
+     - 10
+   * - scan SI
+     - 391
+     - 466
+     - 469
+     - 350
+   * - within clk_f
+     - 105
+     - 109
+     - 109
+     - 120
+   * - within clk_h
+     - 0
+     - 98
+     - 298
+     - 150
+   * - within clk_q
+     - 0
+     - 1
+     - 4
+     - 10
+   * - memory inputs
+     - 8
+     - 4
+     - 26
+     - 30
+   * - ring
+     - 4
+     - 2
+     - 1
+     - 10
+   * - scan_en
+     - 0
+     - 0
+     - 0
+     - 0
+   * - all
+     - 3,518
+     - 3,122
+     - 2,992
+     - 2,000
+
+Trials b3 and c0 have neither the routed balance of clk_f nor the fanned
+chains, and b3 clocks the port registers 30 ps ahead, c0 45 ps.
+
+Ports. In shift mode the scan flop's hold arc on D stays active, and every
+input is timed from the mean clk_f arrival at 0 ps. The ``fc_`` input
+registers stand at the far end of the clk_h tree and the ``dsc_`` input
+registers on the clk_q tree, so their clock comes after that reference,
+and an input needs delay for the difference with the hold time,
+uncertainty and margin. About 1,000 of r13's 1,015 ``fc_`` buffers are on
+fc_data, and 223 of the 225 ``dsc_`` buffers on dsc_in_data into
+u_xqe.u_dsc_in.pin_word (DR-34). Clocking these registers ahead takes the
+difference back at its cause: 30 ps left 753 and 178, 45 ps 429 and 148.
+The budgets are 300 and 150. The routed balance works against them,
+because it moves the mean clk_f arrival, and with it the reference of
+every input, a little earlier. The other ports keep about r13's counts.
+
+Crossings into clk_f. The clk_h and clk_q trees part from the clk_f tree
+at the divider flop, so the timer credits the common path only above it.
+The 5% derate of each branch below it, about 300 ps at SS, stays as
+pessimism on every crossing, and a register pair with little logic between
+needs delay for it. In r13, 648 of the 1,609 crossing buffers were added
+at 5_1_grt by the setup repair on global routes, and routing put clk_f
+later than the tree stage aimed it. Revision B drops that repair and cuts
+the clk_f root chain on extracted wires, so that the capture clock comes
+no later than the divided trees. Without the cut, c0 still added 475
+crossing buffers on extracted wires (280 and 195) with clk_f at 353.9 ps.
+The budgets of 400 and 300 count on the cut to remove most of these,
+leaving the buffers that the derate on the two branches asks for. The
+reverse crossing, from clk_f into clk_q, loses what the crossings into
+clk_f gain when clk_f comes earlier. Its budget of 120 lies between r13's
+89 and the trials' 186 and 194.
+
+Scan SI. A hop from one flop's Q to the next flop's SI has no logic, so
+its hold rests on clock to output and wire against the skew between the
+two flops. Hops between distant branches of a tree see the largest skew.
+The fanned chains keep each hop to the nearest place left within one
+tree, and the budget of 350 counts on them to come below r13's 391.
+
+Within clk_h. The registers clocked ahead launch earlier into the rest of
+clk_h. u_ing.pin_data feeds u_ing.ing_data, so every bit of that pipeline
+loses the lead: 98 buffers at 30 ps (b3), 298 at 45 ps (c0). The budget
+of 150 lies between the two.
+
+The class budgets add up to 2,020, so the total of 2,000 binds. Classes
+without a row (within clk_ring, clk_h to clk_q and clk_q to clk_h, 5
+buffers in r13) count in the total alone. clk_f insertion at SS stays at
+most 350 ps and is met by the tree's own structure, with no lead of a
+whole tree that moves buffers from one class to another (DR-29).
+
+Cell count
+~~~~~~~~~~
+
+Revision B's count is bounded from three parts:
+
+* 47,462 cells after synthesis, r13's. Release 1.2's patched RTL gives
+  47,326 with the same script (r14's synthesis for equivalence).
+* About 5,500 cells added besides hold buffers. With scan_en timed as shift
+  mode does, the flow added 5,126 in r19 and 6,009 in r22, each confirmed
+  against sign-off's placed_cells.
+* At most 2,000 hold buffers.
+
+That gives 47,462 + 5,500 + 2,000 = 54,962, so sign-off's placed_cells
+goal, spares included, is at most 55,000.
+
+Sizing floor
+~~~~~~~~~~~~
+
+Every func register path keeps at least +50 ps of setup at SS after any
+sizing for power, so that a metal change can put a spare gate into it
+(DR-31). The figure comes from r14's change, timed again at SS on r14's
+routed netlist and SPEF against r13's. The change put a spare AO21x1, used
+as an AND, into own_push's path, 14.7 um from the cells that it joins. On
+the path from u_xqe.sel_qp[3] to u_xqe.u_dsc_out.own_count[1] the arrival
+grew from 1,530.0 ps in r13 to 1,597.0 ps in r14:
+
+.. list-table:: Delay that r14's spare put into own_push's path, SS
+   :header-rows: 1
+
+   * - part
+     - ps
+   * - the spare (48.2) and the wires into and out of it (1.9, 2.1)
+     - 52.2
+   * - the base AO331x1 that drives the detour, 2.9 fF before, 4.8 fF after
+     - 10.4
+   * - the cells after the spare, whose input slew changed
+     - 3.4
+   * - the cells before the base driver
+     - 1.1
+   * - all
+     - 67.0
+
+The floor of 50 ps is about the spare and its wires at r14's distance
+(52.2 ps). It does not cover a weak base driver or an island farther off,
+up to 22.7 um (Spare cells), and own_push took 67.0 ps in all. The three
+spare buffers that r14 added for hold (32.6, 34.0 and 38.8 ps at SS) stand
+on the change's new paths, which kept +493.0 ps of setup at SS in r14's
+sign-off, so a change's hold buffers cost the changed register paths
+nothing.
+
+Revision B's flow does not yet size cells down after closure; the record
+lists it open. The record gives the ten worst SS ends and the worst func
+register path at SS.
+
+Cell power
+~~~~~~~~~~
+
+The cell power on the workload at TT is held to at most 21.7 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - r13, clock 4.81, sequential 11.67, combinational 5.49
+     - 21.98
+   * - about half of the hold buffers' share of the combinational power
+     - -0.24
+   * - sizing above the 50 ps floor
+     - -0.15
+   * - allowed for a rebuilt tree (r22's clock network drew 0.07 mW more
+       than r13's)
+     - +0.10
+   * - goal
+     - 21.7
+
+The kit's cells leak little at TT (BUFx2 1.34 nW in LVT, 0.14 nW in RVT,
+13.6 nW in SLVT), about 0.1 mW for the whole block, so the power taken back
+is dynamic. The buffers on scan_en draw none, because scan_en is constant
+in func mode, so the 5,020 cells of r13's scan_en tree return area and no
+power. The hold buffers toggle with the data they delay. The goal counts
+0.15 mW of sizing that the flow does not yet do (DR-32). The memories'
+power is release 1.2's, and sign-off adds it to each memory's power from
+the kit's view for the IR drop.
+
+Targets
+~~~~~~~
+
+Revision B keeps the targets of release 1.2's base, tightens the cell
+count and the cell power, and adds three of its own.
+
+.. list-table:: Targets of revision B
+   :header-rows: 1
+
+   * - figure
+     - target
+     - against release 1.2
+   * - setup, func and shift, SS, TT and FF
+     - at least 0
+     - unchanged
+   * - hold, every corner, both modes
+     - at least 0
+     - unchanged
+   * - skew in each domain and at the crossing registers
+     - at most 80 ps
+     - unchanged
+   * - insertion at SS
+     - at most 350 ps (clk_f), 420 ps (clk_h, clk_q)
+     - unchanged
+   * - clock slew at TT
+     - at most 60 ps
+     - unchanged
+   * - SLVT share
+     - at most 25% of the cells
+     - unchanged
+   * - IR drop, each rail, with the limits' 62 mW of memory power added to
+       the views'
+     - at most 3%
+     - unchanged
+   * - placed cells, spares in
+     - at most 55,000
+     - 61,792
+   * - hold buffers
+     - at most 2,000, each class within ``revb/hold_budget.csv``
+     - new
+   * - setup buffers on func-mode scan_en paths
+     - none, and no hold buffer on scan_en
+     - new
+   * - func register paths at SS after sizing
+     - at least +50 ps
+     - new
+   * - cell power on the workload at TT
+     - at most 21.7 mW
+     - 24.4 mW
+   * - clk_f cycles a 2,048-byte frame
+     - at most 66
+     - unchanged
+   * - credit return to beat
+     - at most 5 cycles
+     - unchanged
+   * - DRC, LVS, routing
+     - no violation
+     - unchanged
+   * - spares
+     - about 1% of the cells, no logic more than about 25 um from an island
+     - unchanged
+   * - macros, outline, notch, pins and pin order
+     - release 1.2's
+     - unchanged
+   * - function
+     - release 1.2's patched RTL, QUIET at 0 and at 1
+     - unchanged
+
+The figures of revision B are in its run record,
+``runs/r23_release_1_5.rst``.
+
+Build
+~~~~~
+
+``make revb-tree`` builds revision B's copy of the sources in
+``build/fcib_tx_revb/tree``: the eco/ patches and any patch of ``revb/``,
+with ``revb/settings.tcl`` and ``constraints/revb/fcib_tx.sdc`` in its
+design file. ``make revb-layout`` synthesises and lays it out in
+``build/fcib_tx_revb``, and ``signoff run signoff/fcib_tx_revb.toml`` signs
+it off against the locked ``signoff/fcib_tx_revb.limits.toml``. Sign-off's
+func and shift modes read release 1.2's ``constraints/func.sdc`` and
+``constraints/shift.sdc``, and its equivalence check covers the netlist
+against the patched RTL. ``make signoff`` runs revision B with the other
+four levels. Each change of a shared script is a setting whose default
+keeps the flow of ``fcib_tx``, ``fcib_tx_eco1``, ``fcib_tx_fast`` and
+``fcib_tx_wide``.

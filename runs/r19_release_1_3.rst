@@ -180,7 +180,8 @@ Before and after
      - 24.58 mW (5.67 + 12.97 + 5.94), goal 26.84
    * - memories, whole block
      - 116.5, 138.5 mW
-     - 127.8, 152.4 mW (memory powers times 1.1)
+     - 127.8, 152.4 mW (the limits' 68.2 mW, r13's 62 mW times 1.1, and
+       59.6 mW from the kit's views)
    * - static IR drop VDD / VSS
      - 2.15% / 2.30%
      - 2.04% / 2.38%

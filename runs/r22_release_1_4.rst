@@ -222,9 +222,10 @@ Before and after
        combinational)
      - 21.98 mW (4.81 + 11.67 + 5.49)
      - 22.10 mW (4.88 + 11.35 + 5.87)
-   * - memory power in the limits; sign-off's macro power
-     - 62 mW; 116.5 mW
-     - 54 mW; 71.9 mW
+   * - memory power in the limits; from the kit's views; sign-off's macro
+       power, which the IR drop uses
+     - 62; 54.5; 116.5 mW
+     - 54; 17.9; 71.9 mW
    * - static IR drop, worst point
      - VDD 2.15%, VSS 2.30%
      - VDD 1.41% (9.84 mV, at bank 3's supply pin, 90.9, 44.1 um),
@@ -240,8 +241,36 @@ Before and after
      - SIGNOFF PASS, 29 checks
 
 The skew inside clk_f and clk_h grew with the early ``fc_`` registers and
-the denser payload bands, within the 80 ps target. The IR drop fell
-because the limits now count 54 mW of memories where r13 counted 62 mW.
+the denser payload bands, within the 80 ps target.
+
+The IR drop fell because the memories drew 71.9 mW in sign-off's IR
+analysis against 116.5 mW in r13. Sign-off adds the limits' power of a
+memory to its kit view's, and the limits' part fell by only 8 mW, with the
+context memories at 1.0 mW in place of 3.0 mW. The rest comes from the
+views. The kit's Liberty gives fakeram_256x64 and fakeram7_256x256 the same
+clock energy and leakage, so each wide memory draws 3.0 mW in its view as
+one of r13's payload columns did, and the four draw 12.1 mW where the 16
+columns drew 48.8 mW (sign-off's ``power/instances.tsv`` of each run):
+
+.. list-table:: Memory power in sign-off's IR analysis, per instance
+   :header-rows: 1
+
+   * - memories
+     - r13
+     - r22
+   * - payload
+     - 16 fakeram_256x64, 3.0 + 3.02 to 3.08 mW
+     - 4 fakeram7_256x256, 12.0 + 3.02 to 3.04 mW
+   * - context
+     - 4 fakeram_256x64, 3.0 + 0.84 mW
+     - 4 fakeram_256x64, 1.0 + 0.84 mW
+   * - message slots, per-QP words
+     - fakeram7_256x34 1.0 + 0.84 mW, fakeregfile_64x64 1.0 + 1.55 mW
+     - the same
+
+The drop fell by 38% and the block's power by 32%. The grid is r13's, with
+the macro grid's M5 straps extended over the wide memories (DR-26), and the
+remaining difference was not traced.
 
 Floorplan checks
 ----------------
