@@ -237,7 +237,7 @@ foreach pin {u_clkrst.u_clk_h_mux.u_cell/Y u_clkrst.u_clk_q_mux.u_cell/Y u_ring_
 }
 unset_dont_use $clock_buffers
 clock_tree_synthesis -clk_nets $root_nets -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL \
-  -max_skew 30 -max_slew 50
+  -max_skew 30 -max_slew 50 {*}$clock_tree_options
 
 # divider and bypass muxes at the root
 # The builder takes these for sinks and puts them on leaves. They go back
@@ -446,6 +446,10 @@ set count [tune_chain ring_bypass_delay [get_pins u_ring_clk_mux.u_cell/B1] BUFx
   {clock_arrival [get_pins u_ring_clk_mux.u_cell/B1] clk_f fast} 0 40]
 puts [format "cts: %d buffers ahead of the ring bypass input, %.1f ps against %.1f ps (fast)" $count \
   [clock_arrival [get_pins u_ring_clk_mux.u_cell/B1] clk_f fast] $target]
+
+if {$scan_reorder_after_tree} {
+  source flow/scan_reorder.tcl
+}
 
 # report in functional mode
 set_dont_use $clock_buffers

@@ -7,7 +7,7 @@ set_routing_layers -signal $routing_layer_min-$routing_layer_max -clock $clock_r
 
 detailed_route -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max \
   -output_drc $build_dir/5_2_route.drc.rpt -verbose 1
-if {$routed_insertion_target > 0} {
+if {$routed_insertion_target > 0 || $divider_balance_step > 0} {
   source flow/tree_balance.tcl
 }
 

@@ -86,6 +86,8 @@ set scan_band_height 10.0
 # bands: every tree in bands of rows, the chains cut from one order
 # fan: every chain starts beside the scan pins, see flow/stitch.tcl
 set scan_chain_plan bands
+# reorder each chain by clock leaf once the tree stands
+set scan_reorder_after_tree 0
 set scan_lockup_cell DLLx1_ASAP7_75t_L
 set clock_path_flops {u_clkrst.h_n$* u_clkrst.q_n$*}
 
@@ -102,6 +104,13 @@ set scan_skip {
 # is cut back to on extracted wires; 0 leaves the chain as the tree stage
 # built it
 set routed_insertion_target 0
+# delay of a buffer ahead of the divider flops (ps, slow corner), added on
+# extracted wires while clk_f comes later than both divided trees by more
+# than half of it; 0 adds none
+set divider_balance_step 0
+
+# further options of the tree builder
+set clock_tree_options {}
 
 # how far ahead of the latest tree each tree's mean arrival is aimed (ps)
 set clock_tree_lead {clk_f 0 clk_h 0 clk_q 0}
@@ -179,6 +188,8 @@ set setup_margin 0
 set hold_margin 9
 # setup repair on global routes
 set grt_setup_repair 1
+# hold repair on placement estimates, in the timing and shift stages
+set placement_hold_repair 1
 
 # delay cells for hold repair
 # The stock pattern *xp* bars them with the weak cells, so they are freed

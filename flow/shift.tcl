@@ -13,8 +13,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -min
 
-unset_dont_use $hold_delay_cells
-repair_hold $hold_margin
+if {$placement_hold_repair} {
+  unset_dont_use $hold_delay_cells
+  repair_hold $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

@@ -15,8 +15,10 @@ report_tns
 # setup, then hold at both corners
 repair_design
 repair_setup $setup_margin
-unset_dont_use $hold_delay_cells
-repair_hold $hold_margin
+if {$placement_hold_repair} {
+  unset_dont_use $hold_delay_cells
+  repair_hold $hold_margin
+}
 
 detailed_placement
 check_placement -verbose

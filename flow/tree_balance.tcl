@@ -68,7 +68,7 @@ while {1} {
     $insertion [dict get $means clk_f] [dict get $means clk_h] [dict get $means clk_q] [llength [chain_buffers]]]
   set buffers [chain_buffers]
   set latest [expr {max([dict get $means clk_h], [dict get $means clk_q])}]
-  if {![llength $buffers] || $insertion <= $routed_insertion_target || [dict get $means clk_f] <= $latest} {
+  if {![llength $buffers] || $routed_insertion_target <= 0 || $insertion <= $routed_insertion_target || [dict get $means clk_f] <= $latest} {
     break
   }
   # the buffer whose input the pin drives comes out, and its loads take
@@ -102,5 +102,55 @@ while {1} {
     -output_drc $build_dir/5_2_balance.drc.rpt -verbose 1
   incr removed
 }
-unset_case_analysis [get_ports test_mode]
 puts "balance: $removed chain buffers taken out"
+
+# divided trees against clk_f on extracted wires
+# Where the clk_f mean still comes later than both divided trees, a buffer
+# ahead of the divider flops' clock delays clk_h and clk_q in the functional
+# mode alone, forwarded clocks included; shift mode takes the bypass and
+# keeps its skew between the trees.
+set added 0
+while {$divider_balance_step > 0 && $added < 3} {
+  set means {}
+  foreach clock {clk_f clk_h clk_q} {
+    dict set means $clock [routed_mean $clock]
+  }
+  set latest [expr {max([dict get $means clk_h], [dict get $means clk_q])}]
+  if {[dict get $means clk_f] - $latest <= $divider_balance_step / 2.0} {
+    break
+  }
+  set block [ord::get_db_block]
+  set divider_clocks [get_pins {u_clkrst.h_n$*/CLK u_clkrst.q_n$*/CLK}]
+  set dividers [lmap pin $divider_clocks {[$block findITerm [get_full_name $pin]] getInst}]
+  set net [[$block findITerm [get_full_name [lindex $divider_clocks 0]]] getNet]
+  lassign [[lindex $dividers 0] getLocation] x y
+  global_route -start_incremental
+  foreach inst $dividers {
+    $inst setDoNotTouch 0
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins $divider_clocks \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name divider_delay -net_name divider_delay]
+  [$block findInst [get_full_name $buffer]] setDoNotTouch 1
+  foreach inst $dividers {
+    $inst setDoNotTouch 1
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $routing_layer_min -top_routing_layer $routing_layer_max \
+    -output_drc $build_dir/5_2_balance.drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/5_2_balance.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/5_2_balance.spef
+  }
+  incr added
+  puts [format "balance: clk_f %.1f ps against clk_h %.1f ps and clk_q %.1f ps, buffer %d ahead of the dividers" \
+    [dict get $means clk_f] [dict get $means clk_h] [dict get $means clk_q] $added]
+}
+puts [format "balance: means clk_f %.1f ps, clk_h %.1f ps, clk_q %.1f ps at the slow corner, %d buffers ahead of the dividers" \
+  [routed_mean clk_f] [routed_mean clk_h] [routed_mean clk_q] $added]
+unset_case_analysis [get_ports test_mode]
