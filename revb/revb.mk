@@ -85,3 +85,12 @@ revb-hold-budget: revb-tree
 	@$(REVB_MAKE) hold-report SIGNOFF_OUT=build/signoff/fcib_tx_revb HOLD_BUDGET=revb/hold_budget.csv
 
 .PHONY: revb-scan-plan revb-hold-budget
+
+# every cell added after synthesis, by stage and cause, against sign-off's
+# placed_cells
+REVB_PLACED = $(shell python3 -c 'import json; print(int(json.load(open("build/signoff/fcib_tx_revb/report.json"))["figures"]["placed_cells"]))' 2>/dev/null)
+
+revb-added-cells: revb-tree
+	@$(REVB_MAKE) added-cells CELLS_PLACED=$(REVB_PLACED)
+
+.PHONY: revb-added-cells

@@ -8,6 +8,11 @@ set design_sdc constraints/revb/fcib_tx.sdc
 # together on the south edge, so each chain leaves its pin on a short wire.
 set scan_chain_plan fan
 
+# Once the tree stands, each run of direct SI hops follows it: flops of one
+# leaf together and leaves in branch order. Stitched before the tree, 378 of
+# the 394 scan SI hold ends of trial t11 hopped between leaves.
+set scan_reorder_after_tree 1
+
 # clock tree
 # The fc_ input registers stand along the west edge at the far end of the
 # clk_h tree, and the dsc_ input registers on the clk_q tree, while shift
@@ -15,18 +20,35 @@ set scan_chain_plan fan
 # inputs held 1,240 of the 3,518 hold buffers. They take a master of their
 # own, whose clock pin the tree stage gives an insertion delay, so that the
 # tree clocks them ahead of the rest of their trees. At 30 ps (slow corner)
-# as in release 1.4 the fc_ class kept 753 buffers (b3), at 45 ps 429 (c0).
+# as in release 1.4 the fc_ class kept 753 buffers (t3), at 45 ps 429 (t6).
 set early_port_registers {{fc_* dsc_*} SDFHx1_ASAP7_75t_SL {SS 45 FF 30}}
 
+# Clusters of the leaves span up to 100 um. With the builder's own bound
+# the trees took 489 buffers against r13's 325, and the latest divided tree
+# came 18 ps later (t11).
+set clock_tree_options {-sink_clustering_max_diameter 100}
+
 # The root chain of clk_f is aimed at the divided trees with the placement
-# estimate, which puts clk_f about 13 ps early against routing (b3: 356.2
+# estimate, which puts clk_f about 13 ps early against routing (t3: 356.2
 # ps at the slow corner). On extracted wires the chain is cut back until
 # the latest clk_f register is clocked within this time.
 set routed_insertion_target 345
 
+# Where clk_f still comes later than both divided trees on extracted wires,
+# a buffer ahead of the divider flops brings the divided trees to it in the
+# functional mode (t12: clk_f mean 299.7 ps against 284.6 and 282.8 ps).
+set divider_balance_step 14
+
 # global route
 # The setup repair on global routes also pads hold in that view, which puts
 # the clk_f and clk_h trees 10 to 30 ps late against clk_q: in r13 it added
-# 759 hold buffers, and 1,509 in b1. Setup met there with 10 ps in hand in
-# b1, and the routed repair takes setup and hold on extracted wires.
+# 759 hold buffers, and 1,509 in t1. Setup met there with 10 ps in hand in
+# t1, and the routed repair takes setup and hold on extracted wires.
 set grt_setup_repair 0
+
+# hold
+# Hold is repaired once, on extracted wires of the routed trees, and not on
+# the placement estimate, which the routed balance above changes by up to
+# 22 ps a tree: t10 added 2,491 hold buffers in all, against 2,792 when the
+# timing and shift stages repaired hold first.
+set placement_hold_repair 0
