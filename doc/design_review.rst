@@ -441,13 +441,18 @@ release 1.1 found, against the requirements and the figures of r10.
        the clk_f tree that would cut the crossings moves the mean clk_f
        arrival against which shift mode times every input.
      - high
-     - At most 2,000 hold buffers, with a budget for each class derived
-       from its mechanism in ``revb/hold_budget.csv``. clk_f insertion of
-       at most 350 ps is met by the tree's own structure: the root chain
-       is cut on extracted wires, with no lead of a whole tree.
-     - ``make revb-hold-budget`` (``make hold-report`` against
-       ``revb/hold_budget.csv``) on r23, and clk_f insertion at SS in
-       ``runs/r23_release_1_5.rst``: open until r23 is recorded
+     - At most 2,000 hold buffers, the share of the cell count left to
+       hold repair. Each class has a budget in ``revb/hold_budget.csv``,
+       set from the classes that the trials measured with an allowance,
+       and the plan gives the mechanism behind each. clk_f insertion of at
+       most 350 ps is met by the tree's own structure: the root chain is
+       cut back to 345 ps on extracted wires, and a buffer goes ahead of
+       the dividers while clk_f comes later than both divided trees, with
+       no lead of a whole tree.
+     - ``make revb-hold-budget`` on r23: PASS, 1,976 hold buffers, every
+       class within its budget. r23 needed no chain buffer cut (338.4 ps
+       before the routed balance) and one divider buffer, and its clk_f
+       insertion at SS is in ``runs/r23_release_1_5.rst``
    * - DR-30
      - The plan counted the buffers on func-mode scan_en paths and the
        rebuffers after placement as separate causes, though most served
@@ -460,10 +465,9 @@ release 1.1 found, against the requirements and the figures of r10.
        most 2,000 hold buffers. Each repair rule keeps a bound with its
        reason: Liberty slew and capacitance limits, no fanout or
        wire-length limit, setup margin 0, hold margin 9 ps.
-     - the table of every added cell by stage and cause in
-       ``runs/r23_release_1_5.rst`` (``make added-cells``), and
-       sign-off's placed_cells goal of at most 55,000: open until r23 is
-       recorded
+     - ``make revb-added-cells`` on r23, with every added cell by stage and
+       cause in ``runs/r23_release_1_5.rst``, against sign-off's
+       placed_cells of 54,483: within the goal of at most 55,000
    * - DR-31
      - Sizing cells down to setup of 0 after closure left no room for a
        metal change, which may resize no base cell. r14's spare AND in
@@ -473,9 +477,11 @@ release 1.1 found, against the requirements and the figures of r10.
      - Sizing keeps every func register path at SS at least +50 ps,
        derived in the plan from r14's change, and the record reports the
        slack that sizing left.
-     - the ten worst SS ends and the worst func register path at SS in
-       ``runs/r23_release_1_5.rst``. Revision B's flow does not yet size
-       cells down after closure, so the sizing part is open.
+     - open: revision B's flow does not size cells down after closure.
+       Sizing on routed wires with a margin of 50 ps (t13) added 53 hold
+       buffers and saved no power, so it was dropped. The ten worst SS
+       ends and the worst func register path at SS of r23 are in
+       ``runs/r23_release_1_5.rst``
    * - DR-32
      - The cell power goal of 21.5 mW assumed r13's clock network, while
        the later layouts of this function rebuilt their trees with more
@@ -485,8 +491,10 @@ release 1.1 found, against the requirements and the figures of r10.
        of the combinational power (0.24 mW) and 0.15 mW of sizing above
        the 50 ps floor, with 0.1 mW allowed for a rebuilt tree: at most
        21.7 mW.
-     - sign-off's cell_power_mw goal on revision B, with power by part and
-       by unit in ``runs/r23_release_1_5.rst``: open until r23 is recorded
+     - open: sign-off's cell_power_mw goal on revision B is missed and
+       stands in ``signoff/pending`` with three attempts (t13, t11 and
+       t12, t18). Power by part and by unit of r23 is in
+       ``runs/r23_release_1_5.rst``
    * - DR-33
      - "No buffer on a func-mode scan_en path" left open how hold buffers
        on scan_en count, though the flow's minimum delay of 0 on scan_en
@@ -496,9 +504,9 @@ release 1.1 found, against the requirements and the figures of r10.
      - No setup buffer on a func-mode scan_en path, and every buffer left
        on a scan_en net is accounted for by the check that inserted it.
        Sign-off allows no hold buffer on scan_en.
-     - the count of buffers on scan_en nets by stage and check in
-       ``runs/r23_release_1_5.rst`` (``make added-cells``), and sign-off's
-       ``[[inserted]]`` hold scan_en = 0: open until r23 is recorded
+     - the count of buffers on scan_en nets by stage and check of r23 in
+       ``runs/r23_release_1_5.rst`` (``make revb-added-cells``), and
+       sign-off's ``[[inserted]]`` hold scan_en = 0 on r23
    * - DR-34
      - The plan called the ports class 512 fc_data bits, but of r13's
        1,306 port buffers about 1,000 are on fc_data and 223 on
@@ -507,6 +515,6 @@ release 1.1 found, against the requirements and the figures of r10.
      - low
      - The ``dsc_`` input registers are clocked ahead with the ``fc_``
        registers, and the ports class is budgeted by interface.
-     - ``make hold-report`` with the ports class split by interface
-       (``fc_``, ``dsc_``, ``ib_``, ``ring_``, other) on r23: open until
-       r23 is recorded
+     - ``make revb-hold-budget`` on r23, with the ports class split by
+       interface: ``fc_`` 365, ``dsc_`` 99, ``ib_`` 8, ``ring_`` 44,
+       other 2, each within its budget

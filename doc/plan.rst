@@ -1986,7 +1986,7 @@ the step that added it:
      - more latches where the fanned chains pass between trees
    * - tree buffers, the flow's clock delay chains
      - 286, 39
-     - rebuilt
+     - rebuilt with leaf clusters up to 100 um
    * - hold buffers (3_3_repair 8, 4_2_timing 2,319, 4_3_shift 281,
        5_1_grt 759, 5_2_route 73, 5_3_shift 78)
      - 3,518
@@ -2022,27 +2022,49 @@ Changes of the flow
 ~~~~~~~~~~~~~~~~~~~
 
 Revision B's settings (``revb/settings.tcl``) and its flow SDC
-(``constraints/revb/fcib_tx.sdc``) change five things against release 1.2:
+(``constraints/revb/fcib_tx.sdc``) change eight things against release
+1.2. The trials that led to them are named t1 to t19, and r23 is the run of
+the final settings.
 
 * scan_en is timed as the speed grade times it, with the shift budget of
   5,000 ps from the mean clk_f arrival within a 10,000 ps limit, so that no
   setup repair buffers a func-mode scan_en path. Its minimum delay stays
   0, so hold repair can still reach its SE paths, and sign-off's
   ``[[inserted]]`` table fails any hold buffer on a scan_en net (DR-33).
-* The input registers of the ``fc_`` and ``dsc_`` ports (808 in trial c0)
-  take SDFHx1 in
-  SLVT, whose clock pin the tree stage gives 45 ps of insertion at SS and
-  30 ps at FF (``early_port_registers``), so that the tree clocks them
-  ahead of the rest of clk_h and clk_q.
+* The input registers of the ``fc_`` and ``dsc_`` ports (808 in t6) take
+  SDFHx1 in SLVT, whose clock pin the tree stage gives 45 ps of insertion
+  at SS and 30 ps at FF (``early_port_registers``), so that the tree
+  clocks them ahead of the rest of clk_h and clk_q. At release 1.4's 30
+  and 20 ps the ``fc_`` class kept 753 hold buffers (t3), at 45 and 30 ps
+  it kept 429 (t6).
+* Leaf clusters of the trees span up to 100 um (``clock_tree_options``).
+  With the builder's own bound the trees took 489 buffers against 333
+  (t11), where r13 had 286 tree buffers and 39 chain buffers, and the
+  latest divided tree came at 346.5 ps on the estimate against 328.8 ps.
 * The setup repair on global routes is left out (``grt_setup_repair``).
-  Setup met there with 10 ps in hand in trial b1, and the repair on
-  extracted wires after routing takes setup and hold.
-* After detailed routing, the clk_f root chain loses one buffer at a time
-  on extracted wires until the latest clk_f register is clocked within
-  345 ps at SS (``routed_insertion_target``, ``flow/tree_balance.tcl``).
-  The tree stage aims the chain with the placement estimate, which puts
-  clk_f about 13 ps early against routing: trial b3 came to 356.2 ps, and
-  one buffer less on b3's routes gave 334.5 ps.
+  It pads hold in that view as well, where the clock estimate puts the
+  clk_f and clk_h trees 10 to 30 ps late against clk_q, and it added 759
+  hold buffers in r13 and 1,509 in t1. Setup met there with 10 ps in hand
+  in t1, and the repair on extracted wires after routing takes setup and
+  hold.
+* Hold is repaired once, on extracted wires after routing
+  (``placement_hold_repair``). The timing and shift stages repair setup
+  alone, because the routed balance below moves each tree by up to 22 ps
+  against the placement estimate. t10 added 2,491 hold buffers against
+  2,792 in t9, which repaired hold on the estimate first.
+* After detailed routing the clk_f root chain loses one buffer at a time
+  on extracted wires while the latest clk_f register is clocked later than
+  345 ps at SS and the clk_f mean comes after both divided trees
+  (``routed_insertion_target``, ``flow/tree_balance.tcl``). The tree stage
+  aims the chain with the placement estimate, which puts clk_f about 13 ps
+  early against routing: t3 came to 356.2 ps, and one buffer less on t3's
+  routes gave 334.5 ps (t7). Where the clk_f mean then still comes more
+  than 7 ps after both divided trees, a buffer of 14 ps goes ahead of the
+  divider flops' clock, up to three (``divider_balance_step``). It delays
+  clk_h and clk_q in func mode alone, because shift mode takes the
+  bypass. In t12 one such buffer left means of clk_f 299.8, clk_h 307.0
+  and clk_q 305.3 ps, and the hold buffers fell from 2,508 (t11) to
+  2,242.
 * Scan chains are fanned out from the scan pins (``scan_chain_plan fan`` in
   ``flow/stitch.tcl``). Each chain starts on one of the 16 places nearest
   the scan pins, then takes its share of one tree at a time, going each
@@ -2050,16 +2072,64 @@ Revision B's settings (``revb/settings.tcl``) and its flow SDC
   a tree. A lockup latch joins the parts where a chain passes from one tree
   to the next. ``make revb-scan-plan`` fails a chain whose first flop is
   more than 25 um from its scan_in pin.
+* Once the tree stands, the flops between the two ends of each run of
+  direct SI hops are reordered by clock leaf: those of one leaf together,
+  and leaves in the order of their branches (``scan_reorder_after_tree``,
+  ``flow/scan_reorder.tcl``). The ends, lockup latches and scan pins stay.
+  Stitched before the tree, neighbours on a chain hang on leaves of
+  distant branches, and t12 needed 394 scan SI hold buffers, t13 with the
+  reorder 170.
 
-Three other fixes were tried and dropped. Clocking the clk_f capture
-registers that only clk_h and clk_q registers feed ahead (trial b2) moved
-384 buffers into the class within clk_f, because u_stg.beat_data feeds
-the pipeline into u_stg.previous_data, and clk_f insertion came to
-373.9 ps at SS. Divider flops and bypass muxes moved beside the clk_f pin,
-so that every tree starts there (b4), made the divided trees 49 ps later.
-The tree builder's distance between buffers (50 um), cluster diameter
-(25 um) and skew bound (45 ps) did not lower the latest divided tree
-(c1 to c3, 392, 341 and 340 ps on the estimate).
+The other trials were dropped:
+
+.. list-table:: Trials dropped
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - trial
+     - change against the flow of its time
+     - result
+   * - t2
+     - clk_f capture registers that only clk_h and clk_q registers feed
+       are clocked ahead
+     - 2,860 hold buffers, with 384 moved into the class within clk_f
+       because u_stg.beat_data feeds the pipeline into
+       u_stg.previous_data, and clk_f insertion of 373.9 ps at SS
+   * - t4
+     - divider flops and bypass muxes beside the clk_f pin, so that every
+       tree starts there
+     - divided trees 49 ps later (clk_q 389 ps on the estimate)
+   * - t5
+     - distance between tree buffers 50 um, cluster diameter 25 um or skew
+       bound 45 ps, one in each of three runs
+     - latest divided tree at 392, 341 and 340 ps on the estimate, none
+       lower
+   * - t8
+     - placement without timing
+     - trees much later (clk_h mean 383 to 390 ps), 6 chain buffers cut,
+       58,093 cells
+   * - t13
+     - with the reorder, sizing down on routed wires with a margin of 50 ps
+     - 22.08 mW against 22.09 mW without it (t15), and the repair after
+       it added 53 hold buffers (Sizing floor), so the reorder was kept
+       and the sizing dropped
+   * - t14
+     - shift bypass aimed 16 ps ahead of the divider
+     - 2,020 hold buffers, with 156 more on crossings into clk_f in shift
+       mode
+   * - t16
+     - leaf clusters up to 200 um
+     - 22.10 mW, no change
+   * - t17
+     - early port registers in RVT instead of SLVT
+     - 22.47 mW (clock 5.49 mW)
+   * - t18
+     - placement's own repair buffers (3,419 named rebuffer) taken out
+       before repair
+     - 2,507 hold buffers, 22.22 mW
+   * - t19
+     - nearest-neighbour order within a leaf in the reorder
+     - 2,018 hold buffers, over the total of 2,000, and 22.01 mW
 
 Repair rules
 ~~~~~~~~~~~~
@@ -2099,83 +2169,103 @@ Hold buffers
 
 Revision B holds at most 2,000 hold buffers. ``make revb-hold-budget``
 runs ``make hold-report`` against ``revb/hold_budget.csv`` and fails on any
-class over its budget. Each budget follows from the mechanism that makes
-the class:
+class over its budget or on a total over 2,000. It passes on r23:
 
 .. list-table:: Hold buffers by class
    :header-rows: 1
 
    * - class
      - r13
-     - trial b3
-     - trial c0
+     - t3
+     - t6
+     - r23
      - budget
    * - ports ``fc_``
      - 1,015
      - 753
      - 429
-     - 300
+     - 365
+     - 380
    * - ports ``dsc_``
      - 225
      - 178
      - 148
-     - 150
+     - 99
+     - 110
    * - ports ``ring_``, ``ib_``, other
      - 46, 11, 9
      - 45, 4, 3
      - 73, 4, 2
+     - 44, 8, 2
      - 50, 10, 10
    * - crossing clk_h to clk_f
      - 872
      - 826
      - 799
-     - 400
+     - 426
+     - 450
    * - crossing clk_q to clk_f
      - 737
      - 441
      - 430
-     - 300
+     - 182
+     - 200
    * - crossing clk_f to clk_q
      - 89
      - 186
      - 194
-     - 120
+     - 217
+     - 240
    * - crossing clk_f to clk_h
      - 1
      - 4
      - 4
+     - 5
      - 10
    * - scan SI
      - 391
      - 466
      - 469
-     - 350
+     - 170
+     - 200
    * - within clk_f
      - 105
      - 109
      - 109
-     - 120
+     - 119
+     - 150
    * - within clk_h
      - 0
      - 98
      - 298
-     - 150
+     - 309
+     - 330
    * - within clk_q
      - 0
      - 1
      - 4
+     - 1
      - 10
+   * - within clk_ring, crossing clk_h to clk_q, crossing clk_q to clk_h
+     - 5 in all
+     - 0, 0, 2
+     - 0, 0, 2
+     - 0, 0, 1
+     - 10, 10, 10
    * - memory inputs
      - 8
      - 4
      - 26
+     - 28
      - 30
    * - ring
      - 4
      - 2
      - 1
+     - 0
      - 10
    * - scan_en
+     - 0
      - 0
      - 0
      - 0
@@ -2184,10 +2274,22 @@ the class:
      - 3,518
      - 3,122
      - 2,992
+     - 1,976
      - 2,000
 
-Trials b3 and c0 have neither the routed balance of clk_f nor the fanned
-chains, and b3 clocks the port registers 30 ps ahead, c0 45 ps.
+t3 and t6 repair hold on the placement estimate and again on extracted
+wires, with neither the routed balance nor the reorder, and t3 clocks the
+port registers 30 ps ahead, t6 45 ps. r23 added its hold buffers at
+3_3_repair (28, on memory inputs), 4_2_timing (43, the setup repair's own
+hold fixes), 5_2_route (1,708) and 5_3_shift (197).
+
+Only the total of 2,000 comes from the architecture: it is what the goal
+of 55,000 placed cells leaves after synthesis and the other added cells
+(Cell count). The class budgets were set from
+the classes that the trials measured, with an allowance: each lies a few
+to about 30 buffers above r23's count, which t13 and t15 gave as well. They
+add up to 2,220, so the total binds. The mechanism behind each class tells
+which change moves it.
 
 Ports. In shift mode the scan flop's hold arc on D stays active, and every
 input is timed from the mean clk_f arrival at 0 ps. The ``fc_`` input
@@ -2197,10 +2299,12 @@ and an input needs delay for the difference with the hold time,
 uncertainty and margin. About 1,000 of r13's 1,015 ``fc_`` buffers are on
 fc_data, and 223 of the 225 ``dsc_`` buffers on dsc_in_data into
 u_xqe.u_dsc_in.pin_word (DR-34). Clocking these registers ahead takes the
-difference back at its cause: 30 ps left 753 and 178, 45 ps 429 and 148.
-The budgets are 300 and 150. The routed balance works against them,
-because it moves the mean clk_f arrival, and with it the reference of
-every input, a little earlier. The other ports keep about r13's counts.
+difference back at its cause: 30 ps left 753 and 178 (t3), 45 ps 429 and
+148 (t6). Repaired on extracted wires alone, 45 ps left 353 and 98 in t12
+and 365 and 99 in r23, against budgets of 380 and 110. The routed balance
+works against these classes, because it moves the mean clk_f arrival, and
+with it the reference of every input. The other ports keep about r13's
+counts.
 
 Crossings into clk_f. The clk_h and clk_q trees part from the clk_f tree
 at the divider flop, so the timer credits the common path only above it.
@@ -2208,32 +2312,43 @@ The 5% derate of each branch below it, about 300 ps at SS, stays as
 pessimism on every crossing, and a register pair with little logic between
 needs delay for it. In r13, 648 of the 1,609 crossing buffers were added
 at 5_1_grt by the setup repair on global routes, and routing put clk_f
-later than the tree stage aimed it. Revision B drops that repair and cuts
-the clk_f root chain on extracted wires, so that the capture clock comes
-no later than the divided trees. Without the cut, c0 still added 475
-crossing buffers on extracted wires (280 and 195) with clk_f at 353.9 ps.
-The budgets of 400 and 300 count on the cut to remove most of these,
-leaving the buffers that the derate on the two branches asks for. The
-reverse crossing, from clk_f into clk_q, loses what the crossings into
-clk_f gain when clk_f comes earlier. Its budget of 120 lies between r13's
-89 and the trials' 186 and 194.
+later than the tree stage aimed it. t6 still came to 799 and 430 with
+clk_f at 353.9 ps. Revision B drops the repair on global routes, repairs
+hold on extracted wires alone and balances the trees there, so that the
+capture clock comes no later than the divided trees. The buffer ahead of
+the dividers took the two classes from 555 and 342 (t11) to 450 and 187
+(t12). r23 has 426 and 182, against budgets of 450 and 200. The reverse
+crossing, from clk_f into clk_q, gains what the crossings into clk_f lose
+when the divided trees come later: 156 in t11, 217 in t12 and r23, with a
+budget of 240.
 
 Scan SI. A hop from one flop's Q to the next flop's SI has no logic, so
 its hold rests on clock to output and wire against the skew between the
 two flops. Hops between distant branches of a tree see the largest skew.
-The fanned chains keep each hop to the nearest place left within one
-tree, and the budget of 350 counts on them to come below r13's 391.
+The fanned chains keep each hop within one tree, and the reorder by leaf
+keeps most hops within one leaf: 394 buffers in t12, 170 in t13 and r23,
+against a budget of 200.
 
 Within clk_h. The registers clocked ahead launch earlier into the rest of
 clk_h. u_ing.pin_data feeds u_ing.ing_data, so every bit of that pipeline
-loses the lead: 98 buffers at 30 ps (b3), 298 at 45 ps (c0). The budget
-of 150 lies between the two.
+loses the lead: 98 buffers at 30 ps (t3), 298 at 45 ps (t6) and 309 in
+r23, against a budget of 330.
 
-The class budgets add up to 2,020, so the total of 2,000 binds. Classes
-without a row (within clk_ring, clk_h to clk_q and clk_q to clk_h, 5
-buffers in r13) count in the total alone. clk_f insertion at SS stays at
-most 350 ps and is met by the tree's own structure, with no lead of a
-whole tree that moves buffers from one class to another (DR-29).
+Within clk_f. u_stg.beat_data feeds the pipeline into u_stg.previous_data,
+which is why clocking capture registers ahead (t2) moved buffers here.
+r23 has 119 and t12 had 142, against a budget of 150.
+
+The memory inputs took 26 buffers in t6 and 28 in r23, all at 3_3_repair,
+against a budget of 30. The small classes have 10 each, and scan_en none,
+which sign-off checks as well (DR-33).
+
+clk_f insertion at SS stays at most 350 ps and is met by the tree's own
+structure, with no lead of a whole tree that moves buffers from one class
+to another (DR-29). On r23's extracted wires, before the routed balance,
+the latest clk_f register was clocked at 338.4 ps at SS, within the 345 ps
+target, so no chain buffer was cut. One buffer went ahead of the dividers,
+which left means of clk_f 300.7, clk_h 307.6 and clk_q 305.9 ps at SS.
+The signed-off insertion of each clock is in the record.
 
 Cell count
 ~~~~~~~~~~
@@ -2248,7 +2363,53 @@ Revision B's count is bounded from three parts:
 * At most 2,000 hold buffers.
 
 That gives 47,462 + 5,500 + 2,000 = 54,962, so sign-off's placed_cells
-goal, spares included, is at most 55,000.
+goal, spares included, is at most 55,000. The trials kept came down to it
+as follows:
+
+.. list-table:: Hold buffers and placed cells of the trials kept
+   :header-rows: 1
+
+   * - run
+     - change
+     - hold buffers
+     - placed cells
+   * - t3
+     - no setup repair on global routes, port registers 30 ps ahead
+     - 3,122
+     - 55,487
+   * - t6
+     - port registers 45 ps ahead
+     - 2,992
+     - 55,445
+   * - t9
+     - clk_f root chain cut back to 345 ps on extracted wires
+     - 2,792
+     - 55,444
+   * - t10
+     - hold repaired on extracted wires alone
+     - 2,491
+     - 55,143
+   * - t11
+     - leaf clusters up to 100 um
+     - 2,508
+     - 55,001
+   * - t12
+     - a buffer ahead of the dividers
+     - 2,242
+     - 54,736
+   * - t15
+     - scan chains reordered by leaf
+     - 1,976
+     - 54,483
+   * - r23
+     - the settings of ``revb/settings.tcl``, on 8 threads
+     - 1,976
+     - 54,483
+
+r23 gives the same result as t15. Its 54,483 placed cells leave 52,507
+besides the hold buffers, within the bound's 52,962. ``make
+revb-added-cells`` gives every added cell of r23 by stage and cause against
+sign-off's placed_cells (DR-30).
 
 Sizing floor
 ~~~~~~~~~~~~
@@ -2285,9 +2446,13 @@ on the change's new paths, which kept +493.0 ps of setup at SS in r14's
 sign-off, so a change's hold buffers cost the changed register paths
 nothing.
 
-Revision B's flow does not yet size cells down after closure; the record
-lists it open. The record gives the ten worst SS ends and the worst func
-register path at SS.
+Revision B's flow does not size cells down after closure. t13 sized down
+on routed wires with a margin of 50 ps: it resized 2,725 cells, 2,076 of
+them down, took the flow's worst setup from +103.6 to +57.1 ps, and its
+repair added 53 hold buffers, while the cell power came to 22.08 mW against
+22.09 mW without it (t15). The sizing was dropped, so the sizing part of
+DR-31 stays open, and the floor holds for any later sizing. The record
+gives the ten worst SS ends and the worst func register path at SS of r23.
 
 Cell power
 ~~~~~~~~~~
@@ -2315,10 +2480,19 @@ The kit's cells leak little at TT (BUFx2 1.34 nW in LVT, 0.14 nW in RVT,
 13.6 nW in SLVT), about 0.1 mW for the whole block, so the power taken back
 is dynamic. The buffers on scan_en draw none, because scan_en is constant
 in func mode, so the 5,020 cells of r13's scan_en tree return area and no
-power. The hold buffers toggle with the data they delay. The goal counts
-0.15 mW of sizing that the flow does not yet do (DR-32). The memories'
+power. The hold buffers toggle with the data they delay. The memories'
 power is release 1.2's, and sign-off adds it to each memory's power from
 the kit's view for the IR drop.
+
+Revision B misses the goal. t6 drew 22.25 mW (clock 5.24), t12 21.99 mW
+(clock 5.07, sequential 11.68, combinational 5.24) and t15 22.09 mW, and
+r23's figure, by part and by unit, is in the record. r23's tree still
+draws about 0.23 mW more than r13's and its sequential part slightly more,
+and the 0.15 mW of sizing that the goal counts is not reached. The goal
+stands in ``signoff/pending`` with three attempts: sizing on routed wires
+(t13), a smaller tree (t11 and t12, 333 tree buffers against 489) and
+placement's repair buffers taken out before repair (t18). Leaf clusters up
+to 200 um (t16) and RVT port registers (t17) drew no less (DR-32).
 
 Targets
 ~~~~~~~

@@ -1,7 +1,7 @@
 # scan chains reordered by clock leaf
 # Stitching comes before the tree, so neighbours on a chain often hang on
 # leaves of distant branches, and shift hold then needs delay on their SI
-# hop (t9: 378 of 394 scan SI ends). Once the tree stands, the flops
+# hop (t11: 378 of 394 scan SI ends). Once the tree stands, the flops
 # between two fixed ends of each run of direct hops follow the tree: those
 # of one leaf together, and leaves in the order of their branches.
 proc clock_driver {net} {

@@ -1,7 +1,7 @@
 # clk_f insertion on extracted wires
 # The tree stage aims the clk_f root chain at the latest divided tree with
 # the placement estimate, which foretells the long clk_f trunk faster than
-# routing makes it and the divided trees slower (b3: clk_f 356.2 ps at the
+# routing makes it and the divided trees slower (t3: clk_f 356.2 ps at the
 # slow corner, 7.8 ps after clk_h). Here the chain loses one buffer at a
 # time while the latest clk_f register is clocked later than the target
 # and the clk_f mean later than the latest divided tree.

@@ -94,3 +94,10 @@ revb-added-cells: revb-tree
 	@$(REVB_MAKE) added-cells CELLS_PLACED=$(REVB_PLACED)
 
 .PHONY: revb-added-cells
+
+# the repair stages replayed command by command, for the rule behind each
+# buffer
+revb-trace-repair: revb-tree
+	@$(REVB_MAKE) trace-repair
+
+.PHONY: revb-trace-repair

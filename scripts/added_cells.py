@@ -38,6 +38,7 @@ CAUSES = [
 
 CLOCK_CHAINS = [
     (r"^divider_clock\d*$", "divider clock buffer"),
+    (r"^divider_delay\d*$", "divider delay, routed balance"),
     (r"^bypass_delay\d*$", "bypass delay chain"),
     (r"^ring_bypass_delay\d*$", "ring bypass delay chain"),
     (r"^clk_[a-z]+_root_delay\d*$", "root delay chain"),
