@@ -550,6 +550,42 @@ def report_figures(run, out):
     out.append(table("Slack figures of report.json", ["mode", "corner", "setup (ps)", "hold (ps)"], slack_rows))
 
 
+def power_by_unit(run, out):
+    path = os.path.join(run.signoff, "power", "instances.tsv")
+    lines = read_lines(path)
+    if not lines or lines[0].split("\t")[:2] != ["instance", "cell"]:
+        raise Missing(f"{path} has no instance table")
+    header = lines[0].split("\t")
+    columns = [header.index(name) for name in ("internal_w", "switching_w", "leakage_w", "total_w")]
+    units = collections.defaultdict(lambda: [0.0, 0.0, 0.0, 0.0, 0])
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(header):
+            raise Missing(f"{path}:{number}: {len(fields)} fields, {len(header)} expected")
+        name, master = fields[0], fields[1]
+        if MACRO.match(master) or PHYSICAL.match(master):
+            continue
+        leaf = name.rsplit(".", 1)[-1]
+        if leaf.startswith("spare_"):
+            key = "spares"
+        elif HOLD_BUFFER.match(leaf):
+            key = "hold buffers"
+        elif CLOCK_NAME.search(leaf) or CLOCK_GATE.match(master):
+            key = "clock network"
+        else:
+            key = name.split(".", 1)[0] if "." in name else "logic without a unit in its name"
+        entry = units[key]
+        for index, column in enumerate(columns):
+            entry[index] += decimal(fields[column], f"{path}:{number}") * 1e3
+        entry[4] += 1
+    rows = [[key, f"{entry[4]:,}", f"{entry[0]:.3f}", f"{entry[1]:.3f}", f"{entry[2]:.3f}", f"{entry[3]:.3f}"]
+            for key, entry in sorted(units.items(), key=lambda item: -item[1][3]) if entry[3] > 0 or entry[4] > 0]
+    total = [sum(entry[index] for entry in units.values()) for index in range(4)]
+    rows.append(["all standard cells", f"{sum(entry[4] for entry in units.values()):,}"] + [f"{value:.3f}" for value in total])
+    out.append(table("Standard-cell power on the workload by unit, sign-off's power/instances.tsv (mW; clock network, "
+                     "hold buffers and spares apart)", ["unit", "cells", "internal", "switching", "leakage", "total"], rows))
+
+
 def cell_kind(name, master):
     leaf = name.rsplit(".", 1)[-1]
     if leaf.startswith("spare_"):
@@ -666,6 +702,7 @@ def main():
         worst_ends(run, out)
         port_paths(run, out)
         report_figures(run, out)
+        power_by_unit(run, out)
         vt_mix(run, out)
         repair_buffers(run, out)
     except Missing as error:
