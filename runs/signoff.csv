@@ -50,6 +50,23 @@ fcib_tx_fast,setup_slack_ns,0.055002
 fcib_tx_fast,synth_cells,47327
 fcib_tx_fast,timed_endpoints,66808
 fcib_tx_fast,wire_length_um,715605
+fcib_tx_revb,bench_clkf_cycles_per_frame,66
+fcib_tx_revb,bench_credit_to_beat_cycles,3
+fcib_tx_revb,bench_cycles,5092
+fcib_tx_revb,cell_area_um2,9384.64
+fcib_tx_revb,cell_power_mw,22.094
+fcib_tx_revb,core_area_um2,57733.2
+fcib_tx_revb,die_area_um2,59828.3
+fcib_tx_revb,excepted_endpoints,412
+fcib_tx_revb,exceptions,12
+fcib_tx_revb,hold_slack_ns,0.006228
+fcib_tx_revb,max_delays_ns,16.5882
+fcib_tx_revb,period_ns,0.941176
+fcib_tx_revb,power_mw,138.591
+fcib_tx_revb,setup_slack_ns,0.117611
+fcib_tx_revb,synth_cells,47338
+fcib_tx_revb,timed_endpoints,66840
+fcib_tx_revb,wire_length_um,706231
 fcib_tx_wide,bench_clkf_cycles_per_frame,66
 fcib_tx_wide,bench_credit_to_beat_cycles,3
 fcib_tx_wide,bench_cycles,5092

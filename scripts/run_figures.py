@@ -526,9 +526,13 @@ def port_paths(run, out):
             cells = [prefix, direction, clock]
             for side in ("max", "min"):
                 if (prefix, direction, side) not in worst:
-                    fail(f"no func {'setup' if side == 'max' else 'hold'} path at the {prefix} {direction}s")
+                    # no path of this side is timed, such as hold from scan_in into clk_ring flops
+                    cells += ["none", "-"]
+                    continue
                 slack, pin = worst[prefix, direction, side]
                 cells += [ps(slack), pin]
+            if cells[3] == "none" and cells[5] == "none":
+                fail(f"no func path at the {prefix} {direction}s")
             rows.append(cells)
     out.append(table("Port paths by interface, func mode (setup at SS, hold at FF)",
                      ["interface", "direction", "clock", "setup (ps)", "at", "hold (ps)", "at"], rows))
