@@ -294,6 +294,19 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 47,546 / 56,981
      - 52.4% routed
 
+   * - r23
+     - 7dd6432
+     - revision B: scan_en timed as shift does, hold on extracted wires
+       alone, trees balanced after routing, chains by leaf; whole sign-off
+       OPEN on cell power; release 1.5
+     - +117.6 (func SS)
+     - 0
+     - +7.3 (func FF), +6.2 (shift FF)
+     - 54
+     - 0
+     - 47,338 / 54,483
+     - 52.3% routed
+
 Records of the runs that decided something:
 
 .. toctree::
@@ -313,3 +326,4 @@ Records of the runs that decided something:
    r16_grade_bench
    r19_release_1_3
    r22_release_1_4
+   r23_release_1_5
