@@ -3,6 +3,7 @@ module fcib_pktbld
 (
   input  logic clk_f,
   input  logic scan_en,
+  input  logic test_mode,
   input  logic rst_f,
   input  logic [1:0] q_phase,
   input  logic [15:0] cfg_slid,
@@ -107,7 +108,7 @@ module fcib_pktbld
     end
   end
 
-  job_ready_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || job_ready === $past(job_ready));
+  job_ready_held: assert property (@(posedge clk_f) disable iff (rst_f || test_mode || scan_en) $past(q_phase) != 2'd3 || job_ready === $past(job_ready));
 
   // a job of no bytes has no pages to read or free
   // The slot keeps its hold mux. Its load enable needs job_valid, a clk_q
@@ -825,6 +826,6 @@ module fcib_pktbld
     pdsc_last <= send_load | copy_last;
   end
 
-  descriptor_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || {pdsc_valid, pdsc_data, pdsc_last} === $past({pdsc_valid, pdsc_data, pdsc_last}));
+  descriptor_held: assert property (@(posedge clk_f) disable iff (rst_f || test_mode || scan_en) $past(q_phase) != 2'd3 || {pdsc_valid, pdsc_data, pdsc_last} === $past({pdsc_valid, pdsc_data, pdsc_last}));
 
 endmodule

@@ -104,6 +104,7 @@ module fcib_ring (
   ) u_frames_in (
     .clk       (clk_h),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .rst       (rst_h),
     .increment (ev_frame_in),
     .copy      (snapshot_command),
@@ -115,6 +116,7 @@ module fcib_ring (
   ) u_packets_out (
     .clk       (clk_f),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .rst       (rst_f),
     .increment (ev_packet_out),
     .copy      (snapshot_command),
@@ -126,6 +128,7 @@ module fcib_ring (
   ) u_drops (
     .clk       (clk_q),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .rst       (rst_q),
     .increment (ev_drop),
     .copy      (snapshot_command),
@@ -137,6 +140,7 @@ module fcib_ring (
   ) u_errors (
     .clk       (clk_q),
     .scan_en   (scan_en),
+    .test_mode (test_mode),
     .rst       (rst_q),
     .increment (ev_error),
     .copy      (snapshot_command),

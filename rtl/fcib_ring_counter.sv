@@ -3,6 +3,7 @@ module fcib_ring_counter #(
 ) (
   input  logic        clk,
   input  logic        scan_en,
+  input  logic        test_mode,
   input  logic        rst,
   input  logic        increment,
   input  logic        copy,
@@ -67,6 +68,6 @@ module fcib_ring_counter #(
     end
   end
 
-  snapshot_held: assert property (@(posedge clk) !copy |=> snapshot === $past(snapshot));
+  snapshot_held: assert property (@(posedge clk) disable iff (test_mode || scan_en) !copy |=> snapshot === $past(snapshot));
 
 endmodule

@@ -66,20 +66,23 @@ module fcib_ring_node (
   logic        core_up_sync;
 
   // word decode
-  // the word after a command is its data word, whatever it holds
+  // The word after a command is its data word, whatever it holds, in reset
+  // too. A data word leaves with its command's valid, so a request that
+  // meets either reset edge is passed or dropped whole.
   assign command = ring_in_valid & ~data_next;
   assign done = ring_in_data[30];
   assign hop = ring_in_data[29:24];
   assign serve = command & ~done & (hop == 6'd0);
 
   always_ff @(posedge clk_ring) begin
+    data_next <= command;
+    ring_out_valid <= ring_in_valid & (data_next ? ring_out_valid : ~rst_ring);
+  end
+
+  always_ff @(posedge clk_ring) begin
     if (rst_ring) begin
-      ring_out_valid <= 1'b0;
-      data_next <= 1'b0;
       serve_request <= 1'b0;
     end else begin
-      ring_out_valid <= ring_in_valid;
-      data_next <= command;
       serve_request <= serve;
     end
   end

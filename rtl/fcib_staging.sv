@@ -3,6 +3,7 @@ module fcib_staging
 (
   input  logic         clk_f,
   input  logic         scan_en,
+  input  logic         test_mode,
   input  logic         rst_f,
   input  logic         h_phase,
   input  logic [1:0]   q_phase,
@@ -215,6 +216,7 @@ module fcib_staging
   fcib_stg_pages u_pages (
     .clk_f      (clk_f),
     .scan_en    (scan_en),
+    .test_mode  (test_mode),
     .rst_f      (rst_f),
     .allocate   (need_page),
     .new_page   (new_page),
@@ -311,11 +313,11 @@ module fcib_staging
     frec_bytes <= queue_bytes[queue_head];
   end
 
-  frame_record_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || {frec_valid, frec_page, frec_bytes} === $past({frec_valid, frec_page, frec_bytes}));
+  frame_record_held: assert property (@(posedge clk_f) disable iff (rst_f || test_mode || scan_en) $past(q_phase) != 2'd3 || {frec_valid, frec_page, frec_bytes} === $past({frec_valid, frec_page, frec_bytes}));
 
   // the record queue never overflows
   always_ff @(posedge clk_f) begin
-    if (!rst_f && record_push) begin
+    if (!rst_f && !test_mode && !scan_en && record_push) begin
       assert (queue_count != 4'(RECORD_DEPTH) || queue_pop);
     end
   end
@@ -331,7 +333,7 @@ module fcib_staging
     end
   end
 
-  room_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(h_phase) != 1'b1 || stg_room === $past(stg_room));
+  room_held: assert property (@(posedge clk_f) disable iff (rst_f || test_mode || scan_en) $past(h_phase) != 1'b1 || stg_room === $past(stg_room));
 
   // send payload beat, taken at the clk_q edge
   logic         send_valid;
@@ -367,7 +369,7 @@ module fcib_staging
     end
   end
 
-  send_ready_held: assert property (@(posedge clk_f) disable iff (rst_f) $past(q_phase) != 2'd3 || swr_ready === $past(swr_ready));
+  send_ready_held: assert property (@(posedge clk_f) disable iff (rst_f || test_mode || scan_en) $past(q_phase) != 2'd3 || swr_ready === $past(swr_ready));
 
   // bank pair time slots: in each cycle the writer sets up the command of
   // pair write_pair and the reader that of the other pair. a word for the

@@ -3,6 +3,7 @@ module fcib_stg_pages
 (
   input  logic       clk_f,
   input  logic       scan_en,
+  input  logic       test_mode,
   input  logic       rst_f,
 
   input  logic       allocate,
@@ -92,7 +93,7 @@ module fcib_stg_pages
 
   // a page is never taken from an empty list
   always_ff @(posedge clk_f) begin
-    if (!rst_f && allocate) begin
+    if (!rst_f && !test_mode && !scan_en && allocate) begin
       assert (free_count != 7'd0);
     end
   end

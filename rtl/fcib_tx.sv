@@ -213,6 +213,7 @@ module fcib_tx #(
 
   fcib_staging u_stg (
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .clk_f      (clk_f),
     .rst_f      (rst_f),
     .h_phase    (h_phase),
@@ -309,6 +310,7 @@ module fcib_tx #(
 
   fcib_pktbld u_pkt (
     .scan_en       (scan_en),
+    .test_mode     (test_mode),
     .clk_f       (clk_f),
     .rst_f       (rst_f),
     .q_phase     (q_phase),

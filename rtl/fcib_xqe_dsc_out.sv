@@ -38,6 +38,7 @@ module fcib_xqe_dsc_out
   logic         skid_full;
   logic         skid_full_next;
   logic         skid_last;
+  logic         skid_send_done;
   logic [127:0] skid_word;
   logic [4:0]   gclk_skid;
 
@@ -58,11 +59,14 @@ module fcib_xqe_dsc_out
   logic         from_packet;
   logic         in_descriptor;
   logic         out_is_error;
+  logic         out_is_send_done;
+  logic         packet_send_done;
 
   // words from the packet builder
   // a word that finds the output register busy waits in the skid register,
   // and ready stays up while the skid register is empty
   assign packet_take = pdsc_valid & pdsc_ready;
+  assign packet_send_done = packet_first & (pdsc_data[127:124] == DOUT_SEND_DONE);
   assign skid_full_next = (skid_full & ~(advance & from_skid)) | (packet_take & ~(advance & from_packet));
 
   always_ff @(posedge clk_q) begin
@@ -98,9 +102,11 @@ module fcib_xqe_dsc_out
   always_ff @(posedge gclk_skid[4]) begin
     skid_word[127:104] <= pdsc_data[127:104];
     skid_last <= pdsc_last;
+    skid_send_done <= packet_send_done;
   end
 
-  // send credits come back in the order the SEND jobs left
+  // send credits come back in the order the SEND jobs left, each as its
+  // SEND_DONE transfers at dsc_out
   always_ff @(posedge clk_q) begin
     if (rst_state) begin
       send_write <= 3'd0;
@@ -111,7 +117,7 @@ module fcib_xqe_dsc_out
       if (send_push) begin
         send_write <= send_write + 3'd1;
       end
-      if (packet_take && packet_first && pdsc_data[127:124] == DOUT_SEND_DONE) begin
+      if (dsc_out_valid && dsc_out_ready && out_is_send_done) begin
         send_read <= send_read + 3'd1;
         send_done <= 1'b1;
       end
@@ -206,6 +212,7 @@ module fcib_xqe_dsc_out
   always_ff @(posedge clk_q) begin
     if (advance) begin
       out_is_error <= from_own & own_head[59];
+      out_is_send_done <= from_skid ? skid_send_done : from_packet & packet_send_done;
     end
     if (advance) begin
       if (from_skid) begin
