@@ -102,7 +102,7 @@ only on an edge of its own clock.
      - minimum low time
      - what it does
    * - rst_n
-     - 32 clk_f cycles (34 ns)
+     - 32 clk_f cycles
      - clears the clk_f, clk_h and clk_q domains: every queue, valid bit,
        credit and count of the engine; memory contents stay but are never
        read again without a new set-up
@@ -129,8 +129,9 @@ values into the engine, which keeps running. The neighbours of fcib_tx are
 not reset with it. The FC MAC cluster and the command processor see their
 forwarded clock stop and start, and their handshakes stay low throughout.
 
-In test mode both synchronisers are bypassed and rst_n acts on the next
-clk_f edge.
+In test mode both synchronisers are bypassed. While scan_en is 0 the
+domain resets follow rst_n at the next clk_f edge, and the handshakes fall
+on the edge after.
 
 Link layer: ib_up and credits
 -----------------------------
@@ -154,11 +155,13 @@ Descriptor and ring ports
 -------------------------
 
 Both descriptor ports are valid/ready interfaces of 128-bit words at
-dsc_clk. A word transfers on a rising edge at which valid and ready are
-both 1, and valid stays 1 with its data unchanged until then. On dsc_in the
-first word's bits 127:124 give its type, and a SEND or an EXCH_SETUP takes
-further words on the next transfers. dsc_in_ready falls only in reset and
-while the engine's descriptor queue is full. On dsc_out the block sends
+dsc_clk. A word transfers on a rising edge at which valid and ready are both
+1, and valid stays 1 with its data unchanged until then. On dsc_in the first
+word's bits 127:124 give its type, and a SEND or an EXCH_SETUP takes further
+words on the next transfers. dsc_in_ready falls only in reset and while the
+engine's descriptor queue is full. dsc_in_ready also stays low while
+descriptors wait for room at a held dsc_out, so the command processor must
+take dsc_out words without waiting for dsc_in. On dsc_out the block sends
 SETUP_DONE, SEND_DONE, FRAME_OUT and ERROR descriptors, and the words of a
 FRAME_OUT leave without another descriptor between them. dsc_out_ready is
 the one input that is not captured by a register at its pin: it loads the

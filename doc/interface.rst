@@ -236,7 +236,7 @@ own clock.
      - minimum low time
      - what it does
    * - rst_n
-     - 32 clk_f cycles (34 ns)
+     - 32 clk_f cycles
      - clears the clk_f, clk_h and clk_q domains: every queue, valid bit,
        credit and count of the engine; memory contents stay but are never
        read again without a new set-up
@@ -271,7 +271,8 @@ a register of a divided clock never samples them as they change. A rst_n
 pulse that rises before the clocks have stopped still runs the whole
 sequence: the clocks stop at a clk_q edge, restart on the next clk_f edge,
 and the domains leave reset on the clk_q edge 20 clk_f cycles after the
-restart.
+restart. Where rst_n rises within 4 clk_f cycles of the stop edge, either
+restart may occur.
 
 The FC MAC cluster and
 the command processor see only their forwarded clock stop and start, and
@@ -289,8 +290,9 @@ keeps running. A copy that a ring reset interrupts is never taken in part:
 the engine either takes all the old values or none of them, and then takes
 the new ones.
 
-In test mode (test_mode = 1) both synchronisers are bypassed and rst_n acts
-on the next clk_f edge.
+In test mode (test_mode = 1) both synchronisers are bypassed. While scan_en
+is 0 the domain resets follow rst_n at the next clk_f edge, and the
+handshakes fall on the edge after.
 
 FC ingress
 ----------
@@ -359,10 +361,11 @@ with DF_CTL bit 6 (ESP header) set is refused as unsupported.
 
 A frame is dropped, its pages freed and an ERROR descriptor sent, when
 fc_err is 1 on its last beat, when its data field is longer than 2,112 bytes
-(OVERSIZE, counted when the beat that passes the limit arrives), when DF_CTL
-bit 6 is set, when the optional headers are longer than the data field, or
-when an FCP_DATA frame has no payload. The checks of an exchange are in
-Exchanges.
+(OVERSIZE, judged at the beat that passes the limit, after which the rest of
+the frame is discarded and its ERROR and drop count follow its last beat),
+when DF_CTL bit 6 is set, when the optional headers are longer than the data
+field, or when an FCP_DATA frame has no payload. The checks of an exchange
+are in Exchanges.
 
 fc_ready is a register, whose next value reads the fc_valid, fc_sof and
 fc_eof pins as well as their capture registers, so that it can fall right
@@ -378,10 +381,15 @@ Descriptors in (dsc_in)
 -----------------------
 
 Bits 127:124 of the first word give the type. A SEND and an EXCH_SETUP have
-more words, which follow on the next transfers. dsc_in_ready falls only in
-reset and while the engine's descriptor queue is full, which the engine
-drains at one descriptor in a few clk_q cycles. No descriptor ever waits for
-a page, a message slot or a credit.
+more words, which follow on the next transfers. Bits that no field names are
+ignored. dsc_in_ready falls only in reset and while the engine's descriptor
+queue is full. The engine takes one descriptor at a time between its frame
+and message operations. While dsc_out_ready is 1, no FRAME_OUT waits or is
+being sent, and no dropped frame waits for the packet builder (Descriptors
+out), dsc_in_ready stays low at most 20 dsc_clk cycles at a time.
+dsc_in_ready also stays low while descriptors wait for room at a held
+dsc_out, so the command processor must take dsc_out words without waiting
+for dsc_in. No descriptor ever waits for a page, a message slot or a credit.
 
 .. list-table::
    :header-rows: 1
@@ -393,8 +401,8 @@ a page, a message slot or a credit.
    * - QP_SETUP
      - 1
      - [122:116] qp, [115:92] dest QPN, [91:76] DLID, [75:72] SL, [71:69]
-       path MTU code, [68:65] READ depth (1 to 8; 0 counts as 1), [23:0]
-       start PSN
+       path MTU code, [68:65] READ depth (1 to 8; 0 counts as 1 and 9 to
+       15 as 8), [23:0] start PSN
    * - EXCH_SETUP
      - 2
      - word 0: [123:116] exchange, [115:109] qp, [108] direction (0: data from
@@ -413,9 +421,9 @@ a page, a message slot or a credit.
        for each 16 bytes of the SRP IU, byte *i* of a word at bits 8i+7:8i
 
 The path MTU code is the InfiniBand one: 1 to 5 for 256, 512, 1,024, 2,048
-and 4,096 bytes. Another code, an unknown type or a QP at or above NUM_QP
-gives an ERROR descriptor (BAD_DESC), and the descriptor and its following
-words are dropped.
+and 4,096 bytes. Another code, an unknown type, a QP at or above NUM_QP or
+a SEND IU length of 0 or over 256 gives an ERROR descriptor (BAD_DESC), and
+the descriptor is dropped with the words that its length implies.
 
 Descriptors out (dsc_out)
 -------------------------
@@ -432,7 +440,7 @@ Descriptors out (dsc_out)
      - [122:116] qp: the QP's new attributes are in force
    * - SEND_DONE
      - 2
-     - [122:116] qp: a SEND has been built, and its credit returns
+     - [122:116] qp: a SEND has been built
    * - FRAME_OUT
      - 3
      - word 0: [122:120] FC port, [115:104] payload bytes, [103:96] R_CTL,
@@ -470,14 +478,17 @@ Descriptors out (dsc_out)
      - an XFER_RDY while the exchange's previous READ request is still queued
    * - 7
      - SETUP_BUSY
-     - a QP_SETUP while the QP already has a set-up waiting in its queue, or
-       while four QPs have one waiting
+     - a QP_SETUP of a valid QP while it already has a set-up waiting in its
+       queue, or while four QPs have one waiting. The first QP_SETUP of a QP
+       is never refused with SETUP_BUSY.
    * - 8
      - NO_CREDIT
-     - a SEND while the command processor holds no SEND credit
+     - a SEND whose first word is taken while the command processor holds no
+       SEND credit. A credit returns when its SEND_DONE is taken at dsc_out.
    * - 9
      - BAD_DESC
-     - an unknown descriptor type, MTU code or QP number
+     - an unknown descriptor type, MTU code, QP number, or SEND IU length of
+       0 or over 256
    * - 10
      - UNSUPPORTED
      - DF_CTL bit 6 (ESP header)
@@ -488,13 +499,26 @@ Descriptors out (dsc_out)
      - BAD_OFFSET
      - a data frame whose relative offset is not the exchange's next offset
 
-The ERROR fields are those of the frame, with qp 0, for the codes that a
-frame raises (1 to 6, 10 and 12), and the descriptor's exchange and qp for
-the others, with unused fields 0. A dropped
-frame's pages are freed. FRAME_OUT words of one descriptor are sent without
-another descriptor between them. Descriptors of one kind leave in the order
-of their events. SEND_DONE and FRAME_OUT are sent when the packet builder
-has read their pages, so their order against SETUP_DONE and ERROR is free.
+Where several codes apply to a frame, its ERROR carries the first of
+FC_ERR, UNSUPPORTED, OVERSIZE, UNKNOWN_EXCH, BAD_SEQ_CNT, BAD_OFFSET and
+LENGTH, and for an FCP_XFER_RDY UNKNOWN_EXCH comes before XFER_BUSY. The
+ERROR fields are those of the frame, with qp 0, for the codes that a frame
+raises (1 to 6, 10 and 12). For the others they are the exchange and qp
+fields that the descriptor's type has, and 0 for those it lacks (an unknown
+type reports 0 and 0). Bits that no field names are 0 in every word, as are
+the bytes past the payload in a FRAME_OUT's last word. A dropped frame's
+pages are freed.
+
+FRAME_OUT words of one descriptor are sent without another descriptor
+between them. Descriptors of one kind leave in the order of their events.
+SEND_DONE and FRAME_OUT are sent when the packet builder has read their
+pages, so their order against SETUP_DONE and ERROR, and against each other,
+is free. The packet builder sends a FRAME_OUT at one word a dsc_clk cycle
+and builds no packet meanwhile (133 cycles for 2,112 bytes), and while a
+status frame waits for it the engine takes no other frame or descriptor, so
+packets, SENDs and dsc_in wait behind FRAME_OUTs. A dropped frame that holds
+pages also waits while earlier jobs fill the packet builder's queue, because
+the builder releases its pages.
 
 Queue pairs
 -----------
@@ -506,15 +530,19 @@ like a message, but uses no message slot. When it reaches the head its attribute
 is sent; the start PSN of such a set-up is ignored. Messages queued before it
 use the old attributes and every message after it uses the new ones. A QP
 holds at most one set-up in its queue, at most four QPs hold one at a time,
-and a further QP_SETUP is refused with SETUP_BUSY.
+and a further QP_SETUP is refused with SETUP_BUSY. The first QP_SETUP of a
+QP is never refused with SETUP_BUSY.
 
 Each message of a QP (a WRITE from a data frame, a READ request from an
-XFER_RDY, a SEND, or a set-up) is queued in arrival order, whichever port
-brought it. A message leaves its queue in that order. When it leaves, its
-packets take the QP's next PSNs, one a packet, and its MTU, DLID, dest QPN
-and SL are fixed; a READ request takes as many PSNs as its response will have
-packets (burst length divided by the MTU, rounded up, at least 1). PSNs count
-modulo 2^24. QPs whose head message can leave are served round robin.
+XFER_RDY, a SEND, or a set-up) is queued in the order in which the engine
+takes them, whichever port brought it. A descriptor sent after the command
+processor has received a FRAME_OUT or ERROR of a frame is queued after the
+messages of every frame taken before that frame. A message leaves its queue
+in that order. When it leaves, its packets take the QP's next PSNs, one a
+packet, and its MTU, DLID, dest QPN and SL are fixed; a READ request takes
+as many PSNs as its response will have packets (burst length divided by the
+MTU, rounded up, at least 1). PSNs count modulo 2^24. QPs whose head message
+can leave are served round robin.
 
 A READ request cannot leave while the QP has at least as many open READs as
 its READ depth (which a set-up may have lowered), and the QP's later messages
@@ -523,7 +551,7 @@ READ; a READ_DONE for a QP with none open is ignored.
 
 The command processor holds 8 SEND credits after reset. Each SEND takes one,
 and SEND_DONE returns it. Eight staging pages and eight message slots are
-kept for SENDs alone, so a SEND never waits for the ingress traffic.
+kept for SENDs alone, so a SEND never waits for a page or a slot.
 
 A stored frame or a SEND is queued in the message slot of its head page, so
 it never waits for a slot. READ requests take one of 128 further slots. An
@@ -538,23 +566,24 @@ relative offset, R_Key and remote virtual address, an expected SEQ_CNT of 0
 and a next offset equal to the base relative offset. EXCH_CLOSE makes it
 invalid. The command processor sets up or closes an exchange only when none
 of its messages is queued: the values of the exchange are read when a message
-leaves its queue, so a queued message would take the new ones.
+leaves its queue, so a queued message would take the new ones. A SEND_DONE
+shows that every message queued on its QP before the SEND has left its
+queue.
 
 An FCP_DATA frame of a valid data-from-FC exchange whose SEQ_CNT equals the
 expected count, whose relative offset (the parameter field) equals the next
-offset, and whose payload fits the remaining length (base relative offset +
-length - next offset) becomes an RDMA WRITE message of its payload to remote
-address VA + parameter - base relative offset (modulo 2^64), with the
-exchange's R_Key. The expected count then rises by one and the next offset by
-the payload. Otherwise the frame is dropped with the error in the table
-above, checked in the order UNKNOWN_EXCH, BAD_SEQ_CNT, BAD_OFFSET, LENGTH,
-and the exchange is unchanged. Data frames of an exchange therefore arrive
-with continuously increasing relative offset, which FCP lets an initiator ask
-of a target.
+offset, and whose payload is not empty and fits the remaining length (base
+relative offset + length - next offset) becomes an RDMA WRITE message of its
+payload to remote address VA + parameter - base relative offset (modulo
+2^64), with the exchange's R_Key. The expected count then rises by one and
+the next offset by the payload. Otherwise the frame is dropped with its
+error code (Descriptors out), and the exchange is unchanged. Data frames of an
+exchange therefore arrive with continuously increasing relative offset,
+which FCP lets an initiator ask of a target.
 
 An FCP_XFER_RDY of a valid data-to-FC exchange becomes an RDMA READ request
-of FCP_BURST_LEN bytes at VA + FCP_DATA_RO - base relative offset, unless a
-READ of the exchange is still queued (XFER_BUSY).
+of FCP_BURST_LEN bytes at VA + FCP_DATA_RO - base relative offset (modulo
+2^64), unless a READ of the exchange is still queued (XFER_BUSY).
 
 InfiniBand packets
 ------------------
@@ -641,6 +670,7 @@ have one beat. Each block costs one credit. fcib_tx sends a block only while
 its credit count is at least one, so a packet may pause at a block boundary,
 and the beats of a block always leave on consecutive cycles. The credit
 count starts at 0 when ib_up rises and grows by ib_crd_inc in every cycle.
+The link layer may hold at most 65,535 credits granted and not yet spent.
 
 A credit returned at the pin in cycle *n* can release a waiting block whose
 first beat is at the pin in cycle *n* + 3: one cycle in the pin register, one
@@ -648,7 +678,10 @@ in the credit compare and one in the output register. With credits to spare
 and packets ready, the egress sends a beat in every cycle, with no idle cycle
 between packets. A 2,048-byte FCP_DATA payload at 4,096 MTU is a 2,088-byte
 RDMA WRITE Only packet of 66 beats, and fcib_tx sends one such frame every 66
-clk_f cycles while frames arrive at the full FC ingress rate.
+clk_f cycles while frames arrive at the full FC ingress rate. The engine
+takes at most one frame every 56 clk_f cycles whatever its size, so eight
+ports at line rate need payloads of about 1,300 bytes or more (about 1,200
+in the speed grade).
 
 Register ring
 -------------
@@ -677,7 +710,10 @@ updates the register, a read puts the register's value in the data word, and
 the node sets done. Any other request leaves with its hop count one lower, if
 done is 0, and is otherwise unchanged. A word with ring_in_valid = 0 passes
 as an idle word. A write to a read-only or unknown address, and a read of an
-unknown address (which returns 0), still set done.
+unknown address (which returns 0), still set done. The node is in reset
+while rst_ring_n is low and until the third clk_ring edge after it rises.
+Meanwhile it serves no request and drops passing requests whole (a request
+whose command word passed before the reset passes whole).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -717,13 +753,14 @@ unknown address (which returns 0), still set done.
      - SNAPSHOT
      - write
      - 
-     - any write starts a snapshot of all counters
+     - any write starts a snapshot of all counters, and a read
+       returns 0
    * - 0x06
      - QUIET
      - read, write
      - 0
      - bit 0 FC_ERR: frames dropped for FC_ERR send no ERROR descriptor
-       (release 1.2 and later); bits 31:1 read 0
+       (release 1.2 and later)
    * - 0x08
      - FRAMES_IN
      - read
@@ -745,20 +782,22 @@ unknown address (which returns 0), still set done.
      - 0
      - ERROR descriptors sent (clk_q), at the last snapshot
 
-Counters are 32 bits and wrap. Each counts in the domain of its event and
-loses none. A snapshot copies all four into the ring node under a handshake;
-STATUS bit 1 is 1 until the copy is complete, and reads in that time return
-the previous snapshot. A snapshot request while the engine is in reset
-completes once the engine leaves reset. A ring reset cancels an open
-snapshot and clears the snapshot values to 0.
+Bits that the table does not name read 0 and ignore writes. Counters are 32
+bits and wrap. Each counts in the domain of its event and loses none. A
+snapshot copies all four into the ring node under a handshake; STATUS bit 1
+is 1 until the copy is complete, and reads in that time return the previous
+snapshot. A snapshot request while the engine is in reset completes once the
+engine leaves reset. A ring reset cancels an open snapshot and clears the
+snapshot values to 0.
 
 A write to CONTROL, SLID, PKEY or QUIET starts a copy of all four into the
-engine under a request and acknowledge handshake. The values are held stable until
-the engine has acknowledged and the request has closed, and a write during an
-open copy starts another copy after it. A copy also starts after each reset
-of either side. STATUS bit 0 shows an open or waiting copy. The engine uses
-SLID and PKEY in every packet header that it builds after the copy, and
-CONTROL.enable gates fc_ready.
+engine under a request and acknowledge handshake. The values are held stable
+until the engine has acknowledged and the request has closed, and a write
+during an open copy starts another copy after it. A copy also starts after
+each reset of either side. Until its first copy after a reset the engine
+holds enable 0, SLID 0, PKEY 0xFFFF and QUIET 0. STATUS bit 0 shows an open
+or waiting copy. The engine uses SLID and PKEY in every packet header that
+it builds after the copy, and CONTROL.enable gates fc_ready.
 
 QUIET
 ~~~~~
@@ -770,8 +809,8 @@ not count it either. A frame dropped for any other code sends its ERROR
 descriptor as before. With FC_ERR at 0 the block behaves exactly as release
 1.1. The quiet drop takes the same clk_q cycles as a drop that sends an
 ERROR: the frame still waits, as in release 1.1, until the engine's queue of
-own descriptors has room, so the order and spacing of the other descriptors
-do not depend on the setting.
+own descriptors has room, so, while dsc_out_ready is 1, the order and spacing
+of the other descriptors do not depend on the setting.
 
 The engine reads its copy of FC_ERR when it drops the frame, after the
 frame's last beat. Every frame whose last beat is taken at ``fc_`` after the
