@@ -105,7 +105,7 @@ equivalence: equivalence-place equivalence-stitch equivalence-detail
 
 # four-state reset simulation
 SIM_DIR = $(CHECKS_BUILD)/sim
-XCHECK_RESET_MARGIN ?= 4
+XCHECK_RESET_MARGIN ?= 0
 
 $(SIM_DIR)/cells.v: scripts/cell_models.py
 	@mkdir -p $(@D)
