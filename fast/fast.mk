@@ -41,7 +41,7 @@ fast-doc-picture: fast-tree
 	@$(FAST_MAKE) doc-picture
 
 fast-measure:
-	@$(FAST_MAKE) measure CROSSING_REASONS="$(FAST_CROSSING_REASONS)"
+	@$(FAST_MAKE) measure MEASURE_LEVEL=fcib_tx_fast CROSSING_REASONS="$(FAST_CROSSING_REASONS)"
 
 fast-views-check:
 	@$(FAST_MAKE) views-check

@@ -14,7 +14,9 @@ MEASURE_SESSION = MEASURE_DIR=$(MEASURE) MEASURE_THREADS=$(MEASURE_THREADS)
 CLOCK_FILES := $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/clocks.$(corner).txt)
 CROSSING_FILES := $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/crossing.$(corner).txt)
 
-CLOCK_CHECK = python3 scripts/clock_tree_check.py $(foreach corner,$(MEASURE_CORNERS),--report $(corner)=$(MEASURE)/clocks.$(corner).txt)
+MEASURE_LEVEL ?= fcib_tx
+CLOCK_CHECK = python3 scripts/clock_tree_check.py $(foreach corner,$(MEASURE_CORNERS),--report $(corner)=$(MEASURE)/clocks.$(corner).txt) \
+  --pending signoff/pending --level $(MEASURE_LEVEL)
 # the written reason of each group of crossing paths; a metal-only change
 # adds its own file for the paths that it adds
 CROSSING_REASONS ?= doc/crossing_paths.csv

@@ -51,7 +51,7 @@ revb-doc-picture: revb-tree
 	@$(REVB_MAKE) doc-picture
 
 revb-measure:
-	@$(REVB_MAKE) measure CROSSING_REASONS="$(REVB_CROSSING_REASONS)"
+	@$(REVB_MAKE) measure MEASURE_LEVEL=fcib_tx_revb CROSSING_REASONS="$(REVB_CROSSING_REASONS)"
 
 revb-views-check:
 	@$(REVB_MAKE) views-check

@@ -35,6 +35,7 @@ STEPS = [
     ("revb-early", ["signoff", "run", "signoff/fcib_tx_revb.toml", "--early", "build/fcib_tx_revb/3_4_detail.def",
                     "--out", "build/signoff/ci-revb-early"]),
     ("hold-budget", ["python3", "-m", "pytest", "-q", "scripts/test_hold_buffers.py"]),
+    ("clock-tree-check", ["python3", "-m", "pytest", "-q", "scripts/test_clock_tree_check.py"]),
 ]
 
 

@@ -2,6 +2,7 @@
 """Insertion delay and skew of the clock trees, from flow/measure_clocks.tcl at each corner."""
 
 import argparse
+import fnmatch
 import sys
 
 DOMAINS = ("clk_f", "clk_h", "clk_q", "clk_ring")
@@ -10,12 +11,48 @@ CROSSING_FIGURES = ("registers", "pairs", "ports", "untimed", "arrival_min", "ar
 
 
 class Failures:
+    """Misses of the figures. A miss with an item name may stand open under a
+    row NAME:clock_tree:ITEM of the pending list, as sign-off's own misses do."""
+
     def __init__(self):
         self.items = []
+        self.rows = []
+        self.used = set()
 
-    def add(self, text):
-        print("FAIL  " + text)
+    def read_pending(self, path, level):
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            self.add(f"cannot read the pending list {path} ({error.strerror})")
+            return
+        for number, line in enumerate(lines, 1):
+            if not line.strip() or line.lstrip().startswith("#"):
+                continue
+            key, _, reason = line.strip().partition(" ")
+            parts = key.split(":")
+            if len(parts) < 2 or parts[1] != "clock_tree":
+                continue
+            if len(parts) != 3 or not reason.strip():
+                self.add(f"{path}:{number}: a clock_tree row needs NAME:clock_tree:ITEM and a reason: {line}")
+                continue
+            if fnmatch.fnmatchcase(level, parts[0]):
+                self.rows.append((f"{path}:{number}", parts[2], reason.strip()))
+
+    def add(self, text, item=None):
+        if item is not None:
+            for index, (where, pattern, reason) in enumerate(self.rows):
+                if fnmatch.fnmatchcase(item, pattern):
+                    self.used.add(index)
+                    print(f"OPEN  {text} [{item}, listed at {where}]")
+                    return True
+        print("FAIL  " + text + (f" [{item}]" if item else ""))
         self.items.append(text)
+        return False
+
+    def unused_rows(self):
+        for index, (where, pattern, _) in enumerate(self.rows):
+            if index not in self.used:
+                self.add(f"{where}: pending row clock_tree:{pattern} has no miss under it; remove it")
 
 
 def figures(fields, names, where, failures):
@@ -77,9 +114,16 @@ def main():
     parser.add_argument("--skew-limit", type=float, default=80.0, help="ps, in each domain and at the crossing registers")
     parser.add_argument("--insertion-limit", action="append", default=[], metavar="CLOCK=PS",
                         help="default clk_f=350, clk_h=420, clk_q=420; clk_ring has none")
+    parser.add_argument("--pending", help="pending list whose NAME:clock_tree:ITEM rows hold open misses")
+    parser.add_argument("--level", help="the level's sign-off name, matched against the rows' NAME")
     args = parser.parse_args()
 
     failures = Failures()
+    if args.pending:
+        if not args.level:
+            failures.add("--pending needs --level")
+        else:
+            failures.read_pending(args.pending, args.level)
     insertion_limits = {"clk_f": 350.0, "clk_h": 420.0, "clk_q": 420.0}
     for item in args.insertion_limit:
         clock, _, value = item.partition("=")
@@ -110,13 +154,15 @@ def main():
                 continue
             limit = insertion_limits.get(clock)
             insertion_ok = limit is None or values["insertion_max"] <= limit
-            # memories are clocked ahead of their input registers on purpose, so
-            # skew is judged over the registers and the memories' lead is shown
-            skew_ok = values["register_skew"] <= args.skew_limit
+            # skew is the spread over every clock pin of the domain, the
+            # memories' with the registers'
+            skew_ok = values["skew"] <= args.skew_limit
             if not insertion_ok:
                 failures.add(f"{corner}: {clock} insertion {values['insertion_max']:.1f} ps over {limit:g} ps")
+            skew_listed = False
             if not skew_ok:
-                failures.add(f"{corner}: {clock} skew {values['register_skew']:.1f} ps over {args.skew_limit:g} ps")
+                skew_listed = failures.add(f"{corner}: {clock} skew {values['skew']:.1f} ps over {args.skew_limit:g} ps"
+                             f" (registers {values['register_skew']:.1f} ps)", item=f"skew_{clock}_{corner}")
             lead = ""
             if values["macros"] >= 1:
                 if "macro_min" not in values or "macro_max" not in values:
@@ -126,8 +172,8 @@ def main():
             rows.append([corner, clock, f"{values['registers']:.0f}", f"{values['macros']:.0f}",
                          f"{values['insertion_max']:.1f}", f"{values['insertion_mean']:.1f}",
                          "none" if limit is None else f"{limit:g}",
-                         f"{values['register_skew']:.1f}", lead, f"{args.skew_limit:g}",
-                         "pass" if insertion_ok and skew_ok else "FAIL"])
+                         f"{values['register_skew']:.1f}", lead, f"{values['skew']:.1f}", f"{args.skew_limit:g}",
+                         "pass" if insertion_ok and skew_ok else "open" if insertion_ok and skew_listed else "FAIL"])
 
         values = report["crossing"]
         if not report.get("crossing_seen"):
@@ -144,7 +190,7 @@ def main():
         if not pair_ok:
             failures.add(f"{corner}: crossing pair differs by {values['pair_worst']:.1f} ps, over {args.skew_limit:g} ps")
         rows.append([corner, "crossing", f"{values['registers']:.0f}", "", "", "", "",
-                     f"{values['spread']:.1f}", f"pair {values['pair_worst']:.1f}", f"{args.skew_limit:g}",
+                     f"{values['spread']:.1f}", "", f"pair {values['pair_worst']:.1f}", f"{args.skew_limit:g}",
                      "pass" if spread_ok and pair_ok else "FAIL"])
         print(f"note  {corner}: capture less launch arrival of a crossing path from {values['pair_min']:.1f} to {values['pair_max']:.1f} ps")
         for pair, count in sorted(report.get("pairs", {}).items()):
@@ -154,15 +200,19 @@ def main():
         for note in report["notes"]:
             print(f"note  {corner}: {note}")
 
-    header = ["corner", "domain", "registers", "memories", "insertion", "mean", "limit", "skew", "memory lead", "limit", "state"]
+    failures.unused_rows()
+
+    header = ["corner", "domain", "registers", "memories", "insertion", "mean", "limit", "register skew", "memory lead",
+              "skew", "limit", "state"]
     widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
     print("  ".join(cell.ljust(width) for cell, width in zip(header, widths)))
     for row in rows:
         print("  ".join(cell.ljust(width) if index < 2 else cell.rjust(width) for index, (cell, width) in enumerate(zip(row, widths))))
     print("Arrivals are late arrivals of the rising edge in ps from the clk_f or clk_ring port. Skew is the spread over "
-          "the registers of a domain, and for the crossing registers their spread and the worst difference of capture "
-          "and launch arrival on one path. Memory lead is how far the memories' clocks are ahead of the domain's "
-          "earliest register.")
+          "every clock pin of a domain, registers and memories, and register skew the spread over its registers alone; "
+          "for the crossing registers, their spread and the worst difference of capture and launch arrival on one path. "
+          "Memory lead is how far the memories' clocks are ahead of the domain's earliest register. OPEN marks a miss "
+          "that stands in the pending list.")
 
     if failures.items:
         print(f"clock_tree_check: {len(failures.items)} failed")

@@ -52,7 +52,7 @@ wide-doc-picture: wide-tree
 	@$(WIDE_MAKE) doc-picture
 
 wide-measure:
-	@$(WIDE_MAKE) measure CROSSING_REASONS="$(WIDE_CROSSING_REASONS)"
+	@$(WIDE_MAKE) measure MEASURE_LEVEL=fcib_tx_wide CROSSING_REASONS="$(WIDE_CROSSING_REASONS)"
 
 wide-views-check:
 	@$(WIDE_MAKE) views-check
