@@ -143,11 +143,11 @@ SIGNOFF_REVB_OUT ?= build/signoff/fcib_tx_revb
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
 OWN_CHECKS = measure views-check equivalence-final scancheck-final xcheck-final
-OWN_CHECKS_ECO = measure views-check
+OWN_CHECKS_ECO = eco-measure eco-views-check eco-checks
 OWN_CHECKS_FAST = fast-measure fast-views-check fast-checks
 OWN_CHECKS_WIDE = wide-check-floorplan wide-measure wide-views-check wide-checks
 OWN_CHECKS_REVB = revb-measure revb-views-check revb-checks revb-scan-plan revb-hold-budget
-ECO_CROSSING_REASONS = doc/crossing_paths.csv eco/crossing_paths.csv
+ECO_CROSSING_REASONS = doc/crossing_paths.csv
 SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1] + "/report.json"))["verdict"])'
 
 # $(call signoff_level,CONFIG,OUT,CHECKS,CHECK_ARGS): the level's failed
@@ -170,8 +170,8 @@ signoff-wide: wide-views
 signoff-base: layout signoff-views
 	$(call signoff_level,signoff/fcib_tx.toml,$(SIGNOFF_OUT),$(OWN_CHECKS))
 
-signoff-eco1: eco-layout eco-synth
-	$(call signoff_level,signoff/fcib_tx_eco1.toml,$(SIGNOFF_ECO_OUT),$(OWN_CHECKS_ECO),BUILD=$(ECO_BUILD) CROSSING_REASONS="$(ECO_CROSSING_REASONS)")
+signoff-eco1: eco-views eco-synth
+	$(call signoff_level,signoff/fcib_tx_eco1.toml,$(SIGNOFF_ECO_OUT),$(OWN_CHECKS_ECO))
 
 signoff-fast: fast-views
 	$(call signoff_level,signoff/fcib_tx_fast.toml,$(SIGNOFF_FAST_OUT),$(OWN_CHECKS_FAST))

@@ -63,14 +63,21 @@ ECO_REGISTER_CHANGES = awk 'NR == FNR { base[$$1] = $$2; next } \
 
 .PHONY: eco-tree eco-synth
 
-eco-tree eco-synth: private BUILD := $(ECO_BUILD)
+eco-tree: private BUILD := $(ECO_BUILD)
 
 eco-tree:
 	$(call stage,eco_tree,$(ECO_PATCHES) $(ECO_SOURCES) $(ECO_SPEC) eco/eco.mk,$(ECO_TREE)/design.json,$(ECO_TREE_COMMAND))
 
+# The change is laid out anew from its copy of the sources with the base's
+# flow and settings. The metal-only change that release 1.2 made on the
+# base's routed database (eco/quiet.tcl) runs at commit 5838246 and is not
+# part of the build.
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
+  CHECKS_BUILD=$(ECO_BUILD)/checks
+
+# the change's synthesis, with its registers against the base's
 eco-synth: eco-tree
-	$(call stage,1_synth,$(ECO_RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC_FILES),$(ECO_BUILD)/1_synth.v,\
-	  FLOW_BUILD=$(ECO_BUILD) SYNTH_NETLIST=$(ECO_BUILD)/1_synth.v SYNTH_RTL="$(ECO_RTL_FILES)" $(SYNTH))
+	@$(ECO_MAKE) synth
 	@[ -f $(ECO_BASE)/1_synth.v ] || $(MAKE) --no-print-directory synth BUILD=$(ECO_BASE)
 	@set -- $$($(ECO_COUNT) $(ECO_BASE)/1_synth.v) $$($(ECO_COUNT) $(ECO_BUILD)/1_synth.v); \
 	printf 'eco-synth: cells %d (base %d, %+d), registers %d (base %d, %+d)\n' $$3 $$1 $$(($$3 - $$1)) $$4 $$2 $$(($$4 - $$2))
@@ -78,27 +85,33 @@ eco-synth: eco-tree
 	@$(ECO_REGISTERS) $(ECO_BUILD)/1_synth.v | LC_ALL=C sort > $(ECO_BUILD)/eco_registers.txt
 	@$(ECO_REGISTER_CHANGES) $(ECO_BUILD)/base_registers.txt $(ECO_BUILD)/eco_registers.txt
 
-# the metal-only change on the base's routed database
-ECO_ROUTE_INPUTS = $(ECO_BASE)/6_final.odb eco/quiet.tcl $(FLOW_COMMON) $(SDC_FILES)
+.PHONY: eco-detail eco-layout eco-views eco-measure eco-views-check eco-checks eco-views-update
 
-.PHONY: eco-route eco-gds eco-layout eco-picture eco-views
+eco-detail: eco-tree
+	@$(ECO_MAKE) detail
 
-eco-route eco-gds eco-picture: private BUILD := $(ECO_BUILD)
+eco-layout: eco-tree
+	@$(ECO_MAKE) layout
 
-eco-route: final
-	$(call stage,6_eco,$(ECO_ROUTE_INPUTS),$(ECO_BUILD)/6_final.def,\
-	  ECO_BASE_DB=$(ECO_BASE)/6_final.odb ECO_DIR=$(ECO_BUILD) $(PNR) eco/quiet.tcl)
-	@grep '^eco:' $(ECO_BUILD)/6_eco.log | tail -1
-
-eco-gds: eco-route
-	$(call stage,6_gds,$(ECO_BUILD)/6_final.def flow/gds.py flow/settings.tcl,$(ECO_BUILD)/6_final.gds,\
-	  klayout -zz -r flow/gds.py -rd def=$(ECO_BUILD)/6_final.def -rd out=$(ECO_BUILD)/6_final.gds)
-
-eco-picture: eco-route
-	PICTURE_DEF=$(ECO_BUILD)/6_final.def PICTURE_PNG=$(ECO_BUILD)/6_final.png PICTURE_WIRES=1 $(PICTURE) flow/picture.tcl > $(ECO_BUILD)/picture-final.log 2>&1
-
-eco-layout: eco-gds eco-picture
-
-# the hand-off views of the changed layout
+# the hand-off views of the change's layout
 eco-views: eco-layout
-	@$(MAKE) --no-print-directory views BUILD=$(ECO_BUILD)
+	@$(ECO_MAKE) views
+
+eco-measure:
+	@$(ECO_MAKE) measure MEASURE_LEVEL=fcib_tx_eco1 CROSSING_REASONS="$(ECO_CROSSING_REASONS)"
+
+eco-views-check:
+	@$(ECO_MAKE) views-check
+
+# the own checks of the routed layout: equivalence, scan shift and the
+# four-state reset run
+ECO_OWN_CHECKS = equivalence-final scancheck-final xcheck-final
+
+eco-checks: eco-tree
+	@failed=""; \
+	for check in $(ECO_OWN_CHECKS); do $(ECO_MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
+	echo "eco-checks: passed"
+
+eco-views-update:
+	@$(ECO_MAKE) views-update VIEWS_COMMIT=views

@@ -123,6 +123,5 @@ views-update: views
 # writes them after the layout. A failure here leaves sign-off to report it.
 signoff: signoff-views
 
-signoff-views: layout eco-layout
+signoff-views: layout
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views || echo "make signoff: views failed"
-	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views BUILD=$(ECO_BUILD) || echo "make signoff: views of the change failed"

@@ -2,36 +2,11 @@ include = "signoff/fcib_tx_eco1.limits.toml"
 design = "build/fcib_tx_eco1/tree/design.json"
 
 # The patched copy's synthesis, the netlist that equivalence and the
-# gate-level runs compare with, and the layout that the metal-only change
-# made on the base's routed database.
+# gate-level runs compare with, and its layout with the base's flow.
 [files]
 synth = "build/fcib_tx_eco1/1_synth.v"
 def = "build/fcib_tx_eco1/6_final.def"
 gds = "build/fcib_tx_eco1/6_final.gds"
-
-# The change reconnects spares and routes metal: no base cell is added,
-# removed, moved or resized, and the supply straps on M8 and M9 and their
-# vias keep every shape.
-[frozen]
-start = "build/fcib_tx/6_final.def"
-keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
 
 [[mode]]
 name = "func"
@@ -109,8 +84,8 @@ reason = "acknowledge levels and the core's reset state into clk_ring, where two
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.u_node.config_hold_enable", "u_ring.u_node.config_hold_slid", "u_ring.u_node.config_hold_pkey"]
-to = ["u_ring.u_engine.cfg_enable", "u_ring.u_engine.cfg_slid", "u_ring.u_engine.cfg_pkey"]
+from = ["u_ring.u_node.config_hold_enable", "u_ring.u_node.config_hold_slid", "u_ring.u_node.config_hold_pkey", "u_ring.u_node.config_hold_quiet"]
+to = ["u_ring.u_engine.cfg_enable", "u_ring.u_engine.cfg_slid", "u_ring.u_engine.cfg_pkey", "u_ring.u_engine.cfg_fc_err"]
 reason = "configuration held stable while the request is open, loaded in clk_q when the synchronised request rises"
 
 [[crossing]]
@@ -118,14 +93,6 @@ scheme = "qualified"
 from = ["u_ring.u_frames_in.snapshot", "u_ring.u_packets_out.snapshot", "u_ring.u_drops.snapshot", "u_ring.u_errors.snapshot"]
 to = ["u_ring.u_node.frames_in", "u_ring.u_node.packets_out", "u_ring.u_node.drops", "u_ring.u_node.errors"]
 reason = "counter snapshots held stable from the acknowledge until the next request, loaded in clk_ring when the synchronised acknowledge rises"
-
-# QUIET's held copy is loaded in clk_q when the synchronised request rises,
-# like the other held values
-[[crossing]]
-scheme = "qualified"
-from = ["eco_config_hold_quiet_n"]
-to = ["eco_cfg_fc_err_n"]
-reason = "QUIET held stable while the request is open, loaded in clk_q with the other held values"
 
 # the stitched chains end where placement puts them, here on a clk_ring flop
 [[crossing]]
