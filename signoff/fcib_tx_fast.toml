@@ -115,6 +115,13 @@ top = "fcib_xfer_fields_tb"
 files = ["tests/bench/fcib_xfer_fields_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# other nodes' requests fed back to back through ring resets at every phase,
+# and requests for this node in the first cycles after each release
+[[extra_bench]]
+top = "fcib_ring_reset_tb"
+files = ["tests/bench/fcib_ring_reset_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[rebuilt]]
 committed = "views/fast/fcib_tx.lef"
 built = "build/fcib_tx_fast/views/fcib_tx.lef"
