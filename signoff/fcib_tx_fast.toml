@@ -122,6 +122,13 @@ top = "fcib_ring_reset_tb"
 files = ["tests/bench/fcib_ring_reset_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# SENDs while SEND_DONEs wait at a stalled dsc_out, so a credit returns only
+# when its SEND_DONE transfers and a SEND beyond the eighth gets NO_CREDIT
+[[extra_bench]]
+top = "fcib_send_credit_tb"
+files = ["tests/bench/fcib_send_credit_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[rebuilt]]
 committed = "views/fast/fcib_tx.lef"
 built = "build/fcib_tx_fast/views/fcib_tx.lef"
