@@ -136,6 +136,13 @@ top = "fcib_send_credit_tb"
 files = ["tests/bench/fcib_send_credit_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
+# scan shift and capture in test mode from power-up under the RTL's assertions,
+# the second run from random register contents as at a real power-up
+[[extra_bench]]
+top = "fcib_testmode_assert_tb"
+files = ["tests/bench/fcib_testmode_assert_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2"]
+
 [[rebuilt]]
 committed = "views/fcib_tx.lef"
 built = "build/fcib_tx_eco1/views/fcib_tx.lef"
