@@ -45,6 +45,32 @@ xfer-fields: $(VERIF_CELLS)
 	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
 	  --top fcib_xfer_fields_tb --out $(VERIF_BUILD)/xfer_fields $(XFER_FIELDS_OPTIONS)
 
+# other nodes' requests split by a ring reset, and requests for this node
+# right after its release
+.PHONY: ring-reset
+RING_RESET_OPTIONS ?=
+
+ring-reset: $(VERIF_CELLS)
+	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --top fcib_ring_reset_tb --out $(VERIF_BUILD)/ring_reset $(RING_RESET_OPTIONS)
+
+# SEND credits against SEND_DONEs that wait at a stalled dsc_out
+.PHONY: send-credit
+SEND_CREDIT_OPTIONS ?=
+
+send-credit: $(VERIF_CELLS)
+	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --top fcib_send_credit_tb --out $(VERIF_BUILD)/send_credit $(SEND_CREDIT_OPTIONS)
+
+# scan shift and capture in test mode, under the RTL's assertions, which the
+# build evaluates without an option of its own
+.PHONY: testmode-assert
+TESTMODE_ASSERT_OPTIONS ?=
+
+testmode-assert: $(VERIF_CELLS)
+	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --top fcib_testmode_assert_tb --out $(VERIF_BUILD)/testmode_assert $(TESTMODE_ASSERT_OPTIONS)
+
 # enable duty of each clock gate over the workload run
 .PHONY: gate-duty
 DUTY_OPTIONS ?=
