@@ -411,6 +411,7 @@ module fcib_ring_reset_tb;
       while (cycle < release_cycle + lead) other_request();
 
       own_request(1'b0, ADDRESS_ID, $urandom);
+      own_request(1'b0, ADDRESS_SLID, $urandom);
       own_request(1'b1, ADDRESS_SLID, $urandom);
       own_request(1'b0, ADDRESS_SLID, $urandom);
       repeat (6) other_request();
@@ -419,8 +420,9 @@ module fcib_ring_reset_tb;
       end
       check_registers(number);
 
-      // a write before the next reset, which the reset must undo
-      own_request(1'b1, ADDRESS_PKEY, {16'd0, 16'($urandom)});
+      // writes before the next reset, which the reset must undo
+      own_request(1'b1, ADDRESS_SLID, {16'd0, 16'($urandom) | 16'h0001});
+      own_request(1'b1, ADDRESS_PKEY, {16'd0, 16'($urandom) & 16'hFFFE});
       own_request(1'b1, ADDRESS_CONTROL, 32'h0000_0001);
       if (split > splits_before) split_resets++;
     end
