@@ -132,6 +132,10 @@ module fcib_send_credit_tb;
     finish();
   end
 
+  // outputs are judged from the release of rst_n on, so that a random start
+  // state shows nothing before the reset has acted
+  logic armed;
+
   // link: keeps at most eight credits outstanding; counts SEND Only packets
   // by DestQP
   int link_credits;
@@ -142,7 +146,7 @@ module fcib_send_credit_tb;
 
   always @(negedge clk_f) begin
     cycle++;
-    if (!ib_up) begin
+    if (!ib_up || !armed) begin
       link_credits = 0;
       packet_beat = 0;
       ib_crd_inc = '0;
@@ -174,7 +178,7 @@ module fcib_send_credit_tb;
   int no_credit_refused;
 
   always @(posedge dsc_clk) begin
-    if (dsc_out_valid && dsc_out_ready) begin
+    if (armed && dsc_out_valid && dsc_out_ready) begin
       case (dsc_out_data[127:124])
         4'd1: setups_seen++;
         4'd2: begin
@@ -267,6 +271,7 @@ module fcib_send_credit_tb;
 
     errors = 0;
     finished = 1'b0;
+    armed = 1'b0;
     cycle = 0;
     sends = 0;
     packets_accepted = 0;
@@ -303,6 +308,7 @@ module fcib_send_credit_tb;
     rst_ring_n = 1'b0;
     #(60.0 * period_ns);
     rst_n = 1'b1;
+    armed = 1'b1;
     #(50.0);
     rst_ring_n = 1'b1;
     waited = 0;
