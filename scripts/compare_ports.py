@@ -10,6 +10,7 @@ period."""
 
 import argparse
 import concurrent.futures
+import fnmatch
 import json
 import os
 import shutil
@@ -174,6 +175,8 @@ def main():
                                              "entries also run on both RTLs at that period")
     parser.add_argument("--quiet-preset", default=QUIET_PRESET,
                         help="harness bound into the patched RTLs that sets QUIET to 1 under +quiet_preset")
+    parser.add_argument("--listed", help="file of release pairs that may differ: a label pattern and its reason "
+                        "a line; a listed pair that differs or fails is shown, a row that matches none fails")
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
@@ -329,6 +332,23 @@ def main():
             records[group, name, side] = read_record(stems[group, name, side] + ".rec", widths)
         return records[group, name, side]
 
+    # release pairs that the RTL's own changes let differ, each with its reason
+    listed = []
+    if arguments.listed:
+        try:
+            lines = open(arguments.listed).read().splitlines()
+        except OSError as error:
+            print(f"compare: FAIL  cannot read {arguments.listed}: {error.strerror}")
+            return 1
+        for number, line in enumerate(lines, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            pattern, _, reason = line.partition("  ")
+            if not reason.strip():
+                print(f"compare: FAIL  {arguments.listed}:{number} has no reason: {line}")
+                return 1
+            listed.append([f"{arguments.listed}:{number}", pattern.strip(), reason.strip(), 0])
+
     # release pairs, both runs passing
     pairs = [(name, "reference", "candidate") for name in names]
     if "eco" in trees:
@@ -353,8 +373,17 @@ def main():
             changes = sum(len(group) for _, group in records["release", name, first][0])
             print(f"compare: {label}: equal, {changes} output changes up to {records['release', name, first][1]} ps")
         else:
-            print(f"compare: {label}: FAIL  {problem}")
-            failed.append(label)
+            row = next((row for row in listed if fnmatch.fnmatchcase(label, row[1])), None)
+            if row is None:
+                print(f"compare: {label}: FAIL  {problem}")
+                failed.append(label)
+            else:
+                row[3] += 1
+                print(f"compare: {label}: LISTED  {problem} ({row[0]}: {row[2]})")
+    for where, pattern, _, used in listed:
+        if not used:
+            print(f"compare: FAIL  {where}: '{pattern}' matches no pair that differs or fails")
+            failed.append(f"unused row {where}")
 
     # A pair needs equal outputs and equal verdicts. A bench failure on both RTLs is listed, since the bench
     # check of the grade or the derivative judges it.
@@ -416,6 +445,7 @@ def main():
             failed.append(f"QUIET preset on the {other} RTL")
 
     total = len(pairs) + sum(2 * len(pair_set["names"]) for pair_set in pair_sets)
+    listed_count = sum(row[3] for row in listed)
     if failed:
         print(f"compare: FAIL  {len(failed)} of {total} comparisons: {'; '.join(failed)}")
         return 1
@@ -423,10 +453,12 @@ def main():
         if pair_set["misses"]:
             print(f"compare: {len(pair_set['misses'])} {pair_set['kind']} runs fail the bench on both RTLs alike: "
                   f"{'; '.join(pair_set['misses'])}")
+    if listed_count:
+        print(f"compare: {listed_count} release pairs differ or fail as {arguments.listed} lists")
     if "eco" not in trees:
-        print(f"compare: PASS  all {len(names)} runs give equal outputs on both RTLs")
+        print(f"compare: PASS  all {len(names)} runs give equal outputs on both RTLs, but those listed")
         return 0
-    parts = [f"all {len(names)} runs give equal outputs on the reference and candidate RTLs",
+    parts = [f"all {len(names)} runs give equal outputs on the reference and candidate RTLs, but those listed",
              f"all {len(pairs) - len(names)} runs of the locked bench on the candidate and eco RTLs"]
     parts += [f"all {2 * len(pair_set['names'])} {pair_set['kind']} runs at {pair_set['period']} ns on the eco and "
               f"{pair_set['side']} RTLs" for pair_set in pair_sets]
