@@ -19,13 +19,14 @@ COMPARE_REFERENCE ?= baa8b6a
 COMPARE_ECO_DESIGN ?= $(ECO_TREE)/design.json
 COMPARE_GRADE_DESIGN ?= $(FAST_TREE)/design.json
 COMPARE_WIDE_DESIGN ?= $(WIDE_TREE)/design.json
+COMPARE_LISTED ?= tests/compare/listed_pairs.txt
 COMPARE_OPTIONS ?=
 
 port-compare: $(VERIF_CELLS) eco-tree fast-tree wide-tree
 	python3 scripts/compare_ports.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
 	  --reference $(COMPARE_REFERENCE) --extra signoff/fcib_tx.toml --eco-design $(COMPARE_ECO_DESIGN) \
 	  --grade-design $(COMPARE_GRADE_DESIGN) --grade-extra signoff/fcib_tx_fast.toml \
-	  --wide-design $(COMPARE_WIDE_DESIGN) --wide-extra signoff/fcib_tx_wide.toml \
+	  --wide-design $(COMPARE_WIDE_DESIGN) --wide-extra signoff/fcib_tx_wide.toml --listed $(COMPARE_LISTED) \
 	  --out $(VERIF_BUILD)/compare --jobs $(VERIF_THREADS) $(COMPARE_OPTIONS)
 
 # DR-15: the own bench that resets the engine under an open snapshot read
