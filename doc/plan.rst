@@ -99,7 +99,12 @@ between.
 A bypass mux after each flop selects the clk_f pin when test_mode is 1, and
 the generated clocks clk_h and clk_q are defined on the mux outputs. fc_clk
 and dsc_clk forward clk_h and clk_q (clocks ``clk_h_fwd`` and ``clk_q_fwd``),
-tapped from their trees at the depth of the port registers.
+tapped from their trees at the depth of the port registers. The muxes stand
+beside their divider flop: the tree stage moves one that placement left more
+than ``divided_clock_mux_reach`` (5 um) away back beside it, since the
+divider's weak output then drives the long wire and every divided register
+comes later (37 um cost clk_q 32 ps, and clk_f, which waits for the latest
+tree, 47 ps).
 
 rst_n passes a three-stage synchroniser in clk_f, for assertion and release.
 A sequencer in clk_f then drives the domain resets rst_f, rst_h and rst_q
@@ -509,6 +514,11 @@ each memory clock pin an insertion of 90 ps. The tree builder balances a sink
 with the clock tree path of its view, so every memory is then clocked about
 90 ps ahead of its input flops, and their 50 ps of hold is met by skew
 rather than by delay cells. Later stages read the kit's views again.
+Skew is judged over every clock pin of a domain, memories included, so
+this lead counts against the 80 ps of each domain that holds memories
+(clk_f and clk_q), on top of the registers' own spread; ``make measure``
+prints both, and the README lists the domains where their sum passes
+80 ps.
 
 fc_clk and dsc_clk are brought to the mean clock arrival of their port
 registers at the slow corner by a chain of SLVT clock buffers after their

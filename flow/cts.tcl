@@ -227,6 +227,32 @@ if {[llength $early_port_registers]} {
   puts "cts: $swapped input registers of $ports clocked ahead as $master"
 }
 
+# divided clocks' muxes beside their dividers
+# Each mux is the root of a divided tree and is driven by its divider flop.
+# Placement can draw a mux toward its tree's sinks, and the divider's weak
+# output then drives the long wire: 37 um there put clk_q 32 ps later and
+# clk_f, which follows the latest tree, 47 ps later. A mux farther than
+# divided_clock_mux_reach from its divider goes back beside it.
+set moved 0
+foreach {mux divider} {u_clkrst.u_clk_h_mux.u_cell u_clkrst.h_n$* u_clkrst.u_clk_h_fwd_mux.u_cell u_clkrst.h_n$*
+                       u_clkrst.u_clk_q_mux.u_cell u_clkrst.q_n$* u_clkrst.u_clk_q_fwd_mux.u_cell u_clkrst.q_n$*} {
+  set mux_inst [$block findInst $mux]
+  set divider_inst [$block findInst [get_full_name [get_cells $divider]]]
+  lassign [$mux_inst getLocation] mux_x mux_y
+  lassign [$divider_inst getLocation] divider_x divider_y
+  set distance [expr {(abs($mux_x - $divider_x) + abs($mux_y - $divider_y)) / double([$block getDbUnitsPerMicron])}]
+  if {$distance > $divided_clock_mux_reach} {
+    $mux_inst setLocation $divider_x $divider_y
+    $mux_inst setPlacementStatus PLACED
+    incr moved
+    puts [format "cts: %s moved to its divider from %.1f um" $mux $distance]
+  }
+}
+if {$moved} {
+  detailed_placement
+  check_placement -verbose
+}
+
 # trees
 # Each bypass mux output is the root of a tree of its own. The SLVT
 # buffers are barred for logic, so they are freed for this stage alone.
@@ -329,12 +355,12 @@ puts [format "cts: worst gate load slew %.1f ps at the slow corner (target %.1f)
 # In shift mode the divided trees take clk_f through the bypass input of
 # their muxes. A chain ahead of those inputs matches the divider's clock to
 # output at the fast corner, where hold is decided, so that both modes see
-# the same skew between the trees.
+# the same skew between the trees, or bypass_lead ahead of it.
 set bypass_inputs [get_pins {u_clkrst.u_clk_h_mux.u_cell/B1 u_clkrst.u_clk_q_mux.u_cell/B1 u_clkrst.u_clk_h_fwd_mux.u_cell/B1 u_clkrst.u_clk_q_fwd_mux.u_cell/B1}]
 set divider_input [get_pins u_clkrst.u_clk_h_mux.u_cell/A1]
 set bypass_input [get_pins u_clkrst.u_clk_h_mux.u_cell/B1]
-set count [tune_chain bypass_delay $bypass_inputs BUFx4_ASAP7_75t_SL [clock_arrival $divider_input clk_f fast] \
-  [list clock_arrival $bypass_input clk_f fast]]
+set count [tune_chain bypass_delay $bypass_inputs BUFx4_ASAP7_75t_SL \
+  [expr {[clock_arrival $divider_input clk_f fast] - $bypass_lead}] [list clock_arrival $bypass_input clk_f fast]]
 set arrivals {}
 foreach scene {fast slow} {
   lappend arrivals [clock_arrival $bypass_input clk_f $scene] [clock_arrival $divider_input clk_f $scene]

@@ -112,6 +112,15 @@ set divider_balance_step 0
 # further options of the tree builder
 set clock_tree_options {}
 
+# farthest a divided clock's mux may stand from its divider flop at the
+# tree stage (um, sum of x and y); a mux beyond it is moved beside it
+set divided_clock_mux_reach 5
+
+# how far the bypass inputs of the divided clocks' muxes are aimed ahead of
+# the dividers' clock to output at the fast corner (ps): the divided trees
+# then come that much earlier against clk_f in shift mode than in func mode
+set bypass_lead 0
+
 # how far ahead of the latest tree each tree's mean arrival is aimed (ps)
 set clock_tree_lead {clk_f 0 clk_h 0 clk_q 0}
 
