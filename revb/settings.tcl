@@ -52,3 +52,14 @@ set grt_setup_repair 0
 # 22 ps a tree: t10 added 2,491 hold buffers in all, against 2,792 when the
 # timing and shift stages repaired hold first.
 set placement_hold_repair 0
+
+# In shift mode every input is timed against the register nearest the mean
+# clock arrival of the whole block, most of which is clk_f. Where the routed
+# balance cuts the clk_f root chain rather than delaying the divided trees in
+# func mode, the divided trees stand level with clk_f in shift mode, and the
+# late tail of the fc_ input registers took 482 shift-mode hold buffers (run
+# r24 before this setting; r23, with a divider buffer, took 27). The bypass
+# chain is aimed 22 ps ahead of the dividers, as r23's divider buffer left
+# them: trial t1 of r24 took 342 fc_ hold buffers for 817 in all, and 2,173
+# hold buffers for 2,567.
+set bypass_lead 22
