@@ -147,7 +147,8 @@ OWN_CHECKS_ECO = eco-measure eco-views-check eco-checks
 OWN_CHECKS_FAST = fast-measure fast-views-check fast-checks
 OWN_CHECKS_WIDE = wide-check-floorplan wide-measure wide-views-check wide-checks
 OWN_CHECKS_REVB = revb-measure revb-views-check revb-checks revb-scan-plan revb-hold-budget
-ECO_CROSSING_REASONS = doc/crossing_paths.csv
+# the base's reasons with the change's own lockup crossing into clk_h
+ECO_CROSSING_REASONS = eco/crossing_paths_layout.csv
 SIGNOFF_VERDICT = python3 -c 'import json, sys; print(json.load(open(sys.argv[1] + "/report.json"))["verdict"])'
 
 # $(call signoff_level,CONFIG,OUT,CHECKS,CHECK_ARGS): the level's failed

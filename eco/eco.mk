@@ -69,11 +69,12 @@ eco-tree:
 	$(call stage,eco_tree,$(ECO_PATCHES) $(ECO_SOURCES) $(ECO_SPEC) eco/eco.mk,$(ECO_TREE)/design.json,$(ECO_TREE_COMMAND))
 
 # The change is laid out anew from its copy of the sources with the base's
-# flow and settings. The metal-only change that release 1.2 made on the
+# flow and settings and its own (eco/settings.tcl). The metal-only change that release 1.2 made on the
 # base's routed database (eco/quiet.tcl) runs at commit 5838246 and is not
 # part of the build.
+ECO_SETTINGS ?= eco/settings.tcl
 ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_FILES="$(ECO_RTL_FILES)" \
-  CHECKS_BUILD=$(ECO_BUILD)/checks
+  FLOW_GRADE_SETTINGS=$(ECO_SETTINGS) CHECKS_BUILD=$(ECO_BUILD)/checks
 
 # the change's synthesis, with its registers against the base's
 eco-synth: eco-tree
