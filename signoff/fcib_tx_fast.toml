@@ -96,7 +96,7 @@ reason = "counter snapshots held stable from the acknowledge until the next requ
 # the stitched chains end where placement puts them, here on a clk_ring flop
 [[crossing]]
 scheme = "other"
-from = ["u_ring.u_node.packets_out"]
+from = ["u_ring.u_node.drops"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out has no function in func mode; shift mode clocks every chain from the clk_f pin"

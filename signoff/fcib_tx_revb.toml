@@ -93,11 +93,11 @@ from = ["u_ring.u_frames_in.snapshot", "u_ring.u_packets_out.snapshot", "u_ring.
 to = ["u_ring.u_node.frames_in", "u_ring.u_node.packets_out", "u_ring.u_node.drops", "u_ring.u_node.errors"]
 reason = "counter snapshots held stable from the acknowledge until the next request, loaded in clk_ring when the synchronised acknowledge rises"
 
-# the fanned chains end where their last share ends, chain 15 on the second
-# stage of the ring's acknowledge synchroniser
+# the fanned chains end where their last share ends, chain 15 on a clk_ring
+# flop of the ring node
 [[crossing]]
 scheme = "other"
-from = ["u_ring.u_node.u_snapshot_ack_sync.stage[1]"]
+from = ["u_ring.u_node.drops"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "scan_out has no function in func mode; shift mode clocks every chain from the clk_f pin"
