@@ -55,7 +55,7 @@ def trace(driver, chain, width):
             net = pins["D"]
         elif cell.startswith("BUF") or cell.startswith("HB"):
             net = pins["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins["A"]
         else:
