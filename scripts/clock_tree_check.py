@@ -18,6 +18,7 @@ class Failures:
         self.items = []
         self.rows = []
         self.used = set()
+        self.open = []
 
     def read_pending(self, path, level):
         try:
@@ -43,6 +44,7 @@ class Failures:
             for index, (where, pattern, reason) in enumerate(self.rows):
                 if fnmatch.fnmatchcase(item, pattern):
                     self.used.add(index)
+                    self.open.append(text)
                     print(f"OPEN  {text} [{item}, listed at {where}]")
                     return True
         print("FAIL  " + text + (f" [{item}]" if item else ""))
@@ -217,6 +219,9 @@ def main():
     if failures.items:
         print(f"clock_tree_check: {len(failures.items)} failed")
         return 1
+    if failures.open:
+        print(f"clock_tree_check: {len(failures.open)} misses open under the pending list, every other figure within its limit")
+        return 0
     print("clock_tree_check: all figures within their limits")
     return 0
 
