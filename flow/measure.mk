@@ -73,5 +73,5 @@ measure:
 	for check in "$(CLOCK_CHECK)" "$(CROSSING_TABLE)" "$(UTILISATION)" "$(VT_SHARE)" "$(SPARES)"; do \
 	  echo; echo "$$check"; $$check || status=1; \
 	done; \
-	echo; echo "measure: $$(( $$(date +%s) - start )) s, $$([ $$status = 0 ] && echo 'every figure within its limit' || echo 'FAILED')"; \
+	echo; echo "measure: $$(( $$(date +%s) - start )) s, $$([ $$status = 0 ] && echo 'every figure within its limit or open in signoff/pending' || echo 'FAILED')"; \
 	exit $$status
