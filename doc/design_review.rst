@@ -518,3 +518,77 @@ release 1.1 found, against the requirements and the figures of r10.
      - ``make revb-hold-budget`` on r23, with the ports class split by
        interface: ``fc_`` 365, ``dsc_`` 99, ``ib_`` 8, ``ring_`` 44,
        other 2, each within its budget
+
+.. list-table:: Ring node, SEND credit, test mode and clock-tree checks (run r24)
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, state
+   * - DR-35
+     - The ring node restarted its word pairing at both edges of its own
+       reset: a request whose command met the last reset edge had its data
+       word served as a command (a write of SLID from a data word, and the
+       words after it mis-paired until an idle word), and a command passed
+       on the last edge before the reset lost its data word.
+     - high
+     - The pairing follows ring_in_valid in reset too, and a data word
+       leaves with its command's valid, so a request passes or is dropped
+       whole (``rtl/fcib_ring_node.sv``).
+     - ``tests/bench/fcib_ring_reset_tb.sv`` (``make ring-reset``, an
+       extra bench of every level): 18 and 16 of 24 ring resets split a
+       request before the repair, none after. The locked reset_timing
+       seed-2 case expects the split at the release and now misses on
+       every level (``signoff/pending``)
+   * - DR-36
+     - A SEND credit came back when its SEND_DONE entered the dsc_out
+       registers, so two SEND_DONEs held by a low dsc_out_ready counted as
+       returned and a ninth SEND was accepted without NO_CREDIT.
+     - medium
+     - The credit returns when the SEND_DONE word transfers at dsc_out
+       (``rtl/fcib_xqe_dsc_out.sv``).
+     - ``tests/bench/fcib_send_credit_tb.sv`` (``make send-credit``): two
+       SENDs accepted without a credit before the repair, two NO_CREDITs
+       and none after
+   * - DR-37
+     - The handshake-hold assertions, the snapshot's hold and the two
+       queue invariants fired in legal scan test, where shift loads every
+       register and the rules they guard do not apply.
+     - low
+     - They are off while test_mode or scan_en is 1; no cell changes.
+     - ``tests/bench/fcib_testmode_assert_tb.sv`` (``make
+       testmode-assert``): descriptor_held and frame_record_held fired
+       before the repair, none after
+   * - DR-38
+     - The clock-tree check judged skew over the registers alone, while
+       the memories are clocked 34 to 78 ps ahead of their domain's
+       earliest register for their hold, so the 80 ps target was shown as
+       met where the spread over every clock pin is over it.
+     - medium
+     - Skew is judged over every clock pin of a domain. The memories'
+       lead stays, as the architecture keeps it and the macros' hold rests
+       on it (DR-11), so clk_f and clk_q miss 80 ps at SS on every level.
+     - ``make measure`` of each level in r24; the misses stand under
+       ``clock_tree`` rows of ``signoff/pending``, with the figures in the
+       README: open
+   * - DR-39
+     - The four-state reset run held both resets four cycles longer than
+       their minimum, so a netlist left unknown by a reset of exactly the
+       minimum would pass.
+     - low
+     - Both resets are held for exactly 32 clk_f and 4 clk_ring cycles in
+       every run of the check.
+     - ``make xcheck`` in CI and ``xcheck-final`` on every level's routed
+       netlist in r24
+   * - DR-40
+     - Placement drew the clk_q muxes up to 38 um from their divider flop,
+       whose weak output then drove the wire: clk_q came 32 ps later and
+       clk_f, which waits for the latest tree, 47 ps later, over its 350 ps
+       insertion on the base.
+     - high
+     - The tree stage moves a divided clock's mux beside its divider when
+       it stands more than 5 um away.
+     - ``make measure`` on the base, the change and the derivative in r24
