@@ -162,6 +162,12 @@ xcheck-final: final $(SIM_DIR)/cells.v
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 RANDOM_STARTS ?= 1 2 3
 RANDOM_RUNS = reset_timing:2 resets:1
+# Runs that stand open in signoff/pending: such a run passes here only when
+# every error it prints is the listed one, and fails once it passes, so that
+# the row is taken out. reset_timing expects the split ring request that the
+# ring node no longer makes (DR-35).
+RANDOM_OPEN ?= reset_timing
+RANDOM_OPEN_ERROR ?= ^ERROR [0-9.]+ ns ring: word [0-9a-f]+ lost$$
 
 randomstart: $(SIM_DIR)/cells.v
 	@failed=0; \
@@ -173,6 +179,11 @@ randomstart: $(SIM_DIR)/cells.v
 	  status=$$?; \
 	  if [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $$log | tail -1)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
 	    echo "randomstart $$test, start $$start: BENCH PASS"; \
+	    case " $(RANDOM_OPEN) " in *" $$test "*) echo "randomstart $$test, start $$start: passes, but stands open: take it out of RANDOM_OPEN and signoff/pending"; failed=1;; esac; \
+	  elif case " $(RANDOM_OPEN) " in *" $$test "*) true;; *) false;; esac && [ $$status -eq 0 ] && \
+	       grep -q '^BENCH FAIL' $$log && grep '^ERROR' $$log | grep -qE '$(RANDOM_OPEN_ERROR)' && \
+	       ! grep '^ERROR' $$log | grep -qvE '$(RANDOM_OPEN_ERROR)'; then \
+	    echo "randomstart $$test, start $$start: open, fails only with the listed error: $$(grep -m 1 '^ERROR' $$log)"; \
 	  else \
 	    grep -m 5 -i "error" $$log; echo "randomstart $$test, start $$start: failed (exit $$status), log in $$log"; failed=1; \
 	  fi; \
