@@ -351,6 +351,45 @@ puts "cts: clock gates sized up for slew: [expr {[dict size $upsized] ? $upsized
 puts [format "cts: worst gate load slew %.1f ps at the slow corner (target %.1f) at %s, %s" \
   [lindex $worst 0] $clock_gate_slew {*}[lrange $worst 1 2]]
 
+# gate loads split
+# A gate whose load slew stays over clock_gate_split_slew at its largest
+# size drives the farther half of its flops through a clock buffer at their
+# centre. On release 1.2's change one gate of u_ing's records kept 155 ps at
+# the slow corner, and its flops 82.7 ps at TT against sign-off's 60 ps.
+set split_gates {}
+if {$clock_gate_split_slew > 0} {
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![is_spare $inst] &&
+        [gate_load_slew $inst] > $clock_gate_split_slew} {
+      lappend split_gates $inst
+    }
+  }
+}
+if {[llength $split_gates]} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst $split_gates {
+    set before [gate_load_slew $inst]
+    lassign [$inst getLocation] gate_x gate_y
+    set loads {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $x $y \
+        [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / double([llength $far]) / $dbu}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / double([llength $far]) / $dbu}]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [lmap load $far {lindex $load 3}] \
+      -location [list $x $y] -buffer_name clkbuf_gate_split -net_name clknet_gate_split
+    estimate_parasitics -placement
+    puts [format "cts: %s drives %d of its %d flops through a buffer, load slew %.1f ps before, %.1f after (slow)" \
+      [$inst getName] [llength $far] [llength $loads] $before [gate_load_slew $inst]]
+  }
+}
+
 # shift path as long as the divider
 # In shift mode the divided trees take clk_f through the bypass input of
 # their muxes. A chain ahead of those inputs matches the divider's clock to

@@ -215,9 +215,26 @@ dict for {clock path} $worst {
   with_output_to_variable text {report_arrival -digits 3 [get_pins $gate/CLK]}
   regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> gate_arrival
   set flop_times {}
+  # the gate's flops, with those behind a buffer that splits its load
+  set loads {}
   foreach iterm [[[[sta::sta_to_db_inst [get_cells -of $endpoint]] findITerm GCLK] getNet] getITerms] {
-    set pin [get_full_name [get_pins [[$iterm getInst] getName]/CLK]]
-    if {![$iterm isOutputSignal] && [dict exists $arrival $clock $pin]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[$load findITerm CLK] ne "NULL"} {
+      lappend loads $load
+    } else {
+      foreach next [[[$load findITerm Y] getNet] getITerms] {
+        if {![$next isOutputSignal]} {
+          lappend loads [$next getInst]
+        }
+      }
+    }
+  }
+  foreach load $loads {
+    set pin [get_full_name [get_pins [$load getName]/CLK]]
+    if {[dict exists $arrival $clock $pin]} {
       lappend flop_times [dict get $arrival $clock $pin]
     }
   }

@@ -150,6 +150,9 @@ set clock_gate_sizes {5 ICGx1_ASAP7_75t_SL 10 ICGx2_ASAP7_75t_SL 16 ICGx3_ASAP7_
 # this list. Sign-off judges clock slew at TT; on r11 its TT slew at a
 # gate's flops was 0.58 of this estimate (plan, Clock gates).
 set clock_gate_slew 65
+# load slew of a gate at its largest size (ps, slow corner) above which the
+# farther half of its flops hang on a buffer; about sign-off's 60 ps at TT
+set clock_gate_split_slew 110
 set clock_gate_upsizes {ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL ICGx6p67DC_ASAP7_75t_SL ICGx8DC_ASAP7_75t_SL}
 
 # Delay from a gate's clock pin to its flops (ps), by size and corner, which
