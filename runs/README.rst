@@ -307,6 +307,20 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 47,338 / 54,483
      - 52.3% routed
 
+   * - r24
+     - f2e46d2
+     - every level laid out again on the repaired ring node, SEND credit
+       and test-mode RTL; whole sign-offs OPEN (the locked reset_timing
+       case on every level, revision B's cell power); figures here are the
+       base's
+     - +38.3 (func SS)
+     - 0
+     - +6.9 (func FF), +4.1 (shift FF)
+     - 16
+     - 0
+     - 47,339 / 57,767
+     - 52.9% routed
+
 Records of the runs that decided something:
 
 .. toctree::
@@ -327,3 +341,4 @@ Records of the runs that decided something:
    r19_release_1_3
    r22_release_1_4
    r23_release_1_5
+   r24_repairs
