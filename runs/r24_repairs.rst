@@ -235,5 +235,6 @@ passed and its hold budget failed (2,173 against 2,000, 8 classes over).
 DRC: sign-off's default draw on every level, 0 violations; seed 5724 on
 the base and on revision B: passed on both (``runs/r24/drc_seed_5724.txt``).
 
-CI (``.ci/run`` on a clean clone of 3f1b6bc with an empty HOME): 23
-passed, 0 failed.
+CI (``.ci/run`` on a clean clone of 2e5771b with an empty HOME): 23
+passed, 0 failed, in about 25 minutes beside the change's sign-off; the
+later commits hold views, records and documents only.
