@@ -711,9 +711,9 @@ the node sets done. Any other request leaves with its hop count one lower, if
 done is 0, and is otherwise unchanged. A word with ring_in_valid = 0 passes
 as an idle word. A write to a read-only or unknown address, and a read of an
 unknown address (which returns 0), still set done. The node is in reset
-while rst_ring_n is low and until the third clk_ring edge after it rises.
-Meanwhile it serves no request and drops passing requests whole (a request
-whose command word passed before the reset passes whole).
+from the third clk_ring edge after rst_ring_n falls until the third edge
+after it rises. Meanwhile it serves no request and drops passing requests
+whole (a request whose command word passed before the reset passes whole).
 
 .. list-table:: Registers
    :header-rows: 1
@@ -794,8 +794,10 @@ A write to CONTROL, SLID, PKEY or QUIET starts a copy of all four into the
 engine under a request and acknowledge handshake. The values are held stable
 until the engine has acknowledged and the request has closed, and a write
 during an open copy starts another copy after it. A copy also starts after
-each reset of either side. Until its first copy after a reset the engine
-holds enable 0, SLID 0, PKEY 0xFFFF and QUIET 0. STATUS bit 0 shows an open
+each reset of either side. Until its first copy after a reset of the
+engine (rst_n) the engine holds enable 0, SLID 0, PKEY 0xFFFF and QUIET 0.
+After rst_ring_n alone it keeps the values of its last copy until the new
+copy lands, and packets built meanwhile carry them. STATUS bit 0 shows an open
 or waiting copy. The engine uses SLID and PKEY in every packet header that
 it builds after the copy, and CONTROL.enable gates fc_ready.
 
