@@ -177,7 +177,8 @@ module fcib_tb_ring (
       if (ring_cycle - fall_cycle < 3) expect_kind = ANY;
     end else if (phase == 0 && first_seq != first_done) begin
       // one request timed to reach the node at edge first_edge after the release,
-      // which the node must refuse whole before the third edge and serve from it on
+      // which the node must refuse whole before the third edge and serve from it on:
+      // its data word leaves as its command word does
       if (rise_edges + 1 == first_edge) begin
         command = {first_write, 1'b0, 6'd0, 16'($urandom), first_address};
         word = command;
@@ -186,7 +187,7 @@ module fcib_tb_ring (
         expect_data = command | DONE;
         expect_mask = '1;
         second_word = first_data | DONE;
-        second_kind = (first_edge + 1 > 2) ? EXACT : IDLE;
+        second_kind = (first_edge > 2) ? EXACT : IDLE;
         second_expect = second_word;
         second_mask = '1;
         second_response = 1'b0;
