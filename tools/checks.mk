@@ -164,9 +164,8 @@ RANDOM_STARTS ?= 1 2 3
 RANDOM_RUNS = reset_timing:2 resets:1
 # Runs that stand open in signoff/pending: such a run passes here only when
 # every error it prints is the listed one, and fails once it passes, so that
-# the row is taken out. reset_timing expects the split ring request that the
-# ring node no longer makes (DR-35).
-RANDOM_OPEN ?= reset_timing
+# the row is taken out. None stands open now.
+RANDOM_OPEN ?=
 RANDOM_OPEN_ERROR ?= ^ERROR [0-9.]+ ns ring: word [0-9a-f]+ lost$$
 
 randomstart: $(SIM_DIR)/cells.v
