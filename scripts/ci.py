@@ -39,6 +39,7 @@ STEPS = [
                     "--out", "build/signoff/ci-revb-early"]),
     ("hold-budget", ["python3", "-m", "pytest", "-q", "scripts/test_hold_buffers.py"]),
     ("clock-tree-check", ["python3", "-m", "pytest", "-q", "scripts/test_clock_tree_check.py"]),
+    ("netlist-copy", ["python3", "-m", "pytest", "-q", "scripts/test_netlist_copy.py"]),
 ]
 
 

@@ -14,6 +14,8 @@ INSTANCE = re.compile(r"^(\s*)([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 # cells that pass a value on, unchanged or inverted
 FOLLOW = re.compile(r"^(BUF|HB|INV|CKINV)")
+# a logic cell's function, without its size and flavour
+CELL_FUNCTION = re.compile(r"^([A-Z][A-Za-z0-9]*?)x(?:p?\d+)(?:f|DC)?_ASAP7_75t_(?:L|SL|R)$")
 
 
 def instances(text):
@@ -50,6 +52,26 @@ def regate(text, synthesised):
             seen += 1
         return net, inverted
 
+    # Timing repair can clone an enable's logic gate for a far slice. Such a
+    # clone is the same function, at any size, of the same sources, so a
+    # net is named by its gate's function and inputs, down to a register,
+    # port or constant.
+    keys = {}
+
+    def key(net, depth=0):
+        net, inverted = source(net)
+        if net not in keys:
+            driver = drivers.get(net)
+            function = CELL_FUNCTION.match(design[driver][0]) if driver else None
+            if function is None or depth > 20 or "CLK" in design[driver][1]:
+                keys[net] = net
+            else:
+                master, pins, _ = design[driver]
+                inputs = tuple(sorted((pin, key(value, depth + 1)) for pin, value in pins.items()
+                                      if pin not in ("Y", "YN", "CON", "SN")))
+                keys[net] = (function.group(1), inputs)
+        return keys[net], inverted
+
     gate_of = {}
     for name, (master, pins, _) in instances(open(synthesised).read()).items():
         if master.startswith("ICG"):
@@ -67,7 +89,7 @@ def regate(text, synthesised):
             fail(f"clock gate {gate} of synthesis is not in the layout")
         master, pins, _ = design[gate]
         group = re.sub(r"\.g_slice\[\d+\]\.u_icg$", "", gate)
-        inputs = tuple(source(pins[pin]) for pin in ("CLK", "ENA", "SE"))
+        inputs = (source(pins["CLK"]), key(pins["ENA"]), source(pins["SE"]))
         groups.setdefault(group, set()).add(inputs)
     unequal = [group for group, inputs in groups.items() if len(inputs) != 1]
     if unequal:
