@@ -54,12 +54,20 @@ set grt_setup_repair 0
 set placement_hold_repair 0
 
 # In shift mode every input is timed against the register nearest the mean
-# clock arrival of the whole block, most of which is clk_f. Where the routed
-# balance cuts the clk_f root chain rather than delaying the divided trees in
-# func mode, the divided trees stand level with clk_f in shift mode, and the
-# late tail of the fc_ input registers took 482 shift-mode hold buffers (run
-# r24 before this setting; r23, with a divider buffer, took 27). The bypass
-# chain is aimed 22 ps ahead of the dividers, as r23's divider buffer left
-# them: trial t1 of r24 took 342 fc_ hold buffers for 817 in all, and 2,173
-# hold buffers for 2,567.
-set bypass_lead 22
+# clock arrival of the whole block, most of which is clk_f, and the divided
+# trees take clk_f through the bypass chain. The chain is built of BUFx4
+# steps of about 13 ps at the fast corner and takes the count nearest its
+# target, so a target half a step ahead of the dividers puts the bypass
+# between level with them and one step ahead, never after them. At 0 it
+# came 10.5 ps after them and the fc_ inputs took 833 hold buffers (trial
+# t2 of r25); at 22 it came 16.4 ps ahead and the shift paths from clk_h
+# and clk_q into clk_f and from the clk_q snapshots into the ring took 167,
+# 57 and 46 (r24). At 7 it comes 2.9 ps ahead (t4).
+set bypass_lead 7
+
+# forwarded clocks
+# dsc_clk is aimed 20 ps after the mean of its registers at the slow corner.
+# Aimed at the mean, it came 14 ps ahead of the dsc_ input registers at the
+# fast corner, and the inputs into u_xqe.u_dsc_in.pin_word took 200 hold
+# buffers in func mode (r24), 68 with the offset (t4).
+set forwarded_clock_offset {fc_clk 80 dsc_clk 20}
