@@ -2,6 +2,7 @@
 """Copy a flat netlist, leaving out cells without pins and chosen ports."""
 
 import argparse
+import gzip
 import re
 import sys
 
@@ -14,8 +15,30 @@ INSTANCE = re.compile(r"^(\s*)([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.
 PIN = re.compile(r"\.(\w+)\(([^()]*)\)")
 # cells that pass a value on, unchanged or inverted
 FOLLOW = re.compile(r"^(BUF|HB|INV|CKINV)")
-# a logic cell's function, without its size and flavour
-CELL_FUNCTION = re.compile(r"^([A-Z][A-Za-z0-9]*?)x(?:p?\d+)(?:f|DC)?_ASAP7_75t_(?:L|SL|R)$")
+# enable cones larger than these are not compared, and their group fails
+CONE_NETS = 5000
+CONE_VARIABLES = 16
+
+
+def read_functions(paths):
+    """Output pin functions of each cell, by name without its flavour."""
+    functions = {}
+    for path in paths:
+        with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as handle:
+            cell = pin = None
+            for line in handle:
+                found = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    cell = re.sub(r"_ASAP7_75t_\w+$", "", found.group(1))
+                    continue
+                found = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
+                if found:
+                    pin = found.group(1)
+                    continue
+                found = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if found and cell and pin:
+                    functions.setdefault(cell, {})[pin] = found.group(1)
+    return functions
 
 
 def instances(text):
@@ -28,13 +51,14 @@ def instances(text):
     return found
 
 
-def regate(text, synthesised):
+def regate(text, synthesised, functions):
     """Hang each gated flop on the slice gate that synthesis gave it again.
 
     After placement the flow hands flops of one gate group to the nearest
     slice. This is a function of the layout only if every gate of a group
     takes the same clock, enable and scan enable, which is checked here by
-    following each input back through buffers to its source net.
+    following the clock and scan enable back through buffers to their source
+    nets, and by comparing the enables as logic functions.
     """
     design = instances(text)
     drivers = {}
@@ -52,25 +76,75 @@ def regate(text, synthesised):
             seen += 1
         return net, inverted
 
-    # Timing repair can clone an enable's logic gate for a far slice. Such a
-    # clone is the same function, at any size, of the same sources, so a
-    # net is named by its gate's function and inputs, down to a register,
-    # port or constant.
-    keys = {}
+    # Timing repair can copy or rebuild an enable's logic for a far slice,
+    # so two enables are compared as functions of the nets where their cones
+    # meet or end (registers, ports, cells of unknown function). Equal there,
+    # they are equal in the circuit.
+    def inputs_of(net):
+        driver = drivers.get(net)
+        if driver is None:
+            return None
+        master, pins, _ = design[driver]
+        cell = functions.get(re.sub(r"_ASAP7_75t_\w+$", "", master))
+        if not cell or "CLK" in pins:
+            return None
+        output = [pin for pin in cell if pins.get(pin) == net]
+        if len(output) != 1:
+            return None
+        return cell[output[0]], {pin: value for pin, value in pins.items() if pin not in cell}
 
-    def key(net, depth=0):
-        net, inverted = source(net)
-        if net not in keys:
-            driver = drivers.get(net)
-            function = CELL_FUNCTION.match(design[driver][0]) if driver else None
-            if function is None or depth > 20 or "CLK" in design[driver][1]:
-                keys[net] = net
-            else:
-                master, pins, _ = design[driver]
-                inputs = tuple(sorted((pin, key(value, depth + 1)) for pin, value in pins.items()
-                                      if pin not in ("Y", "YN", "CON", "SN")))
-                keys[net] = (function.group(1), inputs)
-        return keys[net], inverted
+    def cone(net):
+        seen = set()
+        stack = [net]
+        while stack and len(seen) < CONE_NETS:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            found = inputs_of(net)
+            if found:
+                stack.extend(found[1].values())
+        return seen
+
+    def same_function(first, second):
+        if first == second:
+            return True
+        shared = cone(first) & cone(second)
+        variables = {}
+        values = {}
+
+        def leaves(net, top):
+            if net in variables or net in values:
+                return
+            found = None if (net in shared and not top) else inputs_of(net)
+            if found is None:
+                variables[net] = None
+                return
+            for value in found[1].values():
+                leaves(value, False)
+
+        leaves(first, True)
+        leaves(second, True)
+        if len(variables) > CONE_VARIABLES:
+            return False
+        size = 1 << len(variables)
+        mask = (1 << size) - 1
+        for index, net in enumerate(variables):
+            pattern = 0
+            for row in range(size):
+                if row >> index & 1:
+                    pattern |= 1 << row
+            values[net] = pattern
+
+        def value(net):
+            if net not in values:
+                expression, pins = inputs_of(net)
+                python = re.sub(r"[A-Za-z_]\w*", lambda name: f"pin[{name.group(0)!r}]", expression)
+                python = python.replace("!", "~").replace("*", "&").replace("+", "|")
+                values[net] = eval(python, {}, {"pin": {pin: value(value_net) for pin, value_net in pins.items()}}) & mask
+            return values[net]
+
+        return value(first) == value(second)
 
     gate_of = {}
     for name, (master, pins, _) in instances(open(synthesised).read()).items():
@@ -84,14 +158,15 @@ def regate(text, synthesised):
         fail(f"no gated flop in {synthesised}")
 
     groups = {}
-    for gate in set(flop_gate.values()):
+    for gate in sorted(set(flop_gate.values())):
         if gate not in design:
             fail(f"clock gate {gate} of synthesis is not in the layout")
         master, pins, _ = design[gate]
         group = re.sub(r"\.g_slice\[\d+\]\.u_icg$", "", gate)
-        inputs = (source(pins["CLK"]), key(pins["ENA"]), source(pins["SE"]))
-        groups.setdefault(group, set()).add(inputs)
-    unequal = [group for group, inputs in groups.items() if len(inputs) != 1]
+        groups.setdefault(group, []).append((source(pins["CLK"]), pins["ENA"], source(pins["SE"])))
+    unequal = [group for group, inputs in groups.items()
+               if any(clock != inputs[0][0] or scan != inputs[0][2] or not same_function(inputs[0][1], enable)
+                      for clock, enable, scan in inputs[1:])]
     if unequal:
         fail(f"{len(unequal)} gate groups whose slices take different clock, enable or scan enable, such as {unequal[0]}")
 
@@ -119,6 +194,8 @@ def main():
     parser.add_argument("--remove-port", action="append", default=[],
                         help="an output port that becomes an internal wire")
     parser.add_argument("--gates-of", help="synthesised netlist whose slice gates the gated flops take again")
+    parser.add_argument("--liberty", action="append", default=[],
+                        help="a cell library whose functions the enables of one gate group are compared by")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as source:
@@ -150,7 +227,7 @@ def main():
 
     regated = ""
     if arguments.gates_of:
-        text, moved, groups = regate(text, arguments.gates_of)
+        text, moved, groups = regate(text, arguments.gates_of, read_functions(arguments.liberty))
         regated = f", {moved} flops back on their gate of synthesis, {groups} gate groups with equal inputs"
 
     with open(arguments.output, "w") as target:
