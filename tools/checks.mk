@@ -57,7 +57,8 @@ check_space := $(subst ,, )
 # After placement the flow hands flops of one gate group to the slice gate
 # nearest them, which the checker cannot follow. The copies that it reads
 # hang each gated flop on its gate of synthesis again, once the script has
-# found every gate of the group on the same clock, enable and scan enable.
+# found every gate of the group on the same clock, enable and scan enable,
+# the enables compared as functions of the cells' libraries.
 
 # Synthesis runs again with its inner stages kept as hints. The stages do
 # not change the netlist, which must match the one that the layout took.
@@ -79,7 +80,7 @@ $(EQ_DIR)/in/ref.v: $(RTL_FILES)
 # $(call eq_run,NAME,STAGE)
 define eq_run
 	@cmp -s $(EQ_DIR)/in/synth.v $(BUILD)/1_synth.v || { echo "eqcheck: $(BUILD)/1_synth.v is not the synthesis of this RTL"; exit 1; }
-	$(call check_netlist,$(2),$(EQ_DIR)/in/$(1).v,scan_out,--gates-of $(BUILD)/1_synth.v)
+	$(call check_netlist,$(2),$(EQ_DIR)/in/$(1).v,scan_out,--gates-of $(BUILD)/1_synth.v $(foreach lib,$(filter-out %.lib,$(CHECK_LIBS)),--liberty $(lib)))
 	$(file > $(EQ_DIR)/$(1).yaml,$(call eq_job,$(1)))
 	@cd "$$(realpath $(EQ_DIR))" && rm -f $(1).json $(1).log && start=$$(date +%s) && \
 	  timeout $$(( $(EQ_BUDGET_S) + 60 )) eqcheck --config $(1).yaml > $(1).out 2>&1; status=$$?; \
