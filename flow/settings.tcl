@@ -202,6 +202,8 @@ set hold_margin 9
 set grt_setup_repair 1
 # hold repair on placement estimates, in the timing and shift stages
 set placement_hold_repair 1
+# hold buffers that the setup repair adds on placement estimates
+set setup_repair_keeps_hold 1
 
 # delay cells for hold repair
 # The stock pattern *xp* bars them with the weak cells, so they are freed

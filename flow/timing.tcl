@@ -15,6 +15,24 @@ report_tns
 # setup, then hold at both corners
 repair_design
 repair_setup $setup_margin
+
+# The setup repairs after placement and here also buffer hold ends that
+# miss on the estimate, such as memory inputs under ideal clocks, whose
+# hold the tree's memory lead meets. Where hold is repaired on extracted
+# wires alone, those buffers come out.
+if {!$setup_repair_keeps_hold} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}[get_cells $names]
+  }
+  puts "timing: [llength $names] hold buffers of the setup repairs taken out"
+}
+
 if {$placement_hold_repair} {
   unset_dont_use $hold_delay_cells
   repair_hold $hold_margin

@@ -53,6 +53,13 @@ set grt_setup_repair 0
 # timing and shift stages repaired hold first.
 set placement_hold_repair 0
 
+# The setup repairs after placement and after the tree also buffer hold
+# ends that miss on the estimate: 32 buffers on memory inputs under ideal
+# clocks, whose hold the tree's memory lead meets, and 62 in the timing
+# stage (trial t4 of r25). They come out after the timing stage's setup
+# repair, and the routed repair adds what the extracted wires need.
+set setup_repair_keeps_hold 0
+
 # In shift mode every input is timed against the register nearest the mean
 # clock arrival of the whole block, most of which is clk_f, and the divided
 # trees take clk_f through the bypass chain. The chain is built of BUFx4
