@@ -541,8 +541,9 @@ release 1.1 found, against the requirements and the figures of r10.
      - ``tests/bench/fcib_ring_reset_tb.sv`` (``make ring-reset``, an
        extra bench of every level): 18 and 16 of 24 ring resets split a
        request before the repair, none after. The locked reset_timing
-       seed-2 case expects the split at the release and now misses on
-       every level (``signoff/pending``)
+       seed-2 case drops the request at the second clk_ring edge after the
+       release and passes it whole from the third, and passes on the
+       repaired RTL of every level at release 1.2's clocks (run r25)
    * - DR-36
      - A SEND credit came back when its SEND_DONE entered the dsc_out
        registers, so two SEND_DONEs held by a low dsc_out_ready counted as
