@@ -2075,6 +2075,25 @@ the final settings.
   bypass. In t12 one such buffer left means of clk_f 299.8, clk_h 307.0
   and clk_q 305.3 ps, and the hold buffers fell from 2,508 (t11) to
   2,242.
+* The shift-mode bypass chain is aimed 7 ps, half a BUFx4 step, ahead of
+  the dividers at FF (``bypass_lead``). The chain takes the count of
+  buffers nearest its target in steps of about 13 ps, so this puts the
+  bypass between level with the dividers and one step ahead, never after
+  them. At 0 the chain came 10.5 ps after the dividers and the ``fc_``
+  class took 833 hold buffers (r25's t2). At 22 ps (r24) it came 16.4 ps
+  ahead, and the shift paths from clk_h and clk_q into clk_f and from the
+  clk_q snapshots into the ring took 167, 57 and 46.
+* dsc_clk is aimed 20 ps after the mean arrival of its registers at SS
+  (``forwarded_clock_offset``). Aimed at the mean, it came 14 ps ahead of
+  the ``dsc_`` input registers at FF, and the inputs into
+  u_xqe.u_dsc_in.pin_word took 200 hold buffers in func mode (r24), 68
+  with the offset (r25's t4).
+* The setup repairs after placement and in the timing stage also buffer
+  hold ends that miss on the estimate: 32 buffers on memory inputs under
+  ideal clocks, whose hold the tree's memory lead meets, and 62 ends in
+  the timing stage. These buffers come out after the timing stage's setup
+  repair (``setup_repair_keeps_hold``), and the repair on extracted wires
+  adds what it needs: 1,762 hold buffers in r25's t12 against 1,847 in t4.
 * Scan chains are fanned out from the scan pins (``scan_chain_plan fan`` in
   ``flow/stitch.tcl``). Each chain starts on one of the 16 places nearest
   the scan pins, then takes its share of one tree at a time, going each
@@ -2179,7 +2198,8 @@ Hold buffers
 
 Revision B holds at most 2,000 hold buffers. ``make revb-hold-budget``
 runs ``make hold-report`` against ``revb/hold_budget.csv`` and fails on any
-class over its budget or on a total over 2,000. It passes on r23:
+class over its budget or on a total over 2,000. It passed on r23. On r25
+it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
 
 .. list-table:: Hold buffers by class
    :header-rows: 1
@@ -2189,47 +2209,55 @@ class over its budget or on a total over 2,000. It passes on r23:
      - t3
      - t6
      - r23
+     - r25
      - budget
    * - ports ``fc_``
      - 1,015
      - 753
      - 429
      - 365
+     - 311
      - 380
    * - ports ``dsc_``
      - 225
      - 178
      - 148
      - 99
+     - 65
      - 110
    * - ports ``ring_``, ``ib_``, other
      - 46, 11, 9
      - 45, 4, 3
      - 73, 4, 2
      - 44, 8, 2
+     - 37, 4, 2
      - 50, 10, 10
    * - crossing clk_h to clk_f
      - 872
      - 826
      - 799
      - 426
+     - 456
      - 450
    * - crossing clk_q to clk_f
      - 737
      - 441
      - 430
      - 182
+     - 161
      - 200
    * - crossing clk_f to clk_q
      - 89
      - 186
      - 194
      - 217
+     - 214
      - 240
    * - crossing clk_f to clk_h
      - 1
      - 4
      - 4
+     - 5
      - 5
      - 10
    * - scan SI
@@ -2237,44 +2265,52 @@ class over its budget or on a total over 2,000. It passes on r23:
      - 466
      - 469
      - 170
+     - 146
      - 200
    * - within clk_f
      - 105
      - 109
      - 109
      - 119
+     - 17
      - 150
    * - within clk_h
      - 0
      - 98
      - 298
      - 309
+     - 332
      - 330
    * - within clk_q
      - 0
      - 1
      - 4
      - 1
+     - 7
      - 10
    * - within clk_ring, crossing clk_h to clk_q, crossing clk_q to clk_h
      - 5 in all
      - 0, 0, 2
      - 0, 0, 2
      - 0, 0, 1
+     - 0, 1, 1
      - 10, 10, 10
    * - memory inputs
      - 8
      - 4
      - 26
      - 28
+     - 0
      - 30
    * - ring
      - 4
      - 2
      - 1
      - 0
+     - 3
      - 10
    * - scan_en
+     - 0
      - 0
      - 0
      - 0
@@ -2285,13 +2321,16 @@ class over its budget or on a total over 2,000. It passes on r23:
      - 3,122
      - 2,992
      - 1,976
+     - 1,762
      - 2,000
 
 t3 and t6 repair hold on the placement estimate and again on extracted
 wires, with neither the routed balance nor the reorder, and t3 clocks the
 port registers 30 ps ahead, t6 45 ps. r23 added its hold buffers at
 3_3_repair (28, on memory inputs), 4_2_timing (43, the setup repair's own
-hold fixes), 5_2_route (1,708) and 5_3_shift (197).
+hold fixes), 5_2_route (1,708) and 5_3_shift (197). r25 takes the setup
+repairs' buffers out before routing and adds 1,613 at 5_2_route and 149 at
+5_3_shift.
 
 Only the total of 2,000 comes from the architecture: it is what the goal
 of 55,000 placed cells leaves after synthesis and the other added cells
@@ -2327,7 +2366,10 @@ clk_f at 353.9 ps. Revision B drops the repair on global routes, repairs
 hold on extracted wires alone and balances the trees there, so that the
 capture clock comes no later than the divided trees. The buffer ahead of
 the dividers took the two classes from 555 and 342 (t11) to 450 and 187
-(t12). r23 has 426 and 182, against budgets of 450 and 200. The reverse
+(t12). r23 has 426 and 182, against budgets of 450 and 200. r25 has 456
+and 161, with clk_f 6.5 ps ahead of clk_h and 0.9 ps ahead of clk_q at SS
+after the routed balance: nearly every bit of u_stg.beat_data still needs
+delay for the derate on both branches. The reverse
 crossing, from clk_f into clk_q, gains what the crossings into clk_f lose
 when the divided trees come later: 156 in t11, 217 in t12 and r23, with a
 budget of 240.
@@ -2341,15 +2383,16 @@ against a budget of 200.
 
 Within clk_h. The registers clocked ahead launch earlier into the rest of
 clk_h. u_ing.pin_data feeds u_ing.ing_data, so every bit of that pipeline
-loses the lead: 98 buffers at 30 ps (t3), 298 at 45 ps (t6) and 309 in
-r23, against a budget of 330.
+loses the lead: 98 buffers at 30 ps (t3), 298 at 45 ps (t6), 309 in
+r23 and 332 in r25, against a budget of 330.
 
 Within clk_f. u_stg.beat_data feeds the pipeline into u_stg.previous_data,
 which is why clocking capture registers ahead (t2) moved buffers here.
 r23 has 119 and t12 had 142, against a budget of 150.
 
 The memory inputs took 26 buffers in t6 and 28 in r23, all at 3_3_repair,
-against a budget of 30. The small classes have 10 each, and scan_en none,
+against a budget of 30. In r25 these come out before routing, and the
+memory lead of the trees leaves the memory inputs none. The small classes have 10 each, and scan_en none,
 which sign-off checks as well (DR-33).
 
 clk_f insertion at SS stays at most 350 ps and is met by the tree's own
