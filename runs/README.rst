@@ -321,6 +321,20 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 47,339 / 57,767
      - 52.9% routed
 
+   * - r25
+     - 7aae74e
+     - one make signoff of all five levels from a clean clone; base,
+       change and derivative SIGNOFF PASS, grade OPEN on DR-23, revision B
+       OPEN on cell power and laid out anew (its hold budget misses two
+       classes); figures here are revision B's
+     - +132.3 (func SS)
+     - 0
+     - +6.9 (func FF), +0.1 (shift FF)
+     - 114
+     - 0
+     - 47,374 / 54,474
+     - 52.3% routed
+
 Records of the runs that decided something:
 
 .. toctree::
@@ -342,3 +356,4 @@ Records of the runs that decided something:
    r22_release_1_4
    r23_release_1_5
    r24_repairs
+   r25_signoff
