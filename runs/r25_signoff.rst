@@ -439,4 +439,4 @@ Not run or not met
   the change's copy unused, since both now pass it. The row went (d78f2f9),
   and ``make port-compare`` then passed (``runs/r25/port_compare.txt``).
   ``.ci/run`` on a clean clone of d78f2f9 with an empty HOME: 24 passed,
-  0 failed, in 25 minutes.
+  0 failed, in 21 minutes.
