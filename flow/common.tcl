@@ -4,16 +4,23 @@ proc flavour_tag {flavour} {
   return [dict get {L LVT SL SLVT R RVT} $flavour]
 }
 
-proc read_libraries {} {
+# The registers that the route stage gives the hold-launch flavour take
+# libraries that the stages before it never read: with more libraries read,
+# the placer's own repairs take other cells and every tree after them moves.
+proc read_libraries {{stage ""}} {
   global platform_dir corners macro_masters
   set lib_dir $platform_dir/lib/NLDM
   if {[llength $corners] > 1} {
     define_corners {*}$corners
   }
+  set uses {logic clock port_driver setup}
+  if {[string compare $stage 5_1] > 0} {
+    lappend uses hold_launch
+  }
   foreach corner $corners {
     set kit_corner [set ::corner_$corner]
     set files {}
-    foreach use {logic clock port_driver setup} {
+    foreach use $uses {
       set flavour [flavour_tag [set ::${use}_flavour]]
       foreach group [set ::${use}_lib_groups] {
         set file [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${kit_corner}_nldm_*.lib*]] 0]
@@ -137,7 +144,7 @@ proc read_constraints {{sdc ""}} {
 proc open_stage {stage {sdc ""}} {
   global build_dir platform_dir
   set_thread_count $::env(FLOW_THREADS)
-  read_libraries
+  read_libraries $stage
   read_db $build_dir/$stage.odb
   read_constraints $sdc
   set_dont_use $::flow_dont_use

@@ -7,7 +7,7 @@ set_thread_count $::env(HOLD_THREADS)
 
 # both corners and the flow's SDC, as the route stage loads them
 set clock_tree_built 1
-read_libraries
+read_libraries $stage
 read_db $build_dir/$stage.odb
 read_constraints
 set block [ord::get_db_block]

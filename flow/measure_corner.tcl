@@ -11,7 +11,7 @@ if {[llength $corners] != 1} {
 }
 
 set_thread_count $::env(MEASURE_THREADS)
-read_libraries
+read_libraries 6_final
 read_db $build_dir/6_final.odb
 read_spef $measure_dir/6_final.$kit_corner.spef
 set clock_tree_built 1

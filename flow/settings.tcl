@@ -25,6 +25,9 @@ set port_driver_flavour R
 set port_driver_lib_groups {INVBUF}
 set setup_flavour SL
 set setup_lib_groups {}
+# registers that launch short hold paths (route stage)
+set hold_launch_flavour R
+set hold_launch_lib_groups {}
 set corners {slow fast}
 set corner_slow SS
 set corner_fast FF
@@ -204,6 +207,9 @@ set grt_setup_repair 1
 set placement_hold_repair 1
 # hold buffers that the setup repair adds on placement estimates
 set setup_repair_keeps_hold 1
+# setup slack (ps, slow corner) that a register must have at every pin to
+# take the hold-launch flavour; 0 leaves every register as it is
+set hold_launch_setup_slack 0
 
 # delay cells for hold repair
 # The stock pattern *xp* bars them with the weak cells, so they are freed

@@ -32,7 +32,7 @@ proc stamp_view {file} {
 }
 
 set_thread_count $::env(VIEWS_THREADS)
-read_libraries
+read_libraries 6_final
 read_db $build_dir/6_final.odb
 set block [ord::get_db_block]
 

@@ -78,3 +78,15 @@ set bypass_lead 7
 # fast corner, and the inputs into u_xqe.u_dsc_in.pin_word took 200 hold
 # buffers in func mode (r24), 68 with the offset (t4).
 set forwarded_clock_offset {fc_clk 80 dsc_clk 20}
+
+# registers that launch short hold paths
+# The hops from u_ing.pin_data into u_ing.ing_data, which pay for the fc_
+# registers' lead, and from u_ing.ing_data into u_stg.beat_data, which the
+# derate below the divider leaves short, each took a hold buffer in r25
+# (332 and 456). Their launch registers have hundreds of ps of setup slack,
+# so before the routed repair they take their RVT twins, whose clock to
+# output is 7 to 11 ps later at FF. A register keeps its cell unless every
+# pin keeps 60 ps of setup slack at SS, which covers the twin's 20 to 33 ps
+# later clock to output and 11 ps longer setup time there.
+set hold_launch_lib_groups {SEQ}
+set hold_launch_setup_slack 60
