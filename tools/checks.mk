@@ -10,7 +10,7 @@ CHECK_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 check_lib = $(firstword $(sort $(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_$(1)_$(2)_SS_nldm_*.lib*)))
 CHECK_LIBS = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(call check_lib,$(group),LVT)) \
   $(foreach group,AO INVBUF SEQ,$(call check_lib,$(group),SLVT)) \
-  $(call check_lib,INVBUF,RVT) \
+  $(foreach group,INVBUF SEQ,$(call check_lib,$(group),RVT)) \
   $(foreach macro,$(CHECK_MACROS),$(CHECK_LIB_DIR)/$(macro).lib)
 
 .PHONY: equivalence equivalence-place equivalence-stitch equivalence-detail equivalence-final xcheck xcheck-rtl xcheck-synth xcheck-final scancheck scancheck-final randomstart
