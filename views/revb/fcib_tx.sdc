@@ -1,5 +1,5 @@
 # written by make views from the routed layout
-# libraries: asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz, asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib, asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz, asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz, asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib, asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz, fakeram_256x64.lib, fakeram7_256x34.lib, fakeregfile_64x64.lib
+# libraries: asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz, asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz, asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib, asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz, asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz, asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib, asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz, asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib, fakeram_256x64.lib, fakeram7_256x34.lib, fakeregfile_64x64.lib
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
