@@ -335,6 +335,20 @@ Utilisation is of the L: cells, taps and macros over the core.
      - 47,374 / 54,474
      - 52.3% routed
 
+   * - r26
+     - b8ca5ea
+     - one make signoff of all five levels from a clean clone; base,
+       change and derivative SIGNOFF PASS, grade OPEN on DR-23, revision B
+       OPEN on cell power, its hold budget met with RVT launch registers;
+       figures here are revision B's
+     - +132.3 (func SS)
+     - 0
+     - +7.9 (func FF), +1.7 (shift FF)
+     - 114
+     - 0
+     - 47,374 / 53,895
+     - 52.2% routed
+
 Records of the runs that decided something:
 
 .. toctree::
@@ -357,3 +371,4 @@ Records of the runs that decided something:
    r23_release_1_5
    r24_repairs
    r25_signoff
+   r26_signoff

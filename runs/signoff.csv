@@ -53,20 +53,20 @@ fcib_tx_fast,wire_length_um,696837
 fcib_tx_revb,bench_clkf_cycles_per_frame,66
 fcib_tx_revb,bench_credit_to_beat_cycles,3
 fcib_tx_revb,bench_cycles,5092
-fcib_tx_revb,cell_area_um2,9386.39
-fcib_tx_revb,cell_power_mw,22.0499
+fcib_tx_revb,cell_area_um2,9342.79
+fcib_tx_revb,cell_power_mw,21.9256
 fcib_tx_revb,core_area_um2,57733.2
 fcib_tx_revb,die_area_um2,59828.3
 fcib_tx_revb,excepted_endpoints,392
 fcib_tx_revb,exceptions,12
-fcib_tx_revb,hold_slack_ns,7.2e-05
+fcib_tx_revb,hold_slack_ns,0.0017
 fcib_tx_revb,max_delays_ns,16.5882
 fcib_tx_revb,period_ns,0.941176
-fcib_tx_revb,power_mw,138.537
+fcib_tx_revb,power_mw,138.412
 fcib_tx_revb,setup_slack_ns,0.132269
 fcib_tx_revb,synth_cells,47374
 fcib_tx_revb,timed_endpoints,66848
-fcib_tx_revb,wire_length_um,707938
+fcib_tx_revb,wire_length_um,707715
 fcib_tx_wide,bench_clkf_cycles_per_frame,66
 fcib_tx_wide,bench_credit_to_beat_cycles,3
 fcib_tx_wide,bench_cycles,5092
