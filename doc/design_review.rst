@@ -449,10 +449,11 @@ release 1.1 found, against the requirements and the figures of r10.
        cut back to 345 ps on extracted wires, and a buffer goes ahead of
        the dividers while clk_f comes later than both divided trees, with
        no lead of a whole tree.
-     - ``make revb-hold-budget`` on r23: PASS, 1,976 hold buffers, every
-       class within its budget. r23 needed no chain buffer cut (338.4 ps
-       before the routed balance) and one divider buffer, and its clk_f
-       insertion at SS is in ``runs/r23_release_1_5.rst``
+     - ``make revb-hold-budget`` on r26: PASS, 1,183 hold buffers, every
+       class within its budget, with the scan registers of short hold
+       paths in RVT (``runs/r26_signoff.rst``). r26 cut one chain buffer
+       on extracted wires and added no divider buffer, for clk_f insertion
+       of 332.5 ps at SS
    * - DR-30
      - The plan counted the buffers on func-mode scan_en paths and the
        rebuffers after placement as separate causes, though most served

@@ -2032,9 +2032,9 @@ Changes of the flow
 ~~~~~~~~~~~~~~~~~~~
 
 Revision B's settings (``revb/settings.tcl``) and its flow SDC
-(``constraints/revb/fcib_tx.sdc``) change eight things against release
-1.2. The trials that led to them are named t1 to t19, and r23 is the run of
-the final settings.
+(``constraints/revb/fcib_tx.sdc``) change twelve things against release
+1.2. The trials of release 1.5 are named t1 to t19 and r23 is their run;
+later trials are named with their run (r25's t4).
 
 * scan_en is timed as the speed grade times it, with the shift budget of
   5,000 ps from the mean clk_f arrival within a 10,000 ps limit, so that no
@@ -2094,6 +2094,19 @@ the final settings.
   the timing stage. These buffers come out after the timing stage's setup
   repair (``setup_repair_keeps_hold``), and the repair on extracted wires
   adds what it needs: 1,762 hold buffers in r25's t12 against 1,847 in t4.
+* Before the repair on extracted wires, every scan register that launches
+  a hold path short of the 9 ps margin takes the RVT twin of its cell,
+  where each of its pins keeps at least 60 ps of setup slack at SS
+  (``hold_launch_setup_slack``, ``flow/route.tcl``). The twin has the same
+  footprint and pins, so the wires stay, and its clock to output is about
+  7 ps (from LVT) to 11 ps (from SLVT) later at FF. At SS it costs 20 to
+  33 ps of clock to output and about 11 ps of setup time, which the 60 ps
+  covers. No register was kept back for setup in r26, where 1,112
+  registers took the twin, and the hold buffers fell from 1,762 to 1,183
+  on r25's trees. The RVT sequential library is read from the route stage
+  on: read in every stage (r26's t16), it changed the timing-driven
+  repairs of placement, and the trees built after them put clk_h 16 ps
+  earlier.
 * Scan chains are fanned out from the scan pins (``scan_chain_plan fan`` in
   ``flow/stitch.tcl``). Each chain starts on one of the 16 places nearest
   the scan pins, then takes its share of one tree at a time, going each
@@ -2198,8 +2211,8 @@ Hold buffers
 
 Revision B holds at most 2,000 hold buffers. ``make revb-hold-budget``
 runs ``make hold-report`` against ``revb/hold_budget.csv`` and fails on any
-class over its budget or on a total over 2,000. It passed on r23. On r25
-it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
+class over its budget or on a total over 2,000. It passes on r26, where
+every class is within its budget:
 
 .. list-table:: Hold buffers by class
    :header-rows: 1
@@ -2210,6 +2223,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - t6
      - r23
      - r25
+     - r26
      - budget
    * - ports ``fc_``
      - 1,015
@@ -2217,12 +2231,14 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 429
      - 365
      - 311
+     - 286
      - 380
    * - ports ``dsc_``
      - 225
      - 178
      - 148
      - 99
+     - 65
      - 65
      - 110
    * - ports ``ring_``, ``ib_``, other
@@ -2231,6 +2247,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 73, 4, 2
      - 44, 8, 2
      - 37, 4, 2
+     - 37, 4, 2
      - 50, 10, 10
    * - crossing clk_h to clk_f
      - 872
@@ -2238,6 +2255,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 799
      - 426
      - 456
+     - 283
      - 450
    * - crossing clk_q to clk_f
      - 737
@@ -2245,6 +2263,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 430
      - 182
      - 161
+     - 79
      - 200
    * - crossing clk_f to clk_q
      - 89
@@ -2252,6 +2271,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 194
      - 217
      - 214
+     - 180
      - 240
    * - crossing clk_f to clk_h
      - 1
@@ -2259,6 +2279,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 4
      - 5
      - 5
+     - 4
      - 10
    * - scan SI
      - 391
@@ -2266,6 +2287,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 469
      - 170
      - 146
+     - 61
      - 200
    * - within clk_f
      - 105
@@ -2273,6 +2295,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 109
      - 119
      - 17
+     - 4
      - 150
    * - within clk_h
      - 0
@@ -2280,6 +2303,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 298
      - 309
      - 332
+     - 174
      - 330
    * - within clk_q
      - 0
@@ -2287,6 +2311,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 4
      - 1
      - 7
+     - 0
      - 10
    * - within clk_ring, crossing clk_h to clk_q, crossing clk_q to clk_h
      - 5 in all
@@ -2294,12 +2319,14 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 0, 0, 2
      - 0, 0, 1
      - 0, 1, 1
+     - 0, 0, 1
      - 10, 10, 10
    * - memory inputs
      - 8
      - 4
      - 26
      - 28
+     - 0
      - 0
      - 30
    * - ring
@@ -2308,8 +2335,10 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 1
      - 0
      - 3
+     - 3
      - 10
    * - scan_en
+     - 0
      - 0
      - 0
      - 0
@@ -2322,6 +2351,7 @@ it fails on two classes, within clk_h and the crossing from clk_h to clk_f:
      - 2,992
      - 1,976
      - 1,762
+     - 1,183
      - 2,000
 
 t3 and t6 repair hold on the placement estimate and again on extracted
@@ -2330,6 +2360,7 @@ port registers 30 ps ahead, t6 45 ps. r23 added its hold buffers at
 3_3_repair (28, on memory inputs), 4_2_timing (43, the setup repair's own
 hold fixes), 5_2_route (1,708) and 5_3_shift (197). r25 takes the setup
 repairs' buffers out before routing and adds 1,613 at 5_2_route and 149 at
+5_3_shift. r26 adds 997 at 5_2_route, after the RVT twins, and 186 at
 5_3_shift.
 
 Only the total of 2,000 comes from the architecture: it is what the goal
@@ -2369,7 +2400,9 @@ the dividers took the two classes from 555 and 342 (t11) to 450 and 187
 (t12). r23 has 426 and 182, against budgets of 450 and 200. r25 has 456
 and 161, with clk_f 6.5 ps ahead of clk_h and 0.9 ps ahead of clk_q at SS
 after the routed balance: nearly every bit of u_stg.beat_data still needs
-delay for the derate on both branches. The reverse
+delay for the derate on both branches. In r26, on r25's trees, 445 of the
+512 u_ing.ing_data registers launch in RVT, whose later clock to output
+covers most of that derate, and the two classes take 283 and 79. The reverse
 crossing, from clk_f into clk_q, gains what the crossings into clk_f lose
 when the divided trees come later: 156 in t11, 217 in t12 and r23, with a
 budget of 240.
@@ -2384,7 +2417,9 @@ against a budget of 200.
 Within clk_h. The registers clocked ahead launch earlier into the rest of
 clk_h. u_ing.pin_data feeds u_ing.ing_data, so every bit of that pipeline
 loses the lead: 98 buffers at 30 ps (t3), 298 at 45 ps (t6), 309 in
-r23 and 332 in r25, against a budget of 330.
+r23 and 332 in r25, against a budget of 330. In r26, 333 of the 512
+u_ing.pin_data registers launch in RVT (192 of them were SLVT), 7 to 11 ps
+later at FF, and the class takes 174.
 
 Within clk_f. u_stg.beat_data feeds the pipeline into u_stg.previous_data,
 which is why clocking capture registers ahead (t2) moved buffers here.
@@ -2455,12 +2490,22 @@ as follows:
      - 1,976
      - 54,483
    * - r23
-     - the settings of ``revb/settings.tcl``, on 8 threads
+     - the settings of release 1.5, on 8 threads
      - 1,976
      - 54,483
+   * - r25
+     - bypass half a step ahead, dsc_clk 20 ps later, the setup repairs'
+       hold buffers out before routing
+     - 1,762
+     - 54,474
+   * - r26
+     - scan registers of short hold paths in RVT before the routed repair
+     - 1,183
+     - 53,895
 
 r23 gives the same result as t15. Its 54,483 placed cells leave 52,507
-besides the hold buffers, within the bound's 52,962. ``make
+besides the hold buffers, within the bound's 52,962. r26's 53,895 leave
+52,712. ``make
 revb-added-cells`` gives every added cell of r23 by stage and cause against
 sign-off's placed_cells (DR-30).
 
@@ -2545,7 +2590,9 @@ and the 0.15 mW of sizing that the goal counts is not reached. The goal
 stands in ``signoff/pending`` with three attempts: sizing on routed wires
 (t13), a smaller tree (t11 and t12, 333 tree buffers against 489) and
 placement's repair buffers taken out before repair (t18). Leaf clusters up
-to 200 um (t16) and RVT port registers (t17) drew no less (DR-32).
+to 200 um (t16) and RVT port registers (t17) drew no less (DR-32). r26,
+with 579 hold buffers fewer than r25 and 1,112 scan registers in RVT, draws
+21.926 mW (clock 5.100, sequential 11.657, combinational 5.169).
 
 Targets
 ~~~~~~~
