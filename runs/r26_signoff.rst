@@ -310,3 +310,5 @@ Not run or not met
   cells.
 * The probe of the swap on r25's pre-repair database was a session of its
   own and is not part of the flow.
+* CI: ``.ci/run`` on a clean clone of 178dd34 with an empty HOME: 24
+  passed, 0 failed, in 27 minutes.
