@@ -506,8 +506,9 @@ fewer cells. Its flow no longer buffers scan_en for a func-mode budget,
 clocks the ``fc_`` and ``dsc_`` input registers ahead of their trees, and
 holds the hold buffers to a budget for each class of paths (*fcib_tx plan*,
 Revision B). A parent gains a block with fewer placed cells and hold
-buffers and lower cell power on the workload. The run record
-``runs/r23_release_1_5.rst`` gives the figures against release 1.2.
+buffers and lower cell power on the workload. The README's table, under
+Status, gives revision B's figures beside release 1.2's (``fcib_tx_eco1``)
+from the run that built the committed layout, whose record it names.
 
 Nothing else changes for the parent. The RTL is release 1.2's patched RTL,
 with no change of its own, and sign-off's equivalence check covers the
@@ -521,9 +522,9 @@ where release 1.2 has them. The 50 spare islands are planned as in release
 section Spare cells and metal-only changes gives.
 
 fc_clk is still aimed 80 ps after the mean clock arrival of the ``fc_``
-input registers, and dsc_clk at that of the ``dsc_`` input registers, so
-both leave earlier than in release 1.2 now that these registers are
-clocked ahead, as fc_clk does in the derivative. The timing models give
+input registers, and dsc_clk 20 ps after that of the ``dsc_`` input
+registers, so both leave earlier than in release 1.2 now that these
+registers are clocked ahead, as fc_clk does in the derivative. The timing models give
 the delays from the clk_f pin to fc_clk and dsc_clk, and the port budgets
 are unchanged. ``make revb-views`` writes the views into
 ``build/fcib_tx_revb/views``, and ``make revb-views-update`` copies them to

@@ -2662,8 +2662,8 @@ count and the cell power, and adds three of its own.
      - release 1.2's patched RTL, QUIET at 0 and at 1
      - unchanged
 
-The figures of revision B are in its run record,
-``runs/r23_release_1_5.rst``.
+The figures of revision B are in the README's table, under Status, which
+names the run record of the committed layout.
 
 Build
 ~~~~~
