@@ -339,7 +339,9 @@ cycle, and a full-rate frame carries 64 bytes in every beat but the last.
 DF_CTL bit 5 adds a 16-byte network header, bit 4 a 32-byte association
 header, and bits 1:0 a device header of 0, 16, 32 or 64 bytes, in that order
 after the frame header. The payload is the rest of the data field. A frame
-with DF_CTL bit 6 (ESP header) set is refused as unsupported.
+with DF_CTL bit 6 (ESP header) set is refused as unsupported. Bits 7, 3 and 2
+name no header and are not read: a frame is handled alike with them at 0 or
+at 1.
 
 .. list-table:: Frame kinds
    :header-rows: 1

@@ -24,6 +24,14 @@ QUIET_PRESET = os.path.join(bench_runs.ROOT, "verif", "fcib_quiet_preset.sv")
 QUIET_MARK = "quiet preset: QUIET at 1"
 
 
+def bench_key(entry, locked):
+    """The build key of a bench: its top, but for an extra bench of the locked bench's own top (that bench on an
+    own case), 'extra/' and the top, so that the two builds stay apart."""
+    if entry is not locked and entry["top"] == locked["top"]:
+        return "extra/" + entry["top"]
+    return entry["top"]
+
+
 def extract(revision, folder):
     """The rtl/ folder and design.json of a commit, written into a folder of the build."""
     shutil.rmtree(folder, ignore_errors=True)
@@ -209,7 +217,7 @@ def main():
         builds = {}
         for side in ("reference", "candidate"):
             for entry in benches:
-                builds[side, entry["top"]] = entry
+                builds[side, bench_key(entry, bench)] = entry
         if "eco" in trees:
             builds["eco", bench["top"]] = bench
 
@@ -221,7 +229,7 @@ def main():
                 raise bench_runs.BenchError(f"no QUIET preset {arguments.quiet_preset}")
             grade_benches = [("locked", bench["top"], bench), ("patched", "patched/" + grade_bench["top"], grade_bench)]
             if arguments.grade_extra:
-                grade_benches += [(entry["top"], entry["top"], entry)
+                grade_benches += [(entry["top"], bench_key(entry, bench), entry)
                                   for entry in bench_runs.extra_benches(arguments.grade_extra)]
             for side in ("eco", "fast"):
                 for _, key, entry in grade_benches:
@@ -240,7 +248,7 @@ def main():
                             ("patched", "wide-patched/" + wide_bench["top"], wide_bench)]
             if arguments.wide_extra:
                 for entry in bench_runs.extra_benches(arguments.wide_extra):
-                    key = entry["top"]
+                    key = bench_key(entry, bench)
                     shared = builds.get(("eco", key))
                     if shared is not None and shared["files"] != entry["files"]:
                         key = "wide-extra/" + key
@@ -294,7 +302,7 @@ def main():
             names.append(name)
             for side in trees if entry is bench else ["reference", "candidate"]:
                 if side not in ("fast", "wide"):
-                    add_job("release", name, side, entry["top"], plusargs, [period],
+                    add_job("release", name, side, bench_key(entry, bench), plusargs, [period],
                             os.path.join(out, side, "runs"))
 
     # grade and derivative pairs, each against the patched copy with the QUIET preset off and on

@@ -1387,6 +1387,54 @@ def case_reset_timing(case):
     case.end()
 
 
+def case_df_ctl(case):
+    """DF_CTL bits 7, 3 and 2 name no header: a frame is handled alike with them
+    at 0 or at 1. Bit 6 (ESP header) refuses the frame whatever the others are."""
+    bring_up(case, slid=0x0444, pkey=0x8005)
+    qp = Qp(case, 6, 3, depth=2)
+    qp.setup()
+    to_ib = Exch(case, 0x46, qp, 0, 1 << 20)
+    to_fc = [Exch(case, 0x47 + index, qp, 1, 1 << 20) for index in range(2)]
+    for exchange in [to_ib] + to_fc:
+        exchange.setup()
+    case.settle()
+
+    # data frames with the bits that name no header, alone and beside every
+    # optional header, back to back on all ports
+    reserved = [0x80, 0x04, 0x08, 0x0C, 0x84, 0x88, 0x8C, 0x80 | 0x33, 0x8C | 0x21, 0x0C | 0x12, 0xBF, 0x9E]
+    for index, df_ctl in enumerate(reserved):
+        size = case.rng.choice([1, 37, 256, 700, 1500])
+        size = min(size, m.MAX_DATA_FIELD - m.optional_header_bytes(df_ctl))
+        to_ib.data(size, port=index % 8, df_ctl=df_ctl)
+    case.drain()
+
+    # bit 6 refuses a frame beside the others, and the exchange goes on
+    for index, df_ctl in enumerate((0xC0, 0x4C, 0xFF, 0x40)):
+        to_ib.data(300, port=index, df_ctl=df_ctl, advance=False)
+        to_ib.data(120, port=index + 4, df_ctl=0x80)
+    case.drain()
+
+    # FCP_XFER_RDYs and status frames with bit 7 set
+    for exchange, df_ctl in zip(to_fc, (0x80, 0x8D)):
+        frame = m.fc_frame(m.R_CTL_XFER_RDY, m.TYPE_FCP, exchange.ox_id(), seq_cnt=0,
+                           payload=m.xfer_rdy_payload(exchange.base_ro + 4096, 3000),
+                           rx_id=exchange.rx_id, df_ctl=df_ctl,
+                           optional=random_bytes(case, m.optional_header_bytes(df_ctl)))
+        case.frame(frame, port=3)
+    for index, df_ctl in enumerate((0x80, 0x8E, 0xC0)):
+        frame = m.fc_frame(m.R_CTL_RSP, m.TYPE_FCP, to_ib.ox_id(), seq_cnt=to_ib.seq,
+                           payload=random_bytes(case, 24 + 40 * index), f_ctl=0x990000,
+                           rx_id=to_ib.rx_id, seq_id=0x77, df_ctl=df_ctl,
+                           optional=random_bytes(case, m.optional_header_bytes(df_ctl)))
+        case.frame(frame, port=5 + index)
+    case.drain()
+    case.desc(m.read_done(qp.number))
+    case.desc(m.read_done(qp.number))
+    case.drain()
+    case.snapshot()
+    case.end()
+
+
 CASES = {
     "workload": case_workload,
     "mtu": case_mtu,
@@ -1400,6 +1448,7 @@ CASES = {
     "testmode": case_testmode,
     "resets": case_resets,
     "reset_timing": case_reset_timing,
+    "df_ctl": case_df_ctl,
 }
 
 

@@ -266,6 +266,28 @@ def test_optional_headers_are_stripped():
     assert m.optional_header_bytes(0x33) == 16 + 32 + 64
 
 
+# DF_CTL bits 7, 3 and 2 name no header: a frame gives the same packets with
+# them at 0 or at 1, and bit 6 refuses it whatever they are
+def test_df_ctl_bits_without_header_are_ignored():
+    packets = {}
+    for df_ctl in (0x00, 0x80, 0x04, 0x08, 0x8C):
+        engine = new_engine()
+        setup_qp(engine)
+        setup_exchange(engine)
+        engine.frame(data_frame(df_ctl=df_ctl | 0x21, optional=b"\xEE" * 32))
+        assert errors_of(engine) == []
+        packets[df_ctl] = engine.packets
+    assert len(packets[0x00]) == 1
+    assert all(value == packets[0x00] for value in packets.values())
+    for df_ctl in (0x40, 0xC0, 0x4C, 0xFF):
+        engine = new_engine()
+        setup_qp(engine)
+        setup_exchange(engine)
+        engine.frame(data_frame(df_ctl=df_ctl, optional=b"\xEE" * m.optional_header_bytes(df_ctl)))
+        assert errors_of(engine) == [m.UNSUPPORTED]
+        assert engine.packets == []
+
+
 FRAME_ERRORS = {
     "fc_err": (data_frame(), True, m.FC_ERR),
     "oversize": (data_frame(payload=bytes(m.MAX_DATA_FIELD + 1)), False, m.OVERSIZE),
