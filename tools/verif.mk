@@ -72,6 +72,15 @@ testmode-assert: $(VERIF_CELLS)
 	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
 	  --top fcib_testmode_assert_tb --out $(VERIF_BUILD)/testmode_assert $(TESTMODE_ASSERT_OPTIONS)
 
+# the locked bench on the own case df_ctl: frames with the DF_CTL bits that
+# name no header set, and frames that bit 6 refuses
+.PHONY: df-ctl
+DF_CTL_OPTIONS ?=
+
+df-ctl: $(VERIF_CELLS)
+	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
+	  --top fcib_tx_tb --out $(VERIF_BUILD)/df_ctl $(DF_CTL_OPTIONS)
+
 # enable duty of each clock gate over the workload run
 .PHONY: gate-duty
 DUTY_OPTIONS ?=
