@@ -136,17 +136,19 @@ top = "fcib_testmode_assert_tb"
 files = ["tests/bench/fcib_testmode_assert_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +verilator+rand+reset+2"]
 
-# the level's copy of the locked bench on an own case: frames with DF_CTL
-# bits 7, 3 and 2 set, which name no header, handled as with them at 0, and
-# bit 6 refusing a frame whatever the other bits are (tests/gen_cases.py,
-# case df_ctl)
+# the level's copy of the locked bench on own cases (tests/gen_cases.py):
+# frames with DF_CTL bits 7, 3 and 2 set, which name no header, handled as
+# with them at 0, and bit 6 refusing a frame whatever the other bits are (case
+# df_ctl); the ingress pages filled from reset and again after each kind of
+# frame that is refused or dropped, which must take as many frames (case
+# refused_pages)
 [[extra_bench]]
 top = "fcib_tx_tb"
 files = ["build/fcib_tx_fast/tree/tb/fcib_tb_fc_mac.sv", "build/fcib_tx_fast/tree/tb/fcib_tb_cmd_proc.sv",
          "build/fcib_tx_fast/tree/tb/fcib_tb_link.sv", "build/fcib_tx_fast/tree/tb/fcib_tb_ib_check.sv",
          "build/fcib_tx_fast/tree/tb/fcib_tb_dsc_check.sv", "build/fcib_tx_fast/tree/tb/fcib_tb_ring.sv",
          "build/fcib_tx_fast/tree/tb/fcib_tb_reset.sv", "build/fcib_tx_fast/tree/tb/fcib_tx_tb.sv"]
-plusargs = ["+test=df_ctl"]
+plusargs = ["+test=df_ctl", "+test=refused_pages"]
 
 [[rebuilt]]
 committed = "views/fast/fcib_tx.lef"

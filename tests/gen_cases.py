@@ -1435,6 +1435,121 @@ def case_df_ctl(case):
     case.end()
 
 
+# one-page frames offered at full rate while the link holds its credits fill the
+# ingress pages: fc_ready falls at a frame boundary once fewer than 27 of the
+# 120 are free, that is with 94 frames held, and frames that started before it
+# fell are still taken. From reset, this RTL takes 98 of them at the base's
+# period, of which one leaves as a packet on the credits that the link had
+# returned (case refused_pages, tests/cases/refused_pages). Each later fill
+# must take as many: a page that a refused frame kept shows as a frame fewer.
+FILL_FRAMES = 110
+FILL_TAKEN = 98
+
+# a dropped frame's pages are freed once the packet builder has released them,
+# which may follow its ERROR
+FILL_SETTLE = 1000
+
+
+def fill_pages(case, exchange):
+    """One-page frames offered while the link holds its credits, and the count of
+    frames taken at fc_ before fc_ready stays 0."""
+    case.wait(FILL_SETTLE)
+    before = len(case.frames)
+    case.credits(CREDIT_HOLD)
+    for index in range(FILL_FRAMES):
+        exchange.data(200, port=index % 8)
+    case.wait(6000)
+    case.op(OP_FC_READY, a=0, d=300)
+    case.op(OP_FC_TAKEN, b=before + FILL_TAKEN, d=before + FILL_TAKEN)
+    case.credits(CREDIT_NORMAL)
+    case.drain()
+
+
+def case_refused_pages(case):
+    """Frames that ingress refuses take no ingress page, or give back those that
+    they took: after each kind of refused frame, the pages fill as from reset."""
+    bring_up(case, slid=0x0555, pkey=0x8006)
+    qp = Qp(case, 7, 3, depth=2)
+    qp.setup()
+    fill = Exch(case, 0x57, qp, 0, 1 << 22)
+    target = Exch(case, 0x58, qp, 0, 1 << 22)
+    for exchange in (fill, target):
+        exchange.setup()
+    case.settle()
+    fill_pages(case, fill)
+
+    def status(size, df_ctl=0, r_ctl=m.R_CTL_RSP, type_=m.TYPE_FCP, optional=None):
+        if optional is None:
+            optional = random_bytes(case, m.optional_header_bytes(df_ctl))
+        return m.fc_frame(r_ctl, type_, target.ox_id(), seq_cnt=target.seq,
+                          payload=random_bytes(case, size), f_ctl=0x990000, rx_id=target.rx_id,
+                          seq_id=0x77, df_ctl=df_ctl, optional=optional)
+
+    # DF_CTL bit 6 (ESP header): status and data frames of one to nine pages,
+    # each refused as unsupported
+    sizes = [10, 40, 200, 256, 700, 1500, 2000, 2112]
+    for index in range(24):
+        df_ctl = (0x40, 0xC0, 0x4C, 0x7F)[index % 4]
+        size = min(sizes[index % 8], m.MAX_DATA_FIELD - m.optional_header_bytes(df_ctl))
+        if index % 3 == 0:
+            case.frame(status(size, df_ctl), port=index % 8)
+        else:
+            target.data(size, port=index % 8, df_ctl=df_ctl, advance=False)
+    case.drain()
+    fill_pages(case, fill)
+
+    # fc_err on the last beat, in the first beat and after several
+    for index in range(24):
+        size = (10, 40, 41, 300, 1000, 2112)[index % 6]
+        if index % 3 == 0:
+            case.frame(status(size), port=index % 8, err=True)
+        else:
+            target.data(size, port=index % 8, err=True, advance=False)
+    case.drain()
+    fill_pages(case, fill)
+
+    # data fields over 2,112 bytes, optional headers longer than the data
+    # field in the first beat and after it, and FCP_DATA frames with no payload
+    for index in range(24):
+        kind = index % 4
+        if kind == 0:
+            target.data(m.MAX_DATA_FIELD + 1 + 20 * index, port=index % 8, advance=False)
+        elif kind == 1:
+            case.frame(status(0, 0x03, optional=random_bytes(case, 10 + index)), port=index % 8)
+        elif kind == 2:
+            target.data(0, port=index % 8, df_ctl=0x33, optional=random_bytes(case, 100 - index),
+                        advance=False)
+        else:
+            target.data(0, port=index % 8, advance=False)
+    case.drain()
+    fill_pages(case, fill)
+
+    # frames that the exchange checks drop after they are staged
+    unknown = Exch(case, 0x59, qp, 0, 1 << 16)
+    for index in range(24):
+        kind = index % 4
+        if kind == 0:
+            unknown.data(300, port=index % 8, advance=False)
+        elif kind == 1:
+            target.data(700, port=index % 8, seq=target.seq + 5, advance=False)
+        elif kind == 2:
+            target.data(1200, port=index % 8, param=target.base_ro + target.offset + 64, advance=False)
+        else:
+            target.data(200, port=index % 8)
+    case.drain()
+    fill_pages(case, fill)
+
+    # one-beat ESP status frames back to back, more than the ingress pages
+    esp = m.fc_frame(m.R_CTL_RSP, m.TYPE_FCP, 0x3456, payload=random_bytes(case, 10),
+                     rx_id=0x789A, df_ctl=0x40)
+    for index in range(140):
+        case.frame(esp, port=index % 8)
+    case.drain()
+    fill_pages(case, fill)
+    case.snapshot()
+    case.end()
+
+
 CASES = {
     "workload": case_workload,
     "mtu": case_mtu,
@@ -1449,6 +1564,7 @@ CASES = {
     "resets": case_resets,
     "reset_timing": case_reset_timing,
     "df_ctl": case_df_ctl,
+    "refused_pages": case_refused_pages,
 }
 
 
