@@ -72,14 +72,16 @@ testmode-assert: $(VERIF_CELLS)
 	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
 	  --top fcib_testmode_assert_tb --out $(VERIF_BUILD)/testmode_assert $(TESTMODE_ASSERT_OPTIONS)
 
-# the locked bench on the own case df_ctl: frames with the DF_CTL bits that
-# name no header set, and frames that bit 6 refuses
-.PHONY: df-ctl
-DF_CTL_OPTIONS ?=
+# the locked bench on the own cases: df_ctl, frames with the DF_CTL bits that
+# name no header set, and frames that bit 6 refuses; refused_pages, the
+# ingress pages filled from reset and after each kind of refused or dropped
+# frame
+.PHONY: own-cases
+OWN_CASES_OPTIONS ?=
 
-df-ctl: $(VERIF_CELLS)
+own-cases: $(VERIF_CELLS)
 	python3 scripts/extra_bench.py --build '$(BENCH_BUILD)' --executable '$(BENCH_EXE)' \
-	  --top fcib_tx_tb --out $(VERIF_BUILD)/df_ctl $(DF_CTL_OPTIONS)
+	  --top fcib_tx_tb --out $(VERIF_BUILD)/own_cases $(OWN_CASES_OPTIONS)
 
 # enable duty of each clock gate over the workload run
 .PHONY: gate-duty
