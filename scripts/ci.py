@@ -15,7 +15,7 @@ STEPS = [
     ("equivalence", ["make", "equivalence"]),
     ("simulation", ["make", "xcheck", "scancheck", "randomstart", "port-compare"]),
     ("own-benches", ["make", "snapshot-reset", "xfer-fields", "ring-reset", "send-credit", "testmode-assert",
-                     "df-ctl"]),
+                     "own-cases"]),
     ("early", ["signoff", "run", "signoff/fcib_tx.toml", "--early", "build/fcib_tx/3_4_detail.def",
                "--out", "build/signoff/ci-early"]),
     ("eco-patches", ["make", "eco-tree", "eco-synth"]),
